@@ -1,0 +1,77 @@
+==========================================================
+EQIC design review
+==========================================================
+
+1 Scope
+=======
+
+The plan of the block was reviewed against the requirements before any
+design work. The reviewers had no part in the plan and worked concrete
+cases through it: ordinary operation, limits with errors and mode
+changes, and the area, timing and power budgets. Every fault that they
+could show with a failing case is listed below, with the fix that the
+plan and the specification now carry and the test or run that covers it.
+
+2 Findings
+==========
+
+The findings are given in the table below. A test named ``+test=NAME``
+is a run of the top-level testbench.
+
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+item   severity  failing case                                                fix                                                         covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+R1     serious   After a datapath reset the cancel unit reads raw words      The chip buffers are FIFOs that hand out only words         ``+test=reset_dp``; the first chips of every run match
+                 that were never written, and X or old samples reach the     written since the last flush; windows flush to zero.        the model; gate simulation from random and all-ones
+                 cancelled window, the error and every tap.                                                                              starts; the four-state reset simulation
+R2     serious   One commit instant for units that lag the input by about    The commit carries its boundary chip, and each unit         ``+test=commit``
+                 8, 26 and 36 chips loads the serving code 36 chips early    switches when its own chip index reaches it. The old
+                 and flips the neighbor bank in one frame for the matched    neighbor bank stays intact until the regeneration has
+                 filter and the regeneration.                                switched, and only then is the commit done.
+R3     serious   A first beat at chip 1234 of a slot makes every 16-chip     ``START_POS`` gives the position of the first beat, and     ``+test=start_pos``
+                 despreading block straddle two symbols.                     the chip counter and the block phase start from it.
+R4     serious   A boundary without a commit reloads the old slot's code,    The generators run on across every boundary and restart     ``+test=frame_wrap``
+                 so a whole slot is descrambled with the wrong code.         from their frame-start state every 38,400 chips. A
+                                                                             boundary without a commit sets a status bit only.
+R5     serious   A datapath reset keeps an armed commit while the chip       A datapath reset clears the arm and sets a sticky status    ``+test=reset_armed``
+                 count restarts, so the armed values load about 1000 chips   bit, and the count restarts from ``START_POS`` at the
+                 late with no status.                                        next START.
+R6     serious   A one-cycle boundary strobe between two ``ctl_clk`` edges   Events into the control domain are toggles or levels held   ``+test=commit`` (boundaries on both ``clk`` parities)
+                 is lost, and a one-cycle control strobe acts twice on       until acknowledged, and control strobes are edge-detected
+                 ``clk``.                                                    in ``clk``.
+R7     serious   A tap-window write waiting for a port slot when ``rst_n``   The control side sees the datapath reset through a          ``+test=reset_tap``
+                 asserts either hangs the bus or lands in the cleared        two-flop synchronizer and ends every waiting datapath
+                 memory.                                                     request with SLVERR, changing nothing.
+R8     serious   A 180 um north band and channels between the SRAM rows      The north band shrinks to about 70 um, the raw and          First placement: region densities from the floorplan
+                 leave the south stack at 85 to 90% after scan, tree and     cancelled buffers abut, and band heights come from the      script and a global route without overflow, in runs/
+                 repair, with the north band at 19%.                         synthesized areas.
+R9     serious   A tap write one cycle after its read needs about 3 ns       Tap read data is registered, the updated tap is written     Assertion of one access per tap memory per cycle; bench
+                 after a 5.2 ns SRAM access in a 7.27 ns cycle, and the      about five cycles after its read in a free port cycle,      figure ``pair_cycles`` at 54 or less; the update-loop
+                 buildable pipeline needs 56 port cycles of 54.              and each neighbor tap is read once for both chips.          assertion and measurement; placed timing of the tap path
+R10    minor     The divider outside can move ``ctl_clk`` a few hundred ps   The SDC gives ``ctl_clk`` a source-latency window against   ``func`` timing at both corners with the window
+                 off ``clk``, and hold on the crossings was closed against   ``clk``, stated in the integration notes.
+                 zero.
+R11    minor     The small ``ctl_clk`` tree is several hundred ps shorter    The ``ctl_clk`` root is padded to the insertion delay of    The project's skew script and hold at the crossings
+                 than ``clk``, and a tap read captured straight into the     ``clk``, and tap read data is registered on ``clk`` before  after the clock tree
+                 control domain needs 7.75 ns.                               it crosses.
+R12    minor     One time-shared despreader is placed in two regions.        The transform sits in the south east, and only the symbol   The placement picture
+                                                                             FIFO sits under the symbol pins.
+R13    minor     The stated outline gives 52.5% utilization, not 54%.        The outline is sized from the synthesized area at 54%.      The floorplan check of utilization
+R14    minor     Seven lanes have no place in the floorplan.                 The lane count is chosen at the first synthesis, before     The first synthesis record in runs/
+                                                                             the outline is fixed.
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+
+3 Smaller points
+================
+
+The smaller points below were taken into the specification without a
+failing case of their own:
+
+* At five lanes the equalizer taps must split evenly within each lane
+  pair, because the two lanes of a pair share one tap memory word.
+* A datapath reset clears both neighbor banks, so the regeneration
+  yields zero until the next commit or START with new taps.
+* ``m_sym_code`` carries codes 1 to 15.
+* The SRAMs' slow-corner hold of 1.0 to 1.4 ns on data and address pins
+  needs delay cells at every timed SRAM pin, and the floorplan leaves
+  room for them at each pin edge.

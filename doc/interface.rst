@@ -1,0 +1,184 @@
+==========================================================
+EQIC interface description
+==========================================================
+
+1 Ports
+=======
+
+The ports of ``eqic`` are listed in the table below. Every data port is
+sampled or driven on the rising edge of the clock named.
+
+=====================  =====  ======  ==========  ===============================================
+port                   dir    width   clock       function
+=====================  =====  ======  ==========  ===============================================
+``clk``                in     1                   compute clock, 137.5 MHz
+``ctl_clk``            in     1                   control clock, ``clk`` divided by two
+``rst_n``              in     1       async       datapath reset, active low
+``ctl_rst_n``          in     1       async       control reset, active low
+``s_samp_data``        in     64      ``clk``     one chip: four streams, 8-bit I and Q
+``s_samp_valid``       in     1       ``clk``     sample beat valid
+``s_samp_ready``       out    1       ``clk``     sample beat accepted when high with valid
+``m_sym_i``            out    10      ``clk``     soft symbol, I
+``m_sym_q``            out    10      ``clk``     soft symbol, Q
+``m_sym_code``         out    4       ``clk``     HS-DSCH code of the symbol, 1 to 15
+``m_sym_valid``        out    1       ``clk``     symbol valid
+``m_sym_ready``        in     1       ``clk``     symbol accepted when high with valid
+``s_axi_awaddr``       in     12      ``ctl_clk`` AXI4-Lite write address
+``s_axi_awvalid``      in     1       ``ctl_clk``
+``s_axi_awready``      out    1       ``ctl_clk``
+``s_axi_wdata``        in     32      ``ctl_clk`` write data
+``s_axi_wstrb``        in     4       ``ctl_clk`` byte strobes (every write is taken whole)
+``s_axi_wvalid``       in     1       ``ctl_clk``
+``s_axi_wready``       out    1       ``ctl_clk``
+``s_axi_bresp``        out    2       ``ctl_clk`` OKAY (0) or SLVERR (2)
+``s_axi_bvalid``       out    1       ``ctl_clk``
+``s_axi_bready``       in     1       ``ctl_clk``
+``s_axi_araddr``       in     12      ``ctl_clk`` AXI4-Lite read address
+``s_axi_arvalid``      in     1       ``ctl_clk``
+``s_axi_arready``      out    1       ``ctl_clk``
+``s_axi_rdata``        out    32      ``ctl_clk`` read data
+``s_axi_rresp``        out    2       ``ctl_clk`` OKAY (0) or SLVERR (2)
+``s_axi_rvalid``       out    1       ``ctl_clk``
+``s_axi_rready``       in     1       ``ctl_clk``
+``scan_en``            in     1                   scan shift enable, test enable of clock gates
+``scan_mode``          in     1                   scan mode: bypasses reset synchronizers
+``scan_in``            in     8                   scan chain inputs (stitched after placement)
+``scan_out``           out    8                   scan chain outputs (tied low in the RTL)
+=====================  =====  ======  ==========  ===============================================
+
+Both streams follow the valid/ready rule: a beat moves on a rising edge
+where valid and ready are both high, and a source holds valid and data
+until then. ``s_samp_ready`` and ``m_sym_valid`` are low while the
+datapath is in reset, while it is clearing its tap memories, and while
+it is stopped.
+
+2 Registers
+===========
+
+The registers sit behind the AXI4-Lite slave on ``ctl_clk``. Addresses
+are byte addresses of 32-bit words, and bits not listed read as zero.
+Shadow registers (S) are copied into the datapath when it starts and at
+a commit. The register map is given in the table below.
+
+=======  ==============  ====  =====  ==========================================================
+addr     name            bits  type   function
+=======  ==============  ====  =====  ==========================================================
+0x000    ``ID``          32    RO     ``0x45514943``
+0x004    ``CTRL``        2     WO     bit 0 START, bit 1 STOP (commands, read as zero)
+0x008    ``STATUS``      6     RO/W1C see section 2.1
+0x00C    ``POSITION``    16    RO     serving position of the next beat to be accepted
+0x010    ``START_POS``   16    RW     serving position of chip 0, even, 0 to 38398
+0x014    ``COMMIT``      4     RW     write: arm a commit at slot 0 to 14; read: bit 31 armed,
+                                      bits 3:0 slot
+0x020    ``STEP_EXP``    4     S      LMS step ``2^-STEP_EXP``
+0x024    ``PILOT_AMP``   11    S      pilot reference amplitude
+0x028    ``SRV_X_FRAME`` 18    S      serving code x state at position 0
+0x02C    ``SRV_X_LOAD``  18    S      serving x state at the start or commit chip
+0x030    ``SRV_Y_LOAD``  18    S      serving y state at the start or commit chip
+0x034    ``NB_X_FRAME``  18    S      neighbor code x state at its position 0
+0x038    ``NB_X_LOAD``   18    S      neighbor x state at the start or commit chip
+0x03C    ``NB_Y_LOAD``   18    S      neighbor y state at the start or commit chip
+0x040    ``NB_POS``      16    S      neighbor position at the start or commit chip
+0x044    ``NB_MASK``     16    S      neighbor SF16 codes to decide, bit k for code k
+0x048    ``NB_BANK``     1     S      neighbor tap bank to use
+0x080    ``TAP_ADDR``    7     RW     tap window address, see section 2.2
+0x084    ``TAP_DATA``    32    RW     tap window data: bits 31:16 I, 15:0 Q
+=======  ==============  ====  =====  ==========================================================
+
+Shadow registers and ``START_POS`` reset to zero. Bit 0 of ``START_POS``
+is read as zero.
+
+2.1 Status
+----------
+
+The ``STATUS`` bits are listed in the table below. A sticky bit is
+cleared by writing one to it.
+
+=====  ====================  ======  =====================================================
+bit    name                  type    set when
+=====  ====================  ======  =====================================================
+0      ``RUNNING``           live    the datapath is started and not stopped or in reset
+1      ``ARMED``             live    a commit is armed and not yet done
+2      ``COMMIT_DONE``       sticky  the regeneration has reached the commit chip
+3      ``BOUNDARY_MISSED``   sticky  a slot boundary passed the input without a commit
+4      ``DP_RESET_SEEN``     sticky  the datapath reset was asserted
+5      ``DP_IN_RESET``       live    the datapath is in reset or clearing its taps
+=====  ====================  ======  =====================================================
+
+2.2 Tap window
+--------------
+
+``TAP_ADDR`` selects one tap, as the table below gives. It increments
+by one, modulo 128, after every ``TAP_DATA`` access that ends OKAY.
+
+============  ==========================================
+address       tap
+============  ==========================================
+0 to 63       equalizer tap ``16s + k``
+64 to 95      neighbor bank 0, tap ``8s + k`` (address - 64)
+96 to 127     neighbor bank 1, tap ``8s + k`` (address - 96)
+============  ==========================================
+
+A ``TAP_DATA`` write stores the tap, and a read returns it. Both are
+served in a free tap-memory port cycle. While the datapath runs, an
+access to an equalizer tap is served after the last update write of a
+frame, so a write is the value that the next frame reads and a read
+returns the value after that frame's update.
+
+3 Access outcomes
+=================
+
+Every request that meets another on one address or resource has the
+outcome given in the table below.
+
+=============================================================  ===================================================
+case                                                           outcome
+=============================================================  ===================================================
+write and read valid in the same cycle                         the write is served first
+write to a shadow register while ``ARMED``                     SLVERR, nothing changes
+write to ``COMMIT`` while ``ARMED``, or with slot above 14     SLVERR, nothing changes
+write of ``TAP_DATA`` to a neighbor bank in use while running  SLVERR, nothing changes
+``CTRL`` START while running, STOP while stopped               OKAY, no effect
+``CTRL``, ``COMMIT`` or ``TAP_DATA`` while ``DP_IN_RESET``      SLVERR, nothing changes
+``TAP_DATA`` access waiting when ``rst_n`` asserts             SLVERR, nothing changes
+read or write of an unmapped address                           SLVERR, read data zero
+equalizer tap written by the window and by the update          the window write lands after the update
+=============================================================  ===================================================
+
+A neighbor bank is in use when the matched filter or the regeneration
+reads it. ``ARMED`` clears when ``COMMIT_DONE`` sets.
+
+4 Start, stop and commits
+=========================
+
+CTRL START copies every shadow register into the datapath and starts it
+at chip 0 with position ``START_POS``. STOP ends acceptance, flushes the
+pipeline and the symbol FIFO, and keeps the tap memories. A later START
+begins a new run from chip 0 with the taps as they are.
+
+A commit is armed by writing its slot to ``COMMIT``. Shadow registers
+cannot be written until ``COMMIT_DONE``. The commit is taken at the
+first chip accepted after the arm whose position equals
+``2560 * slot``. The matched filter, the regeneration and the equalizer
+each switch to the committed values when their own chip index reaches
+that chip. The old neighbor bank stays untouched until the regeneration
+has switched, and ``COMMIT_DONE`` sets at that point.
+
+5 Resets
+========
+
+A datapath reset (``rst_n``) alone flushes the windows, lanes, chip
+buffers, symbol FIFO and sequencer, clears every tap memory word in 64
+cycles (both neighbor banks included), stops the datapath, clears the
+commit arm and sets ``DP_RESET_SEEN``. Shadow registers keep their
+values. ``s_samp_ready`` and ``m_sym_valid`` stay low until the clear
+has ended. The control side sees the reset through a two-flop
+synchronizer, and every datapath request that is waiting or arrives
+during it ends with SLVERR. After the reset, software starts the
+datapath again with CTRL START.
+
+A control reset (``ctl_rst_n``) alone returns the AXI slave, the shadow
+registers, ``START_POS``, ``TAP_ADDR`` and the sticky status bits to
+zero and clears the commit arm. The datapath runs on with its active
+values and its running code generators. A commit that the input has
+already taken completes.

@@ -1,0 +1,285 @@
+==========================================================
+EQIC chip equalizer and interference canceller
+==========================================================
+
+1 Design
+========
+
+EQIC is the chip-level MMSE equalizer and neighbor-cell interference
+canceller of an HSDPA handset receiver. It is hardened as one flat IHP
+SG13G2 macro named ``eqic`` and closes at 137.5 MHz at the slow corner.
+The block takes two receive antennas, each sampled twice per chip at
+3.84 Mcps, and delivers the fifteen HS-DSCH codes of the serving cell as
+10-bit soft symbols.
+
+The strongest neighbor cell is estimated, detected and subtracted before
+the serving cell is equalized. A 32-tap matched filter collects the
+neighbor's chips, a fast Hadamard transform makes QPSK decisions on its
+active SF16 codes, and the decisions are spread, scrambled and filtered
+again through the neighbor channel. The result is subtracted from the
+delayed raw samples. A 64-tap equalizer then runs on the cancelled
+samples, trained by a normalized LMS update on the serving pilot, and
+the same transform unit despreads its output.
+
+The block is one flat level. It has no partition, so there is no flat
+timing across a hierarchy to run.
+
+The main figures are given in the table below.
+
+=====================================  ==================================
+item                                   value
+=====================================  ==================================
+compute clock ``clk``                  137.5 MHz (7.27 ns)
+control clock ``ctl_clk``              68.75 MHz, ``clk`` divided by two
+chip rate                              3.84 Mcps, 35.8 ``clk`` cycles a chip
+frame                                  one chip pair, 54 cycles at six lanes
+lanes (``LANES``)                      6 (5 to 7 accepted)
+SRAMs                                  four 2P 256x32, three 1P 64x64
+cells at synthesis                     about 32,000
+=====================================  ==================================
+
+2 Signal processing
+===================
+
+This section defines every result bit-exactly. The Python model in
+``model/`` follows it, and the RTL matches the model. No result depends
+on the lane count.
+
+2.1 Notation
+------------
+
+Complex values have integer I and Q parts. Every operation below acts on
+I and Q separately unless it is a product.
+
+================  ===========================================================
+term              meaning
+================  ===========================================================
+``RND(v, s)``     ``floor((v + 2^(s-1)) / 2^s)`` for ``s > 0``, and ``v`` for
+                  ``s = 0`` (round half up)
+``SAT(v, w)``     ``v`` clamped to ``[-2^(w-1), 2^(w-1) - 1]``
+``TRUNC(t)``      ``floor(t / 16)``, the upper 12 bits of a 16-bit tap
+``conj(a)``       ``(aI, -aQ)``
+``a * b``         ``(aI bI - aQ bQ, aI bQ + aQ bI)``, full width
+``sgn(v)``        ``+1`` for ``v >= 0``, else ``-1``
+``w_k(i)``        ``(-1)^popcount(bitrev4(k) & i)``, chip ``i`` of the
+                  SF16 OVSF code ``k`` (0 to 15)
+================  ===========================================================
+
+Products and sums keep full width. Each result that leaves a unit is
+rounded and saturated once, with the shift and width given below.
+
+2.2 Samples, chips and positions
+--------------------------------
+
+Beats are counted from the first beat accepted after the datapath is
+started (chip ``n = 0``). Each beat carries four streams ``s``, listed
+in the table below with their bits.
+
+======  ==================  ==============  ==============
+stream  antenna, phase      I bits          Q bits
+======  ==================  ==============  ==============
+0       antenna 0, early    63:56           55:48
+1       antenna 0, late     47:40           39:32
+2       antenna 1, early    31:24           23:16
+3       antenna 1, late     15:8            7:0
+======  ==================  ==============  ==============
+
+Each part is an 8-bit two's complement number. ``x_s[n]`` is the sample
+of stream ``s`` in beat ``n``, and ``x_s[n] = 0`` for ``n < 0``.
+
+The serving position of chip ``n`` is ``P(n) = (START_POS + n) mod
+38400``. ``START_POS`` is even, so every frame (chips ``2f`` and
+``2f+1``) starts on an even position. A slot boundary is a position
+that is a multiple of 2560.
+
+The neighbor position ``Q(n)`` starts at ``Q(0) = NB_POS`` and counts
+with the chips modulo 38400. At a commit (section 2.9) it is loaded with
+the committed ``NB_POS`` at the commit chip.
+
+2.3 Scrambling codes
+--------------------
+
+Each cell's downlink scrambling code comes from the Gold code generator
+of 3GPP TS 25.213 (section 5.2.2), with the I and Q taps of its
+figure 11. The state is two 18-bit registers ``x`` and ``y`` (bit 0 is
+the oldest). One step is::
+
+  x' = {x[0] ^ x[7], x[17:1]}
+  y' = {y[0] ^ y[5] ^ y[7] ^ y[10], y[17:1]}
+
+The chip of a state is ``S = (1 - 2 zI, 1 - 2 zQ)`` with::
+
+  zI = x[0] ^ y[0]
+  zQ = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11]
+       ^ y[12] ^ y[13] ^ y[14] ^ y[15]
+
+Software loads states, never code numbers. ``*_X_FRAME`` is the x state
+of the code at position 0, and ``*_X_LOAD`` and ``*_Y_LOAD`` give the
+state at the position where the generator is loaded (the start chip or a
+commit chip). The serving generator state ``G_srv(n)`` is:
+
+* ``(SRV_X_LOAD, SRV_Y_LOAD)`` at chip 0 and at a commit chip;
+* ``(SRV_X_FRAME, 0x3FFFF)`` at any other chip with ``P(n) = 0``;
+* one step from ``G_srv(n-1)`` otherwise.
+
+The neighbor generator ``G_nb(n)`` follows the same rule with the
+``NB_`` registers and ``Q(n)``. ``S_srv(n)`` and ``S_nb(n)`` are the
+chips of these states.
+
+2.4 Neighbor matched filter and decisions
+-----------------------------------------
+
+The neighbor channel is 32 taps ``h_s[k]`` (stream ``s`` 0 to 3, delay
+``k`` 0 to 7, tap index ``8s + k``), 16-bit I and Q, in the bank that is
+active at the chip. The matched filter output for chip ``m >= 0`` is::
+
+  z[m] = SAT(RND(sum_s sum_k conj(TRUNC(h_s[k])) * x_s[m + k], 8), 12)
+
+It is descrambled to ``u[m] = z[m] * conj(S_nb(m))``.
+
+A neighbor block is a run of chips that ends at a chip with
+``Q(m) mod 16 = 15`` or at the chip before a commit chip. Chip ``m`` of
+a block sits at index ``i = Q(m) mod 16``, and indexes that no chip of
+the block fills hold zero. For each code ``k``::
+
+  D[k] = sum_i u_i w_k(i)
+
+With ``NB_MASK`` as active at the last chip of the block, the decision
+is ``b_k = (sgn(D[k]I), sgn(D[k]Q))`` for a code whose mask bit is set,
+and zero otherwise. The block is spread again and scrambled, so each of
+its chips gets the regeneration chip::
+
+  v(i) = sum_k b_k w_k(i)                 (parts -16 to 16)
+  c[m] = v(Q(m) mod 16) * S_nb(m)          (parts -32 to 32, 7 bits)
+
+``c[m] = 0`` for ``m < 0``.
+
+2.5 Regeneration and cancellation
+---------------------------------
+
+With the neighbor bank active at chip ``n``, the regenerated sample of
+stream ``s`` is::
+
+  r_s[n] = SAT(RND(sum_k TRUNC(h_s[k]) * c[n - k], 4), 8)
+
+and the cancelled sample is ``xc_s[n] = SAT(x_s[n] - r_s[n], 8)``, with
+``xc_s[n] = 0`` for ``n < 0``.
+
+2.6 Equalizer
+-------------
+
+The equalizer has 64 taps ``w_s[k]`` (stream ``s``, delay ``k`` 0 to
+15, tap index ``16s + k``). ``W_f`` is the tap set that frame ``f``
+reads. For both chips of frame ``f``::
+
+  y[n] = SAT(RND(sum_s sum_k TRUNC(w_s[k]) * xc_s[n + 8 - k], 9), 12)
+
+A tap of 8192 (0.25) on ``k = 8`` passes a sample at unit gain.
+
+2.7 Normalized LMS update
+-------------------------
+
+The update runs once a frame with the error of its first chip
+``n = 2f``. ``PILOT_AMP``, ``STEP_EXP`` and the serving code are those
+active at chip ``2f``::
+
+  d      = PILOT_AMP (1 + j) * S_srv(2f)
+  e      = SAT(d - y[2f], 12)
+  power  = sum_s sum_k xc_sI[2f + 8 - k]^2 + xc_sQ[2f + 8 - k]^2
+  L      = floor(log2(power)), or 0 when power = 0
+  shift  = max(L + STEP_EXP - 13, 0)
+  p_s[k] = e * conj(xc_s[2f + 8 - k])
+  W_f+1  = SAT(w_s[k] + RND(p_s[k], shift), 16) for every tap
+
+Chip ``2f + 1`` is filtered with ``W_f``, and ``W_f+1`` is first read by
+frame ``f + 1``. ``W_0`` is the content of the tap memories when the
+datapath starts.
+
+2.8 Serving despreader
+----------------------
+
+The equalizer output is descrambled to ``q[n] = y[n] * conj(S_srv(n))``.
+A serving block holds the chips whose positions lie in one aligned
+group of 16 (``P(n) div 16``), at index ``P(n) mod 16``. The first block
+after a start holds zeros at the indexes before chip 0. For codes ``k``
+1 to 15::
+
+  D[k]   = sum_i q_i w_k(i)
+  sym[k] = SAT(RND(D[k], 6), 10)
+
+The symbols leave in code order, code 1 first, with ``m_sym_code = k``.
+
+2.9 Slot commits
+----------------
+
+Software writes the next slot's values into shadow registers and arms a
+commit with a boundary slot. The commit is taken at the first chip
+``n`` accepted after the arm with ``P(n) = 2560 * slot``, the commit
+chip. From that chip on, every value of section 2 uses the committed
+values: parameters, code states, ``NB_POS``, ``NB_MASK`` and the
+neighbor bank. Each unit of the pipeline switches when its own chip
+index reaches the commit chip, so the results are exactly those of a
+switch at that chip. Section 4 of the interface description gives the
+register-level rules.
+
+A slot boundary that passes without an armed commit changes nothing and
+sets a status bit. Chip 0 is not counted as such a boundary, because
+START has just loaded every value. A commit armed while the datapath is
+stopped is taken in the next run, at chip 0 when ``P(0)`` is its
+boundary.
+
+2.10 Stop and restart
+---------------------
+
+STOP drops every chip in flight. A neighbor or serving block that has
+not reached its last chip gives no decisions and no symbols, and a
+commit that the input has already taken counts as done. The next START
+begins again at chip 0, with every value before chip 0 at zero
+(sections 2.2, 2.4 and 2.5) and the tap memories as they are.
+
+3 Frame schedule
+================
+
+The lanes work in frames of one chip pair. A frame holds 320 complex
+multiply-accumulate operations, listed in the table below.
+
+================================================  ==========
+work per frame                                    operations
+================================================  ==========
+equalizer, 64 taps, chips 2f and 2f+1             128
+normalized LMS update of the 64 taps, error 2f    64
+matched filter, 32 taps, two chips                64
+regeneration, 32 taps (4 streams x 8), two chips  64
+================================================  ==========
+
+At ``LANES`` lanes a frame takes ``ceil(320 / LANES)`` cycles: 64, 54
+or 46. The two lanes of a pair share one tap memory word and run in
+lockstep. The slot map is in section 3.1.
+
+.. The slot map, lane tap shares and pipeline depths are filled in with
+   the RTL of the frame sequencer.
+
+4 Interfaces
+============
+
+The ports, registers and the outcome of every access are specified in
+the interface description.
+
+5 Clocks, resets and modes
+==========================
+
+``clk`` is the compute clock. ``ctl_clk`` is the same source divided by
+two outside the block, rising with every other rising edge of ``clk``.
+Both are defined on their ports in one SDC, and paths between them are
+timed as synchronous at one ``clk`` period. No synchronizer is used
+between them. Every event that crosses between the clocks is a level
+held until the other side acknowledges it, or a toggle, and a control
+strobe is edge-detected in ``clk`` so that it acts once.
+
+Each domain has its own asynchronous active-low reset (``rst_n`` for
+``clk``, ``ctl_rst_n`` for ``ctl_clk``), released through a two-stage
+synchronizer. In ``scan_mode`` the synchronizers are bypassed and the
+SRAM enables are held off.
+
+The sign-off modes are ``func`` (``scan_mode`` and ``scan_en`` low) and
+``shift`` (both high, both clocks at 20 MHz).
