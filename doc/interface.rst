@@ -86,7 +86,11 @@ addr     name            bits  type   function
 =======  ==============  ====  =====  ==========================================================
 
 Shadow registers and ``START_POS`` reset to zero. Bit 0 of ``START_POS``
-is read as zero.
+is read as zero. Address bits 1:0 are ignored, register bits above a
+register's width are dropped, and writes to the read-only registers end
+OKAY and change nothing. ``POSITION`` loads ``START_POS`` at START,
+counts accepted beats, holds its value at STOP and clears to zero on a
+datapath reset.
 
 2.1 Status
 ----------
@@ -139,14 +143,17 @@ write to a shadow register while ``ARMED``                     SLVERR, nothing c
 write to ``COMMIT`` while ``ARMED``, or with slot above 14     SLVERR, nothing changes
 write of ``TAP_DATA`` to a neighbor bank in use while running  SLVERR, nothing changes
 ``CTRL`` START while running, STOP while stopped               OKAY, no effect
+``CTRL`` with START and STOP both set                          STOP, then START
+``START_POS`` above 38398 or ``NB_POS`` above 38399            SLVERR, nothing changes
 ``CTRL``, ``COMMIT`` or ``TAP_DATA`` while ``DP_IN_RESET``      SLVERR, nothing changes
 ``TAP_DATA`` access waiting when ``rst_n`` asserts             SLVERR, nothing changes
 read or write of an unmapped address                           SLVERR, read data zero
 equalizer tap written by the window and by the update          the window write lands after the update
 =============================================================  ===================================================
 
-A neighbor bank is in use when the matched filter or the regeneration
-reads it. ``ARMED`` clears when ``COMMIT_DONE`` sets.
+A neighbor bank is in use while running when it is the active bank of
+the matched filter or of the regeneration, which includes the old bank
+of a commit that is not yet done. Reads of a bank in use are served. ``ARMED`` clears when ``COMMIT_DONE`` sets.
 
 4 Start, stop and commits
 =========================
