@@ -8,43 +8,43 @@ EQIC interface description
 The ports of ``eqic`` are listed in the table below. Every data port is
 sampled or driven on the rising edge of the clock named.
 
-=====================  =====  ======  ==========  ===============================================
-port                   dir    width   clock       function
-=====================  =====  ======  ==========  ===============================================
-``clk``                in     1                   compute clock, 137.5 MHz
-``ctl_clk``            in     1                   control clock, ``clk`` divided by two
-``rst_n``              in     1       async       datapath reset, active low
-``ctl_rst_n``          in     1       async       control reset, active low
-``s_samp_data``        in     64      ``clk``     one chip: four streams, 8-bit I and Q
-``s_samp_valid``       in     1       ``clk``     sample beat valid
-``s_samp_ready``       out    1       ``clk``     sample beat accepted when high with valid
-``m_sym_i``            out    10      ``clk``     soft symbol, I
-``m_sym_q``            out    10      ``clk``     soft symbol, Q
-``m_sym_code``         out    4       ``clk``     HS-DSCH code of the symbol, 1 to 15
-``m_sym_valid``        out    1       ``clk``     symbol valid
-``m_sym_ready``        in     1       ``clk``     symbol accepted when high with valid
-``s_axi_awaddr``       in     12      ``ctl_clk`` AXI4-Lite write address
+=====================  =====  ======  ============  ===============================================
+port                   dir    width   clock         function
+=====================  =====  ======  ============  ===============================================
+``clk``                in     1                     compute clock, 137.5 MHz
+``ctl_clk``            in     1                     control clock, ``clk`` divided by two
+``rst_n``              in     1       async         datapath reset, active low
+``ctl_rst_n``          in     1       async         control reset, active low
+``s_samp_data``        in     64      ``clk``       one chip: four streams, 8-bit I and Q
+``s_samp_valid``       in     1       ``clk``       sample beat valid
+``s_samp_ready``       out    1       ``clk``       sample beat accepted when high with valid
+``m_sym_i``            out    10      ``clk``       soft symbol, I
+``m_sym_q``            out    10      ``clk``       soft symbol, Q
+``m_sym_code``         out    4       ``clk``       HS-DSCH code of the symbol, 1 to 15
+``m_sym_valid``        out    1       ``clk``       symbol valid
+``m_sym_ready``        in     1       ``clk``       symbol accepted when high with valid
+``s_axi_awaddr``       in     12      ``ctl_clk``   AXI4-Lite write address
 ``s_axi_awvalid``      in     1       ``ctl_clk``
 ``s_axi_awready``      out    1       ``ctl_clk``
-``s_axi_wdata``        in     32      ``ctl_clk`` write data
-``s_axi_wstrb``        in     4       ``ctl_clk`` byte strobes (every write is taken whole)
+``s_axi_wdata``        in     32      ``ctl_clk``   write data
+``s_axi_wstrb``        in     4       ``ctl_clk``   byte strobes (every write is taken whole)
 ``s_axi_wvalid``       in     1       ``ctl_clk``
 ``s_axi_wready``       out    1       ``ctl_clk``
-``s_axi_bresp``        out    2       ``ctl_clk`` OKAY (0) or SLVERR (2)
+``s_axi_bresp``        out    2       ``ctl_clk``   OKAY (0) or SLVERR (2)
 ``s_axi_bvalid``       out    1       ``ctl_clk``
 ``s_axi_bready``       in     1       ``ctl_clk``
-``s_axi_araddr``       in     12      ``ctl_clk`` AXI4-Lite read address
+``s_axi_araddr``       in     12      ``ctl_clk``   AXI4-Lite read address
 ``s_axi_arvalid``      in     1       ``ctl_clk``
 ``s_axi_arready``      out    1       ``ctl_clk``
-``s_axi_rdata``        out    32      ``ctl_clk`` read data
-``s_axi_rresp``        out    2       ``ctl_clk`` OKAY (0) or SLVERR (2)
+``s_axi_rdata``        out    32      ``ctl_clk``   read data
+``s_axi_rresp``        out    2       ``ctl_clk``   OKAY (0) or SLVERR (2)
 ``s_axi_rvalid``       out    1       ``ctl_clk``
 ``s_axi_rready``       in     1       ``ctl_clk``
-``scan_en``            in     1                   scan shift enable, test enable of clock gates
-``scan_mode``          in     1                   scan mode: bypasses reset synchronizers
-``scan_in``            in     8                   scan chain inputs (stitched after placement)
-``scan_out``           out    8                   scan chain outputs (tied low in the RTL)
-=====================  =====  ======  ==========  ===============================================
+``scan_en``            in     1                     scan shift enable, test enable of clock gates
+``scan_mode``          in     1                     scan mode: bypasses reset synchronizers
+``scan_in``            in     8                     scan chain inputs (stitched after placement)
+``scan_out``           out    8                     scan chain outputs (tied low in the RTL)
+=====================  =====  ======  ============  ===============================================
 
 Both streams follow the valid/ready rule: a beat moves on a rising edge
 where valid and ready are both high, and a source holds valid and data
@@ -60,30 +60,29 @@ are byte addresses of 32-bit words, and bits not listed read as zero.
 Shadow registers (S) are copied into the datapath when it starts and at
 a commit. The register map is given in the table below.
 
-=======  ==============  ====  =====  ==========================================================
-addr     name            bits  type   function
-=======  ==============  ====  =====  ==========================================================
-0x000    ``ID``          32    RO     ``0x45514943``
-0x004    ``CTRL``        2     WO     bit 0 START, bit 1 STOP (commands, read as zero)
-0x008    ``STATUS``      6     RO/W1C see section 2.1
-0x00C    ``POSITION``    16    RO     serving position of the next beat to be accepted
-0x010    ``START_POS``   16    RW     serving position of chip 0, even, 0 to 38398
-0x014    ``COMMIT``      4     RW     write: arm a commit at slot 0 to 14; read: bit 31 armed,
-                                      bits 3:0 slot
-0x020    ``STEP_EXP``    4     S      LMS step ``2^-STEP_EXP``
-0x024    ``PILOT_AMP``   11    S      pilot reference amplitude
-0x028    ``SRV_X_FRAME`` 18    S      serving code x state at position 0
-0x02C    ``SRV_X_LOAD``  18    S      serving x state at the start or commit chip
-0x030    ``SRV_Y_LOAD``  18    S      serving y state at the start or commit chip
-0x034    ``NB_X_FRAME``  18    S      neighbor code x state at its position 0
-0x038    ``NB_X_LOAD``   18    S      neighbor x state at the start or commit chip
-0x03C    ``NB_Y_LOAD``   18    S      neighbor y state at the start or commit chip
-0x040    ``NB_POS``      16    S      neighbor position at the start or commit chip
-0x044    ``NB_MASK``     16    S      neighbor SF16 codes to decide, bit k for code k
-0x048    ``NB_BANK``     1     S      neighbor tap bank to use
-0x080    ``TAP_ADDR``    7     RW     tap window address, see section 2.2
-0x084    ``TAP_DATA``    32    RW     tap window data: bits 31:16 I, 15:0 Q
-=======  ==============  ====  =====  ==========================================================
+=======  =================  ====  ======  =========================================================================
+addr     name               bits  type    function
+=======  =================  ====  ======  =========================================================================
+0x000    ``ID``             32    RO      ``0x45514943``
+0x004    ``CTRL``           2     WO      bit 0 START, bit 1 STOP (commands, read as zero)
+0x008    ``STATUS``         6     RO/W1C  see section 2.1
+0x00C    ``POSITION``       16    RO      serving position of the next beat to be accepted
+0x010    ``START_POS``      16    RW      serving position of chip 0, even, 0 to 38398
+0x014    ``COMMIT``         4     RW      write arms a commit at slot 0 to 14, read gives the arm (bit 31) and slot
+0x020    ``STEP_EXP``       4     S       LMS step ``2^-STEP_EXP``
+0x024    ``PILOT_AMP``      11    S       pilot reference amplitude
+0x028    ``SRV_X_FRAME``    18    S       serving code x state at position 0
+0x02C    ``SRV_X_LOAD``     18    S       serving x state at the start or commit chip
+0x030    ``SRV_Y_LOAD``     18    S       serving y state at the start or commit chip
+0x034    ``NB_X_FRAME``     18    S       neighbor code x state at its position 0
+0x038    ``NB_X_LOAD``      18    S       neighbor x state at the start or commit chip
+0x03C    ``NB_Y_LOAD``      18    S       neighbor y state at the start or commit chip
+0x040    ``NB_POS``         16    S       neighbor position at the start or commit chip
+0x044    ``NB_MASK``        16    S       neighbor SF16 codes to decide, bit k for code k
+0x048    ``NB_BANK``        1     S       neighbor tap bank to use
+0x080    ``TAP_ADDR``       7     RW      tap window address, see section 2.2
+0x084    ``TAP_DATA``       32    RW      tap window data, I in bits 31:16 and Q in bits 15:0
+=======  =================  ====  ======  =========================================================================
 
 Shadow registers and ``START_POS`` reset to zero. Bit 0 of ``START_POS``
 is read as zero. Address bits 1:0 are ignored, register bits above a
