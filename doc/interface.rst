@@ -142,17 +142,30 @@ write to a shadow register while ``ARMED``                     SLVERR, nothing c
 write to ``COMMIT`` while ``ARMED``, or with slot above 14     SLVERR, nothing changes
 write of ``TAP_DATA`` to a neighbor bank in use while running  SLVERR, nothing changes
 ``CTRL`` START while running, STOP while stopped               OKAY, no effect
-``CTRL`` with START and STOP both set                          STOP, then START
-``START_POS`` above 38398 or ``NB_POS`` above 38399            SLVERR, nothing changes
+``CTRL`` with START and STOP both set                          STOP only
+``START_POS`` or ``NB_POS`` above 38399, ``COMMIT`` slot 15    SLVERR, nothing changes
 ``CTRL``, ``COMMIT`` or ``TAP_DATA`` while ``DP_IN_RESET``      SLVERR, nothing changes
 ``TAP_DATA`` access waiting when ``rst_n`` asserts             SLVERR, nothing changes
 read or write of an unmapped address                           SLVERR, read data zero
 equalizer tap written by the window and by the update          the window write lands after the update
 =============================================================  ===================================================
 
+The slave serves one request at a time. A write whose address or data
+arrived no later than a read is served first, and a channel takes its
+next request only after the previous response has been accepted.
+``CTRL`` and ``TAP_DATA`` answer only after the datapath has acted. A
+status event in the same cycle as a write-one-to-clear of its bit leaves
+the bit set. ``DP_IN_RESET`` follows the datapath reset and the tap clear
+through a two-flop synchronizer, about two ``ctl_clk`` cycles late.
+``COMMIT_DONE`` sets only for a commit taken since the current arm, so the
+done of a commit taken before a control reset is dropped.
+
 A neighbor bank is in use while running when it is the active bank of
 the matched filter or of the regeneration, which includes the old bank
-of a commit that is not yet done. Reads of a bank in use are served. ``ARMED`` clears when ``COMMIT_DONE`` sets.
+of a commit that is not yet done. Reads of a bank in use are served. The
+bank is checked once, when the write reaches the datapath, and a write
+that passed is served even if its bank comes into use while it waits for
+a port slot. ``ARMED`` clears when ``COMMIT_DONE`` sets.
 
 4 Start, stop and commits
 =========================

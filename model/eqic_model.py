@@ -510,7 +510,7 @@ class Eqic:
         if address == CTRL:
             if data & CTRL_STOP:
                 self.flush()
-            if data & CTRL_START and self.run is None:
+            elif data & CTRL_START and self.run is None:
                 self._start()
             return OKAY
 
