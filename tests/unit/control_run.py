@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# ============================================================================
+# control_run.py
+# Build and run the control register testbench in Verilator
+# ============================================================================
+
+import argparse
+import os
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+RTL = ROOT / "rtl"
+TESTS = ROOT / "tests" / "unit"
+PDK = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+CELLS = [PDK / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
+         PDK / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
+
+MODULES = ["axi_regs", "regs_crossing", "regs_synchronizer", "clock_gate", "reset_sync"]
+
+# Runs that must fail: a bad input for one of the RTL's own checks
+EXPECTED_FAILURES = [
+    ("+stray_ack", "regs_crossing.sv"),
+]
+
+VERILATOR_OPTIONS = ["--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                     "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD"]
+
+
+def run(command, folder):
+    result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Control register testbench")
+    parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "control_unit")
+    parser.add_argument("--threads", type=int, default=2)
+    arguments = parser.parse_args()
+
+    folder = arguments.build.resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = [TESTS / "control_tb.sv"] + [RTL / f"{module}.sv" for module in MODULES] + CELLS
+
+    # Build
+    command = ["verilator", "--binary", "-j", str(arguments.threads), *VERILATOR_OPTIONS,
+               "--top-module", "control_tb", "--Mdir", str(folder / "obj_dir"),
+               *map(str, sources)]
+    code, output = run(command, folder)
+    if code != 0:
+        print(output[-3000:])
+        print("FAIL build control_tb")
+        return 1
+    binary = folder / "obj_dir" / "Vcontrol_tb"
+    failures = 0
+
+    # Normal run
+    code, output = run([str(binary)], folder)
+    lines = [line for line in output.splitlines() if line.startswith(("FAIL", "control_tb", "["))]
+    passed = code == 0 and any(line.startswith("control_tb: PASS") for line in lines)
+    print(f"{'PASS' if passed else 'FAIL'} run control_tb")
+    for line in lines[:8]:
+        print(f"    {line}")
+    failures += not passed
+
+    # Bad inputs
+    for plusarg, message in EXPECTED_FAILURES:
+        code, output = run([str(binary), plusarg], folder)
+        caught = code != 0 and "Assertion failed" in output and message in output
+        print(f"{'PASS' if caught else 'FAIL'} run control_tb {plusarg} (must fail in {message})")
+        failures += not caught
+
+    print(f"{failures} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
