@@ -1,0 +1,100 @@
+// ============================================================================
+// sample_port.sv
+// Sample input port with joined fork to buffers and window
+// ============================================================================
+
+module sample_port (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         running,
+    input  logic         flush,
+    input  logic [63:0]  s_samp_data,
+    input  logic         s_samp_valid,
+    output logic         s_samp_ready,
+    output logic         raw_push,
+    output logic [63:0]  raw_data,
+    input  logic         raw_room,
+    output logic         pair_valid,
+    output logic [127:0] pair_data,
+    input  logic         pair_take
+);
+
+    logic [63:0] skid_head_q;
+    logic [63:0] skid_tail_q;
+    logic [1:0]  skid_count_q;
+    logic [63:0] pair_older_q;
+    logic [63:0] pair_newer_q;
+    logic [1:0]  pair_count_q;
+    logic        accept;
+    logic        head_valid;
+    logic        pair_room;
+    logic        fork_fire;
+
+    // Input handshake
+    assign s_samp_ready = running & ~flush & (skid_count_q != 2'd2);
+    assign accept = s_samp_valid & s_samp_ready;
+
+    // Joined fork: the head beat leaves only when both sides take it
+    assign head_valid = skid_count_q != 2'd0;
+    assign pair_room = pair_count_q != 2'd2;
+    assign fork_fire = head_valid & raw_room & pair_room & ~flush;
+    assign raw_push = fork_fire;
+    assign raw_data = skid_head_q;
+
+    // Skid register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_head_q <= '0;
+            skid_tail_q <= '0;
+            skid_count_q <= '0;
+        end else if (flush) begin
+            skid_count_q <= '0;
+        end else begin
+            if (fork_fire) begin
+                if (skid_count_q == 2'd2) begin
+                    skid_head_q <= skid_tail_q;
+                    if (accept) begin
+                        skid_tail_q <= s_samp_data;
+                    end
+                end else if (accept) begin
+                    skid_head_q <= s_samp_data;
+                end
+            end else if (accept) begin
+                if (skid_count_q == 2'd0) begin
+                    skid_head_q <= s_samp_data;
+                end else begin
+                    skid_tail_q <= s_samp_data;
+                end
+            end
+            skid_count_q <= skid_count_q + 2'(accept) - 2'(fork_fire);
+        end
+    end
+
+    // Pair staging for the window
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_older_q <= '0;
+            pair_newer_q <= '0;
+            pair_count_q <= '0;
+        end else if (flush) begin
+            pair_count_q <= '0;
+        end else if (pair_take) begin
+            pair_count_q <= '0;
+        end else if (fork_fire) begin
+            if (pair_count_q == 2'd0) begin
+                pair_older_q <= skid_head_q;
+            end else begin
+                pair_newer_q <= skid_head_q;
+            end
+            pair_count_q <= pair_count_q + 2'd1;
+        end
+    end
+
+    assign pair_valid = pair_count_q == 2'd2;
+    assign pair_data = {pair_older_q, pair_newer_q};
+
+    // Protocol checks
+    assert property (@(posedge clk) disable iff (!rst_n) !(pair_take && !pair_valid))
+        else $error("sample_port: pair taken before it is complete");
+
+endmodule
