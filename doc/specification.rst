@@ -253,11 +253,215 @@ regeneration, 32 taps (4 streams x 8), two chips  64
 ================================================  ==========
 
 At ``LANES`` lanes a frame takes ``ceil(320 / LANES)`` cycles: 64, 54
-or 46. The two lanes of a pair share one tap memory word and run in
-lockstep. The slot map is in section 3.1.
+or 46. Every unit of the pipeline works in the same frame on its own
+chip pair, so a frame advances the matched filter, the regeneration and
+the equalizer by two chips each. The schedule is static. It is built
+and checked by ``scripts/frame_schedule.py``, which writes the tables of
+``rtl/frame_schedule_pkg.sv`` for 5, 6 and 7 lanes.
 
-.. The slot map, lane tap shares and pipeline depths are filled in with
-   the RTL of the frame sequencer.
+3.1 Lane shares
+---------------
+
+Each lane holds a fixed share of the taps. The two lanes of a pair read
+one word of their tap memory together (bits 31:0 for the even lane, 63:32
+for the odd lane) and always run the same kind of operation, so a pair
+is scheduled as one unit. A neighbor tap serves both the matched filter
+(conjugated) and the regeneration, in separate reads because the two
+units may use different banks during a commit. The shares are given in
+the table below.
+
+=======  =====  =================  ================  ===========================
+lanes    pair   lanes of the pair  equalizer taps    neighbor taps per lane
+=======  =====  =================  ================  ===========================
+5        0      0, 1               12 each           4 of stream 0, 3 of stream 2
+5        1      2, 3               12 each           4 of stream 1, 3 of stream 3
+5        2      4                  16                2 of stream 2, 2 of stream 3
+6        0      0, 1               11 each           4 of stream 0, 1 of stream 3
+6        1      2, 3               11 each           4 of stream 1, 1 of stream 3
+6        2      4, 5               10 each           4 of stream 2, 2 of stream 3
+7        0 - 2  0 to 5             10 each           4 of stream 0, 1 or 2
+7        3      6                  4                 8 of stream 3
+=======  =====  =================  ================  ===========================
+
+Equalizer taps are dealt out in the order of their index ``16s + k``,
+lane 0 first. The neighbor taps of a stream go in delay order to the
+lanes that take that stream.
+
+Each tap memory holds the words listed in the table below. Word ``j`` of
+a region holds tap ``j`` of the lane's share in each half.
+
+=========  ===========================================
+words      content
+=========  ===========================================
+0 to 15    equalizer taps
+16 to 31   neighbor bank 0
+32 to 47   neighbor bank 1
+48 to 63   unused, cleared with the rest
+=========  ===========================================
+
+3.2 Slot map
+------------
+
+A slot is one lane operation. An equalizer filter slot of chip 2f reads
+its tap, and so does every first slot of a neighbor tap, whose second
+slot reuses it for the other chip. The update of a tap and the filter of
+chip 2f+1 share one read: the update comes first, and the updated tap is
+written five rows after the read. Reads of the update phase fall on
+every other row, so the writes take the rows between them. The slot map
+at six lanes is given in the table below (rows of a 54-cycle frame).
+
+========  ======================================  ==========================
+slots     pairs 0 and 1                           pair 2
+========  ======================================  ==========================
+0 - 9     equalizer chip 2f                       equalizer chip 2f
+10 - 11   equalizer chip 2f, then idle            matched filter
+12 - 17   matched filter (2 taps), stream 3       matched filter, stream 3
+18 - 19   update and chip 2f+1                    matched filter
+20 - 39   update and chip 2f+1                    update and chip 2f+1
+40 - 53   pair 0: stream 0, then matched filter;  matched filter, stream 2,
+          pair 1: matched filter, stream 1,       matched filter
+          matched filter
+========  ======================================  ==========================
+
+The updated taps are written in rows 23 to 43. The free port rows at six
+lanes are 11 to 21 (odd) and 45 to 53 (odd), with row 23 also free for
+pair 2.
+
+3.3 Pipeline
+------------
+
+The frame sequencer decodes one row per cycle and registers every
+control, so no decode path reaches the lanes. The offsets of one slot,
+counted from the cycle in which its row is decoded, are given in the
+table below.
+
+======  ===============================================================
+cycle   step
+======  ===============================================================
+0       row decoded, tap memory access registered
+1       tap memory access (the update write of row ``r - 5`` included)
+3       read data register valid, operand registers load
+4       multiply, product register loads
+5       accumulate, or round, add and saturate an updated tap
+6       a finished partial sum is collected from the lane's accumulator
+        by the lane reduction
+9       rounded unit output valid
+======  ===============================================================
+
+A lane keeps two accumulators, one for each chip of the pair. A finished
+partial sum stays in its accumulator for at least the cycle after its
+last accumulation, because the next group on that accumulator starts at
+least one slot later, and the lane reduction collects it in that cycle.
+The lane reduction sums all lanes of a collection with one registered
+adder tree and may add an output over several collections in one of two
+accumulators. At six lanes the collections fall in the rows
+given in the table below.
+
+==========  =================  =========================
+row         output             lanes
+==========  =================  =========================
+15, 16      y chip 2f          4, 5, then 0 to 3
+18 - 21     z, partial         4, 5, then 0 to 3
+22, 23      r stream 3         all
+25          z chip b, partial  4, 5
+45          y chip 2f+1        all
+46 - 49     z, partial         2, 3, then 4, 5
+52 - 57     r streams 0, 1, 2  0, 1, then 2, 3, then 4, 5
+58, 59      z                  all
+==========  =================  =========================
+
+The error of chip 2f is registered in row 20, one row before the first
+update operand loads. The window power is kept as a running sum: each
+frame adds the two chips that enter positions 14 and 15 and removes the
+two that left positions 0 and 1, one complex sample per cycle, so the
+normalized shift is ready in row 14.
+
+The frame sequencer counts the update loop, from the last product of
+chip 2f to the first tap write carrying its error, and asserts the limit
+of 14 cycles. The loop and the sustained rate at each lane count are
+given in the table below, as measured by the core scenario run of the
+unit tests (``tests/unit/core_run.py --chips 2000 --lanes N``, seed 1,
+input always valid, output always ready).
+
+=======  ============  ====================
+lanes    update loop   cycles per chip pair
+=======  ============  ====================
+5        8 cycles      63.85
+6        9 cycles      53.87
+7        10 cycles     45.89
+=======  ============  ====================
+
+The rate is a little below the frame length because the sample port
+takes a few beats ahead of the first frame.
+
+3.4 Windows and unit lags
+-------------------------
+
+The windows shift by two chips at the end of row 2 of every frame, after
+the last operand of the frame before has loaded. The unit lags are whole
+frames, as the table below gives for frame ``F`` (counted from 0 at the
+start).
+
+==================  ===============  ==================  =========================
+unit                first chip       lag                 window
+==================  ===============  ==================  =========================
+matched filter      2F - 8           4 frames, 8 chips   raw, 2F - 8 to 2F + 1
+regeneration        2F - 28          14 frames           chips c, 2F - 35 to 2F - 27
+equalizer           2F - 40          20 frames           cancelled, 2F - 47 to 2F - 31
+==================  ===============  ==================  =========================
+
+The raw window holds one chip more than the matched filter spans,
+because a beat pair enters as chips 2F and 2F + 1 while the filter pair
+starts on an even chip. The windows take zeros for chips before chip 0,
+and a unit whose chips are still negative runs on them with its results
+dropped. The windows are not cleared between runs, because each unit
+starts only after its window has been filled again. The running window
+power restarts from zero at frame 10, when the cancelled window holds
+only zeros.
+
+A frame starts when all of the following hold:
+
+* the sample port holds the next beat pair;
+* the regeneration stage holds two chips from the despreader, once the
+  regeneration is active;
+* the cancelled stage holds two chips from the cancelled buffers, four
+  frames before the equalizer is active;
+* the neighbor and serving output queues (four entries each) have room
+  for the two chips that the frame will add;
+* no tap-window access is in progress while the sequencer is idle.
+
+The raw chip buffers delay the raw samples from the port to the cancel
+unit, which runs after the last regenerated sample of a frame. The
+cancelled buffers hand the cancelled chips to the cancelled window.
+
+3.5 Commits, stop and the tap window
+------------------------------------
+
+A commit is taken at the input and switches each unit at the frame whose
+first chip is the commit chip ``2 fc``. The switching frames are given
+in the table below.
+
+=========================================  ==============
+step                                       frame
+=========================================  ==============
+neighbor generator loaded, block closed    fc + 3, row 1
+matched filter bank, mask, x frame         fc + 4
+regeneration bank, commit done             fc + 14
+serving generator loaded                   fc + 19, row 1
+pilot, step, serving x frame               fc + 20
+=========================================  ==============
+
+STOP ends acceptance at once, lets the running frame finish with its tap
+writes, and flushes the pipeline 24 cycles after the last row. A START
+that arrives during that time is held until the flush. The number of
+updates before a STOP therefore depends on how many frames had started.
+
+A tap-window access uses a row that no lane access takes. A half-word
+write is a read-modify-write of the pair's word, because the bit masks
+of the macro are tied. An equalizer tap is accessed only in rows after
+the frame's last update write that leave room for the write-back (rows
+45, 47 and 49 at six lanes). After a datapath reset the tap memories are
+cleared in 64 cycles, one word of all memories per cycle.
 
 4 Interfaces
 ============

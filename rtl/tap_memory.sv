@@ -1,0 +1,62 @@
+// ============================================================================
+// tap_memory.sv
+// Tap memory of one lane pair with registered read data
+// ============================================================================
+
+module tap_memory (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_mode,
+
+    input  logic        lane_enable,
+    input  logic        lane_write,
+    input  logic [5:0]  lane_address,
+    input  logic [63:0] lane_write_data,
+
+    input  logic        service_enable,
+    input  logic        service_write,
+    input  logic [5:0]  service_address,
+    input  logic [63:0] service_write_data,
+
+    output logic [63:0] read_data
+);
+
+    logic        enable;
+    logic        write;
+    logic [5:0]  address;
+    logic [63:0] write_data;
+    logic [63:0] macro_data;
+    logic [63:0] read_data_q;
+
+    // Lane accesses and service accesses are scheduled into distinct cycles
+    assign enable = lane_enable | service_enable;
+    assign write = lane_enable ? lane_write : service_write;
+    assign address = lane_enable ? lane_address : service_address;
+    assign write_data = lane_enable ? lane_write_data : service_write_data;
+
+    sram_1p_64x64 u_sram_1p (
+        .clk        (clk),
+        .scan_mode  (scan_mode),
+        .enable     (enable),
+        .write      (write),
+        .addr       (address),
+        .write_data (write_data),
+        .read_data  (macro_data)
+    );
+
+    // The macro output goes straight into the read data register, which
+    // loads every cycle. Its users take it two cycles after their own access.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data_q <= '0;
+        end else begin
+            read_data_q <= macro_data;
+        end
+    end
+
+    assign read_data = read_data_q;
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(lane_enable && service_enable))
+        else $error("two accesses to one tap memory in a cycle");
+
+endmodule

@@ -1,0 +1,296 @@
+// ============================================================================
+// core_eqic_tb.sv
+// Top-level run of one model scenario with internal traces
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module core_eqic_tb;
+
+    `include "core_eqic_counts.svh"
+
+    localparam real CLK_HALF = 3.635;
+
+    // ========================================================================
+    // Clocks and resets
+    // ========================================================================
+
+    logic clk = 1'b0;
+    logic ctl_clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic ctl_rst_n = 1'b0;
+    int   cycle = 0;
+
+    // Both clocks change in one process, so that ctl_clk rises in the same
+    // step as every other rise of clk
+    initial begin
+        forever begin
+            #(CLK_HALF);
+            clk = ~clk;
+            if (clk) begin
+                ctl_clk = ~ctl_clk;
+                cycle++;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Device
+    // ========================================================================
+
+    logic [63:0] s_samp_data = '0;
+    logic        s_samp_valid = 1'b0;
+    logic        s_samp_ready;
+    logic [9:0]  m_sym_i;
+    logic [9:0]  m_sym_q;
+    logic [3:0]  m_sym_code;
+    logic        m_sym_valid;
+    logic        m_sym_ready;
+    logic [11:0] awaddr;
+    logic        awvalid;
+    logic        awready;
+    logic [31:0] wdata;
+    logic        wvalid;
+    logic        wready;
+    logic [1:0]  bresp;
+    logic        bvalid;
+    logic        bready;
+    logic [11:0] araddr;
+    logic        arvalid;
+    logic        arready;
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+    logic        rvalid;
+    logic        rready;
+    logic [7:0]  scan_out;
+
+    eqic #(
+        .LANES (LANES)
+    ) u_eqic (
+        .clk           (clk),
+        .ctl_clk       (ctl_clk),
+        .rst_n         (rst_n),
+        .ctl_rst_n     (ctl_rst_n),
+        .s_samp_data   (s_samp_data),
+        .s_samp_valid  (s_samp_valid),
+        .s_samp_ready  (s_samp_ready),
+        .m_sym_i       (m_sym_i),
+        .m_sym_q       (m_sym_q),
+        .m_sym_code    (m_sym_code),
+        .m_sym_valid   (m_sym_valid),
+        .m_sym_ready   (m_sym_ready),
+        .s_axi_awaddr  (awaddr),
+        .s_axi_awvalid (awvalid),
+        .s_axi_awready (awready),
+        .s_axi_wdata   (wdata),
+        .s_axi_wstrb   (4'hf),
+        .s_axi_wvalid  (wvalid),
+        .s_axi_wready  (wready),
+        .s_axi_bresp   (bresp),
+        .s_axi_bvalid  (bvalid),
+        .s_axi_bready  (bready),
+        .s_axi_araddr  (araddr),
+        .s_axi_arvalid (arvalid),
+        .s_axi_arready (arready),
+        .s_axi_rdata   (rdata),
+        .s_axi_rresp   (rresp),
+        .s_axi_rvalid  (rvalid),
+        .s_axi_rready  (rready),
+        .scan_en       (1'b0),
+        .scan_mode     (1'b0),
+        .scan_in       (8'd0),
+        .scan_out      (scan_out)
+    );
+
+    // ========================================================================
+    // Stimulus
+    // ========================================================================
+
+    logic [63:0] beats [BEATS];
+    int          beat_index = 0;
+    int          beat_limit = 0;
+    int          symbols = 0;
+    int          errors = 0;
+    int          trace_file;
+    int          first_beat_cycle = -1;
+    int          last_beat_cycle = 0;
+    int          commands_done = 0;
+    int          loop_cycles = 0;
+    logic        finished = 1'b0;
+
+    // Inputs change after a falling ctl_clk edge, and ready is sampled there
+    task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+        logic address_done;
+        logic data_done;
+        @(negedge ctl_clk);
+        awaddr = address;
+        awvalid = 1'b1;
+        wdata = data;
+        wvalid = 1'b1;
+        bready = 1'b1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        while (!(address_done && data_done)) begin
+            address_done = address_done || awready;
+            data_done = data_done || wready;
+            @(negedge ctl_clk);
+            if (address_done) awvalid = 1'b0;
+            if (data_done) wvalid = 1'b0;
+        end
+        while (!bvalid) @(negedge ctl_clk);
+        if (bresp != 2'd0) begin
+            $display("write 0x%03x refused", address);
+            errors++;
+        end
+        @(negedge ctl_clk);
+        bready = 1'b0;
+    endtask
+
+    task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+        @(negedge ctl_clk);
+        araddr = address;
+        arvalid = 1'b1;
+        while (!arready) @(negedge ctl_clk);
+        @(negedge ctl_clk);
+        arvalid = 1'b0;
+        while (!rvalid) @(negedge ctl_clk);
+        data = rdata;
+        if (rresp != 2'd0) begin
+            $display("read 0x%03x refused", address);
+            errors++;
+        end
+        @(negedge ctl_clk);
+    endtask
+
+    // Commands: 0 address data is a register write, 1 count lets that many
+    // beats through and waits for them, 2 count waits that many cycles, 3
+    // count holds the datapath reset for that many cycles in mid-traffic, 4
+    // address reads a register, 5 count lets beats through without waiting
+    initial begin
+        int command_file;
+        int kind;
+        int first;
+        int second;
+        awaddr = '0;
+        awvalid = 1'b0;
+        wdata = '0;
+        wvalid = 1'b0;
+        bready = 1'b0;
+        araddr = '0;
+        arvalid = 1'b0;
+        rready = 1'b1;
+        m_sym_ready = 1'b1;
+        $readmemh("beats.hex", beats);
+        trace_file = $fopen("trace.txt", "w");
+        command_file = $fopen("commands.txt", "r");
+
+        repeat (8) @(posedge clk);
+        rst_n = 1'b1;
+        ctl_rst_n = 1'b1;
+        repeat (120) @(posedge clk);
+
+        while ($fscanf(command_file, "%d %h %h", kind, first, second) == 3) begin
+            if (kind == 0) begin
+                axi_write(12'(first), 32'(second));
+            end else if (kind == 1) begin
+                beat_limit = beat_limit + second;
+                wait (beat_index == beat_limit);
+            end else if (kind == 5) begin
+                beat_limit = beat_limit + second;
+            end else if (kind == 4) begin
+                logic [31:0] data;
+                axi_read(12'(first), data);
+                $fdisplay(trace_file, "read %0d %0d", first, data);
+            end else if (kind == 2) begin
+                repeat (second) @(posedge clk);
+            end else begin
+                beat_limit = beat_index;
+                @(negedge clk);
+                rst_n = 1'b0;
+                repeat (second) @(negedge clk);
+                rst_n = 1'b1;
+                repeat (100) @(negedge clk);
+            end
+            commands_done++;
+        end
+        repeat (4000) @(posedge clk);
+        finished = 1'b1;
+    end
+
+    // Beats back to back, as fast as the port takes them
+    always @(posedge clk) begin
+        if (s_samp_valid && s_samp_ready) begin
+            if (first_beat_cycle < 0) begin
+                first_beat_cycle = cycle;
+            end
+            last_beat_cycle = cycle;
+            beat_index = beat_index + 1;
+        end
+        if (beat_index < beat_limit) begin
+            s_samp_valid <= 1'b1;
+            s_samp_data <= beats[beat_index];
+        end else begin
+            s_samp_valid <= 1'b0;
+        end
+    end
+
+    // ========================================================================
+    // Results
+    // ========================================================================
+
+    always @(posedge clk) begin
+        if (u_eqic.start_run) begin
+            $fdisplay(trace_file, "run");
+        end
+        if (m_sym_valid && m_sym_ready) begin
+            $fdisplay(trace_file, "symbol %0d %0d %0d", m_sym_code, $signed(m_sym_i), $signed(m_sym_q));
+            symbols++;
+        end
+        if (u_eqic.result_valid) begin
+            $fdisplay(trace_file, "%0d %0d %0d %0d %0d", u_eqic.result_kind, u_eqic.result_stream,
+                      u_eqic.result_chip_b, $signed(u_eqic.result[23:12]), $signed(u_eqic.result[11:0]));
+        end
+        if (u_eqic.commit_taken || u_eqic.commit_done || u_eqic.boundary_missed) begin
+            $display("cycle %0d: commit taken %0d done %0d boundary missed %0d, frame %0d", cycle,
+                     u_eqic.commit_taken, u_eqic.commit_done, u_eqic.boundary_missed, u_eqic.frame_q);
+        end
+        if (u_eqic.u_frame_sequencer.loop_running_q && u_eqic.u_frame_sequencer.loop_write
+            && loop_cycles == 0) begin
+            loop_cycles = u_eqic.u_frame_sequencer.loop_count_q;
+            $display("update loop %0d cycles", loop_cycles);
+        end
+        if (u_eqic.u_lms_error.y_valid) begin
+            $fdisplay(trace_file, "errorin %0d %0d %0d %0d", u_eqic.error_code_zi_q, u_eqic.error_code_zq_q,
+                      u_eqic.pilot_amp_q, u_eqic.step_exp_q);
+        end
+        if (u_eqic.u_lms_error.power_done_q && u_eqic.frame_equalizer_q) begin
+            $fdisplay(trace_file, "power %0d", u_eqic.u_lms_error.power_q);
+        end
+    end
+
+    initial begin
+        wait (finished);
+        $display("beats %0d symbols %0d pair_cycles %0.2f", beat_index, symbols,
+                 2.0 * (last_beat_cycle - first_beat_cycle) / (beat_index - 1));
+        $fclose(trace_file);
+        if (errors != 0) begin
+            $error("%0d register writes refused", errors);
+        end
+        $finish;
+    end
+
+    initial begin
+        forever begin
+            #(200us);
+            $display("progress: commands %0d beats %0d symbols %0d running %0d frames %0d",
+                     commands_done, beat_index, symbols, u_eqic.running_q, u_eqic.frame_q);
+        end
+    end
+
+    initial begin
+        #(2ms);
+        $error("time-out");
+        $finish;
+    end
+
+endmodule
