@@ -121,6 +121,7 @@ module eqic
     logic [31:0] tap_rdata;
     logic        running_q;
     logic [15:0] position_q;
+    logic [15:0] port_position_q;
 
     axi_regs u_axi_regs (
         .ctl_clk         (ctl_clk),
@@ -163,7 +164,7 @@ module eqic
         .commit_slot     (commit_slot),
         .running         (running_q),
         .dp_busy         (dp_busy),
-        .position        (position_q),
+        .position        (port_position_q),
         .commit_taken    (commit_taken),
         .commit_done     (commit_done),
         .boundary_missed (boundary_missed),
@@ -345,6 +346,18 @@ module eqic
             end else begin
                 slot_chip_q <= slot_chip_q + 12'd1;
             end
+        end
+    end
+
+    // Position of the next beat at the port, for the register file. The
+    // skid register can hold beats that the chip count has not yet seen.
+    always_ff @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            port_position_q <= '0;
+        end else if (start_run) begin
+            port_position_q <= start_pos;
+        end else if (s_samp_valid && s_samp_ready) begin
+            port_position_q <= port_position_q == LAST_POSITION ? 16'd0 : port_position_q + 16'd1;
         end
     end
 
