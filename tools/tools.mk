@@ -1,0 +1,43 @@
+#==============================================================================
+# tools.mk : EQIC tool commands for the Makefile
+#==============================================================================
+
+SYNTH_TOOL  := gatesyn
+PNR_TOOL    := $(shell command -v laypnr)
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+
+# The layout tool stands in for OpenROAD in the flow and in the own scripts
+PNR_RUN     := $(PNR_TOOL) -exit -no_init
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+$(SYNTH_DIR)/eqic.v: tools/synth.tcl $(RTL) constraints/func.sdc constraints/common.sdc
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log || true
+
+#------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+#------------------------------------------------------------------------------
+EQUIV_DIR = $(BUILD)/equiv
+
+# An x in the RTL (an index past the end of an array, say) lets any value of
+# the netlist pass there. The findings of the reference name each such place
+# and are printed, and only then is the job told so.
+equiv: $(BUILD)/placed.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top eqic $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) \
+		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 flow/drop_port.py scan_out $(BUILD)/placed.v $(EQUIV_DIR)/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	golden_x=free; \
+	if grep -E "^(x|undriven|full_case|parallel_case)[[:space:]]" $(EQUIV_DIR)/ref.found; then golden_x=dont_care; fi; \
+	sed -e 's|@LIBS@|$(SLOW_LIBS_YAML)|' -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+		status=$$?; grep "Verdict" equiv.log; exit $$status
