@@ -1,0 +1,127 @@
+#==============================================================================
+# Makefile : EQIC build stages
+#==============================================================================
+
+RTL        ?= $(sort $(wildcard rtl/*.sv))
+BUILD      := build/flow
+SYNTH_DIR  := $(BUILD)/synth
+RESULTS    := $(BUILD)/results/ihp-sg13g2/eqic/base
+LOGS       := $(BUILD)/logs/ihp-sg13g2/eqic/base
+REPORTS    := $(BUILD)/reports/ihp-sg13g2/eqic/base
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                $(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+comma := ,
+SLOW_LIBS_YAML = $(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
+
+all: ci-flow
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+synth: $(SYNTH_DIR)/cell_count.txt
+	cat $(SYNTH_DIR)/cell_count.txt
+
+$(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/eqic.v flow/count_cells.py
+	python3 flow/count_cells.py $(SYNTH_DIR)/eqic.v > $@
+
+#------------------------------------------------------------------------------
+# Layout through global placement
+#------------------------------------------------------------------------------
+# The flow starts from the synthesized netlist. Naming the netlist and its SDC
+# with -o keeps the flow from rebuilding them.
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+         OPENROAD_EXE=$(PNR_TOOL) \
+         -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+# Any change of the layout scripts or constraints restarts the layout
+LAYOUT_SCRIPTS = flow/config.mk flow/tracks.tcl flow/post_floorplan.tcl flow/scan_swap.tcl \
+                 flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/fastroute.tcl flow/slices.tcl \
+                 flow/post_global_place.tcl flow/scan_stitch.tcl
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/eqic.v $(wildcard constraints/*.sdc) $(LAYOUT_SCRIPTS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
+	cp $(SYNTH_DIR)/eqic.v $(RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(LAYOUT) $(CURDIR)/$(RESULTS)/2_floorplan.odb
+
+place: floorplan
+	$(LAYOUT) $(CURDIR)/$(RESULTS)/3_place.odb
+
+# A DEF and a netlist of every stage, for tools that read no database of
+# the layout tool
+STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+         3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+defs: place
+	for stage in $(STAGES); do \
+		LAYOUT_STAGE=$(RESULTS)/$$stage $(PNR_RUN) flow/write_def.tcl > $(LOGS)/def_$$stage.log 2>&1 \
+			|| { tail $(LOGS)/def_$$stage.log; exit 1; }; \
+	done
+	cp $(RESULTS)/3_5_place_dp.v $(BUILD)/placed.v
+
+$(BUILD)/placed.v: defs
+
+#------------------------------------------------------------------------------
+# Checks of the placed design
+#------------------------------------------------------------------------------
+PLACED  := $(RESULTS)/3_5_place_dp
+CHECKS  := $(BUILD)/checks
+
+timing: defs
+	mkdir -p $(CHECKS)
+	for mode in func shift; do \
+		LAYOUT_STAGE=$(PLACED) CHECK_MODE=$$mode REPORT_DIR=$(CHECKS) \
+			$(PNR_RUN) flow/report_placed.tcl > $(CHECKS)/check_$$mode.log 2>&1; \
+		status=$$?; grep "^check:" $(CHECKS)/check_$$mode.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+check-floorplan: defs $(SYNTH_DIR)/cell_count.txt
+	python3 flow/check_floorplan.py --def $(PLACED).def --config flow/config.mk \
+		--cells $(SYNTH_DIR)/cell_count.txt
+
+# Global route of the placed design, for its overflow
+congestion: defs
+	mkdir -p $(CHECKS)
+	LAYOUT_STAGE=$(PLACED) REPORT_DIR=$(CHECKS) $(PNR_RUN) flow/route_estimate.tcl > $(CHECKS)/route_estimate.log 2>&1 \
+		|| { tail $(CHECKS)/route_estimate.log; exit 1; }
+
+# The floorplan check must fail on a copy with two pins swapped and a
+# macro turned over
+check-floorplan-bad: defs $(SYNTH_DIR)/cell_count.txt
+	python3 flow/bad_floorplan.py $(PLACED).def $(CHECKS)/bad_floorplan.def
+	if python3 flow/check_floorplan.py --def $(CHECKS)/bad_floorplan.def --config flow/config.mk \
+		--cells $(SYNTH_DIR)/cell_count.txt > $(CHECKS)/bad_floorplan.log; then \
+		echo "the floorplan check passed a broken floorplan"; exit 1; fi
+	grep -q "FAIL  north pins in receive spine order" $(CHECKS)/bad_floorplan.log
+	grep -q "FAIL  g_tap\[2\].u_tap_memory orientation" $(CHECKS)/bad_floorplan.log
+	echo "the floorplan check caught both faults"
+
+check-slices: defs
+	python3 flow/check_slices.py $(RESULTS)/slices.tsv $(PLACED).def
+
+early: defs
+	signoff run signoff/eqic.toml --early $(PLACED).def
+
+picture: defs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(BUILD)/placed.png \
+		openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+
+ci-flow: synth timing check-floorplan check-floorplan-bad check-slices congestion early equiv
+
+test:
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,66 @@
+#==============================================================================
+# config.mk : EQIC layout flow settings
+#==============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS         = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+#------------------------------------------------------------------------------
+# Design and platform
+#------------------------------------------------------------------------------
+export DESIGN_NAME      = eqic
+export DESIGN_NICKNAME  = eqic
+export PLATFORM         = ihp-sg13g2
+export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE         = $(PROJECT_DIR)/constraints/flow.sdc
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS              = slow fast
+
+export NUM_CORES                    = 8
+export OR_SEED                      = 1
+export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+export SKIP_REPORT_METRICS          = 1
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+# Cells and macros over core, long side north
+export CORE_UTILIZATION   = 54
+export CORE_ASPECT_RATIO  = 0.625
+export CORE_MARGIN        = 10
+
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+# Keep-outs come from the macro script, which leaves the pin edges open
+export MACRO_PLACE_HALO     = 0 0
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# Tie cells stay where synthesis put them, and the flow does not strip the
+# buffers of synthesis ahead of its own repair.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export REMOVE_ABC_BUFFERS     = 0
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.70
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The flow's seed does not reach the placer, so its own seed is pinned here
+export GLOBAL_PLACEMENT_ARGS  = -random_seed 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/slices.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl

@@ -1,0 +1,8 @@
+#==============================================================================
+# post_global_place.tcl : EQIC global placement hook
+#==============================================================================
+
+# The slice flops stay FIRM, so that legalization and the wire-length passes
+# of detailed placement leave them in their slots. Without that they
+# drifted up to six rows in the first trial.
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,0 +1,14 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+place-01,d64092e,placed,-2.256,-618.327,-0.601,405,,1099158
+place-01-plain-gpl,d64092e,placed,-4.527,-2210.791,-0.609,54586,,1126670
+place-01-spine-035,d64092e,placed,-2.569,-647.624,-0.610,727,,1100179
+place-01-free-slices,d64092e,placed,-2.212,-578.339,-0.610,,,1098944
+place-02-density-055,d64092e,placed,-3.491,-1393.667,-0.601,10752,,1114439
+place-02-density-066,d64092e,placed,-1.633,-194.592,-0.490,2230,,1098566
+place-02-density-075,d64092e,placed,-1.838,-279.432,-0.615,435,,1097772
+place-02-density-062-seed-2,d64092e,placed,-1.163,-44.498,-0.584,273,,1094604
+place-02-density-062-seed-3,d64092e,placed,-4.407,-938.657,-0.607,397,,1096856
+place-02-density-070-seed-2,d64092e,placed,-0.575,-12.561,-0.626,581,,1096304
+place-02-density-070-seed-3,d64092e,placed,-1.453,-166.634,-0.606,362,,1093092
+place-02,d64092e,placed,-0.303,-7.110,-0.613,862,,1101602
+place-03,34e6206,placed,-1.630,-171.233,-0.557,913,,997481
