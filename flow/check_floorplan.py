@@ -279,7 +279,7 @@ def main():
                      f"scan chain {chain}: {len(flops)} flops from scan_in to scan_out on {', '.join(sorted(str(c) for c in clocks))}")
         if chain < CLK_CHAINS:
             lengths.append(len(flops))
-        synchronizers = [flop for flop in flops if flop.startswith("u_reset_sync_") or ".u_sync_" in flop]
+        synchronizers = [flop for flop in flops if "u_reset_sync_" in flop or ".u_sync_" in flop]
         if synchronizers:
             report.check(False, f"scan chain {chain} runs through synchronizer {synchronizers[0]}")
     report.check(seen == scan_flops, f"every scan flop in one chain ({len(seen)} of {len(scan_flops)})")

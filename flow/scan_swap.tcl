@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_twin $master_name]} continue
     set name [$inst getName]
-    if {[string match {u_reset_sync_*} $name] || [string match {*.u_sync_*} $name]} {
+    if {[string match {*u_reset_sync_*} $name] || [string match {*.u_sync_*} $name]} {
         incr kept
         continue
     }

@@ -930,9 +930,18 @@ module eqic
     assign power_restart = flush_q || (frame_go && age_q == 5'(POWER_RESTART));
     assign pair_take = at_row_2;
 
+    logic window_rst_n;
+
+    reset_sync u_reset_sync_window (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (window_rst_n)
+    );
+
     sample_window u_sample_window (
         .clk           (clk),
-        .rst_n         (dp_rst_n),
+        .rst_n         (window_rst_n),
         .scan_en       (scan_en),
         .shift         (window_shift),
         .cancel_pair   (frame_cancel_q ? {cancel_stage_q[0], cancel_stage_q[1]} : 128'd0),
@@ -1028,11 +1037,23 @@ module eqic
             end
         end
 
+        // Each lane releases from its own synchronizer, placed beside it, to
+        // keep the reset release path short; every region leaves reset
+        // within one cycle of the others, long before the taps are cleared.
+        logic lane_rst_n;
+
+        reset_sync u_reset_sync_lane (
+            .clk       (clk),
+            .rst_n_in  (rst_n),
+            .scan_mode (scan_mode),
+            .rst_n_out (lane_rst_n)
+        );
+
         lane #(
             .CANDIDATES (CANDIDATES)
         ) u_lane (
             .clk         (clk),
-            .rst_n       (dp_rst_n),
+            .rst_n       (lane_rst_n),
             .scan_en     (scan_en),
             .op_valid    (op_valid[lane]),
             .op_read     (op_read[lane]),
@@ -1114,11 +1135,20 @@ module eqic
     logic        result_chip_b;
     logic [23:0] result;
 
+    logic reduce_rst_n;
+
+    reset_sync u_reset_sync_reduce (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (reduce_rst_n)
+    );
+
     lane_reduce #(
         .LANES (LANES)
     ) u_lane_reduce (
         .clk               (clk),
-        .rst_n             (dp_rst_n),
+        .rst_n             (reduce_rst_n),
         .accums            (accums),
         .collect           (collect),
         .collect_matched   (collect_matched),
@@ -1224,9 +1254,18 @@ module eqic
     assign nb_head = nb_attr_q[nb_attr_read_q];
     assign srv_head = srv_attr_q[srv_attr_read_q];
 
+    logic despreader_rst_n;
+
+    reset_sync u_reset_sync_despreader (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (despreader_rst_n)
+    );
+
     despreader u_despreader (
         .clk         (clk),
-        .rst_n       (dp_rst_n),
+        .rst_n       (despreader_rst_n),
         .scan_en     (scan_en),
         .flush       (flush_q),
         .nb_valid    (nb_valid),
