@@ -7,6 +7,9 @@ PNR_TOOL    := $(shell command -v laypnr)
 SIM_TOOL    := poppy
 EQUIV_TOOL  := eqcheck
 
+# Four-state simulation command for the project's scripts
+export FOUR_STATE_SIM := $(SIM_TOOL) sim
+
 # The layout tool stands in for OpenROAD in the flow and in the own scripts
 PNR_RUN     := $(PNR_TOOL) -exit -no_init
 
