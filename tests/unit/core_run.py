@@ -412,12 +412,17 @@ def run_top(arguments):
         commands = plain_commands(case)
     runs = write_vectors(folder, arguments.lanes, case, commands)
     sources = [TESTS / "core_eqic_tb.sv"] + [RTL / f"{name}.sv" for name in SOURCES]
-    if arguments.simulator == "poppy":
-        # Four-state run of the same bench
+    if arguments.simulator == "four-state":
+        # Four-state run of the same bench, with the simulator command that
+        # the tool include exports
+        simulator = os.environ.get("FOUR_STATE_SIM", "").split()
+        if not simulator:
+            print("FAIL four-state run: FOUR_STATE_SIM is not set (make exports it)")
+            return 1
         options = [f"-I{folder}", "-DFUNCTIONAL", *map(str, sources)]
         for model in MODELS:
             options += ["-v", str(model)]
-        code, output = run(["poppy", "sim", *options, "--top", "core_eqic_tb",
+        code, output = run([*simulator, *options, "--top", "core_eqic_tb",
                             "--seed", str(arguments.seed)], folder)
     else:
         command = ["verilator", "--binary", "-j", str(arguments.threads), *VERILATOR_OPTIONS,
@@ -466,7 +471,7 @@ def main():
     parser.add_argument("--chips", type=int, default=2000)
     parser.add_argument("--start-pos", type=int, default=0)
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
+    parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
     parser.add_argument("--case", choices=("plain", "commit", "stop", "reset"), default="plain")
     parser.add_argument("bench", nargs="?", default="eqic")
     arguments = parser.parse_args()
