@@ -8,7 +8,8 @@ SIM_TOOL    := poppy
 EQUIV_TOOL  := eqcheck
 
 # Four-state simulation command for the project's scripts
-export FOUR_STATE_SIM := $(SIM_TOOL) sim
+SIM_RUN               := $(SIM_TOOL) sim
+export FOUR_STATE_SIM := $(SIM_RUN)
 
 # The layout tool stands in for OpenROAD in the flow and in the own scripts
 PNR_RUN     := $(PNR_TOOL) -exit -no_init
