@@ -3,7 +3,7 @@
 #==============================================================================
 
 RTL        ?= $(sort $(wildcard rtl/*.sv))
-BUILD      := build/flow
+BUILD      ?= build/flow
 SYNTH_DIR  := $(BUILD)/synth
 RESULTS    := $(BUILD)/results/ihp-sg13g2/eqic/base
 LOGS       := $(BUILD)/logs/ihp-sg13g2/eqic/base
@@ -18,8 +18,9 @@ comma := ,
 SLOW_LIBS_YAML = $(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
 include tools/tools.mk
+include checks/checks.mk
 
-.PHONY: all synth floorplan place defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
+.PHONY: all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
 
 all: ci-flow
 
@@ -45,7 +46,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Any change of the layout scripts or constraints restarts the layout
 LAYOUT_SCRIPTS = flow/config.mk flow/tracks.tcl flow/post_floorplan.tcl flow/scan_swap.tcl \
                  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/fastroute.tcl flow/slices.tcl \
-                 flow/post_global_place.tcl flow/scan_stitch.tcl
+                 flow/post_global_place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/eqic.v $(wildcard constraints/*.sdc) $(LAYOUT_SCRIPTS)
 	mkdir -p $(RESULTS)
@@ -58,6 +59,76 @@ floorplan: $(RESULTS)/1_2_yosys.v
 
 place: floorplan
 	$(LAYOUT) $(CURDIR)/$(RESULTS)/3_place.odb
+
+#------------------------------------------------------------------------------
+# Clock tree, routing and the final layout
+#------------------------------------------------------------------------------
+# Each stage starts from the database of the one before. A stage whose
+# scripts changed is run again with redo-STAGE (redo-cts, redo-grt,
+# redo-route, redo-final), which leaves the earlier stages as they are.
+cts: place
+	$(LAYOUT) $(CURDIR)/$(RESULTS)/4_cts.odb
+
+grt: cts
+	$(LAYOUT) $(CURDIR)/$(RESULTS)/5_1_grt.odb
+
+route: grt
+	$(LAYOUT) $(CURDIR)/$(RESULTS)/5_route.odb
+
+final: route
+	$(LAYOUT) finish
+
+redo-cts redo-grt redo-route redo-final: redo-%:
+	$(LAYOUT) do-$*
+
+#------------------------------------------------------------------------------
+# ECO on the routed database
+#------------------------------------------------------------------------------
+# The ECO script repairs the last setup, hold, slew and antenna misses of
+# the routed design into a flow variant of its own, from which the final
+# reports and the GDS are written as for the base layout.
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/eqic/eco
+ECO_LAYOUT   = $(LAYOUT) FLOW_VARIANT=eco EQIC_ECO_SOURCE=$(CURDIR)/$(RESULTS)
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/ihp-sg13g2/eqic/eco $(BUILD)/reports/ihp-sg13g2/eqic/eco
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_LAYOUT) do-6_report do-gds
+
+$(RESULTS)/6_final.gds:
+	$(MAKE) final
+
+#------------------------------------------------------------------------------
+# Hand-off views
+#------------------------------------------------------------------------------
+# Each timing view is written in a session of its own corner, so that no
+# view takes the clock-to-output delays of the other.
+HANDOFF := $(BUILD)/handoff
+
+handoff: eco
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eqic.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/eqic.v
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
+	python3 flow/pin_file.py $(ECO_RESULTS)/6_final.def $(HANDOFF)/eqic.pins
+	for view in layout slow fast; do \
+		FINAL_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$$view \
+			$(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF)/views_$$view.log 2>&1 \
+			|| { tail $(HANDOFF)/views_$$view.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
+
+#------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+# Every stage from synthesis to the GDS of the ECO, then the whole
+# sign-off run on it
+signoff: eco
+	signoff run signoff/eqic.toml -D build=$(BUILD) -D variant=eco
 
 # A DEF and a netlist of every stage, for tools that read no database of
 # the layout tool
