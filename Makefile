@@ -20,6 +20,7 @@ SLOW_LIBS_YAML = $(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 include tools/tools.mk
 include checks/checks.mk
 
+.PHONY: test test-model test-units test-signoff
 .PHONY: all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
 
 all: ci-flow
@@ -192,7 +193,24 @@ picture: defs
 
 ci-flow: synth timing check-floorplan check-floorplan-bad check-slices congestion early equiv
 
-test:
+test: test-model test-units test-signoff ci-flow
+
+# Model and schedule tables
+test-model:
+	python3 -m pytest tests/model -q
+	python3 scripts/frame_schedule.py --check
+
+# Unit testbenches of the RTL
+test-units:
+	python3 tests/unit/control_run.py --build build/unit/control --threads 4
+	python3 tests/unit/stream_run.py --build build/unit/stream --threads 4
+	python3 tests/unit/core_run.py --build build/unit/core --threads 4 all
+
+# Sign-off checks that need only the sources
+SIGNOFF_CI_OUT := build/signoff-ci
+
+test-signoff:
+	signoff run signoff/eqic.toml -j 12 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT)
 
 clean-flow:
 	rm -rf $(BUILD)
