@@ -1,0 +1,1332 @@
+// ============================================================================
+// eqic_tb.sv
+// Self-checking top-level testbench of eqic
+// ============================================================================
+
+module eqic_tb;
+
+  // ==========================================================================
+  // Bench constants
+  // ==========================================================================
+
+  localparam string CASES = "tests/cases/";
+
+  // Register map
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_STATUS      = 12'h008;
+  localparam logic [11:0] ADDR_POSITION    = 12'h00C;
+  localparam logic [11:0] ADDR_START_POS   = 12'h010;
+  localparam logic [11:0] ADDR_COMMIT      = 12'h014;
+  localparam logic [11:0] ADDR_STEP_EXP    = 12'h020;
+  localparam logic [11:0] ADDR_PILOT_AMP   = 12'h024;
+  localparam logic [11:0] ADDR_NB_POS      = 12'h040;
+  localparam logic [11:0] ADDR_NB_MASK     = 12'h044;
+  localparam logic [11:0] ADDR_NB_BANK     = 12'h048;
+  localparam logic [11:0] ADDR_TAP_ADDR    = 12'h080;
+  localparam logic [11:0] ADDR_TAP_DATA    = 12'h084;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4551_4943;
+  localparam logic [31:0] CTRL_START       = 32'h1;
+  localparam logic [31:0] CTRL_STOP        = 32'h2;
+
+  localparam logic [31:0] RUNNING          = 32'h01;
+  localparam logic [31:0] ARMED            = 32'h02;
+  localparam logic [31:0] COMMIT_DONE      = 32'h04;
+  localparam logic [31:0] BOUNDARY_MISSED  = 32'h08;
+  localparam logic [31:0] DP_RESET_SEEN    = 32'h10;
+  localparam logic [31:0] DP_IN_RESET      = 32'h20;
+  localparam logic [31:0] STICKY           = COMMIT_DONE | BOUNDARY_MISSED | DP_RESET_SEEN;
+
+  localparam logic [1:0]  OKAY             = 2'b00;
+  localparam logic [1:0]  SLVERR           = 2'b10;
+
+  // Configuration record fields, as tests/gen_cases.py writes them
+  localparam int RECORD_WORDS  = 192;
+  localparam int RECORDS       = 8;
+  localparam int FIELD_SLOT    = 12;
+  localparam int FIELD_BEATS   = 13;
+  localparam int FIELD_SYMBOLS = 14;
+  localparam int FIELD_EVENT   = 15;
+  localparam int FIELD_TAPS    = 16;
+  localparam int FIELD_EXTRA   = 144;
+
+  localparam int FRAME_CHIPS   = 38400;
+  localparam int TAP_WORDS     = 128;
+  localparam int EQ_TAPS       = 64;
+  localparam int CANDIDATES    = 32;
+
+  // A run may end with up to two serving blocks (32 chips) still inside the
+  // pipeline, because the cancellation delay is fixed while the model
+  // produces every symbol as soon as its inputs exist
+  localparam int MARGIN_SYMBOLS = 30;
+
+  // Cycles without a symbol or beat after which the pipeline counts as idle,
+  // and cycles without a beat after which the input counts as stalled
+  localparam int QUIET_CYCLES = 2000;
+  localparam int STALL_CYCLES = 20000;
+
+  // POSITION and STATUS must follow an accepted beat within this many cycles,
+  // which covers any crossing into the control domain
+  localparam int POSITION_SETTLE_CYCLES = 40;
+
+  // A frame of one chip pair takes 54 cycles at the default six lanes
+  localparam real FRAME_CYCLES = 54.0;
+
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  // Ready patterns of the symbol sink
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real    period_ns = 7.27;
+  logic   clk = 1'b0;
+  logic   ctl_clk = 1'b0;
+  logic   sample_clk = 1'b0;
+  longint cycle = 0;
+  logic   rst_n = 1'b1;
+  logic   ctl_rst_n = 1'b1;
+
+  // ctl_clk rises with every odd-numbered rising edge of clk. Both edges are
+  // set in one step, so no process sees one clock ahead of the other.
+  // sample_clk rises three quarters into each clk cycle. The bench reads the
+  // design's outputs there and drives its inputs at clock edges, because a
+  // process resumed by a clock edge may already see that edge's results.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.27;
+    end
+    forever begin
+      #(period_ns / 4.0);
+      sample_clk = 1'b1;
+      #(period_ns / 4.0);
+      sample_clk = 1'b0;
+      cycle = cycle + 1;
+      clk = 1'b1;
+      ctl_clk = ~ctl_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Design and bench units
+  // ==========================================================================
+
+  logic [63:0] s_samp_data;
+  logic        s_samp_valid;
+  logic        s_samp_ready;
+  logic [9:0]  m_sym_i;
+  logic [9:0]  m_sym_q;
+  logic [3:0]  m_sym_code;
+  logic        m_sym_valid;
+  logic        m_sym_ready;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [7:0]  scan_out;
+
+  logic        datapath_quiet = 1'b1;
+  logic        known_check = 1'b0;
+
+  eqic dut (
+    .clk           (clk),
+    .ctl_clk       (ctl_clk),
+    .rst_n         (rst_n),
+    .ctl_rst_n     (ctl_rst_n),
+    .s_samp_data   (s_samp_data),
+    .s_samp_valid  (s_samp_valid),
+    .s_samp_ready  (s_samp_ready),
+    .m_sym_i       (m_sym_i),
+    .m_sym_q       (m_sym_q),
+    .m_sym_code    (m_sym_code),
+    .m_sym_valid   (m_sym_valid),
+    .m_sym_ready   (m_sym_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  sample_source u_source (
+    .clk          (clk),
+    .sample_clk   (sample_clk),
+    .cycle        (cycle),
+    .s_samp_data  (s_samp_data),
+    .s_samp_valid (s_samp_valid),
+    .s_samp_ready (s_samp_ready)
+  );
+
+  symbol_sink u_sink (
+    .clk         (clk),
+    .sample_clk  (sample_clk),
+    .cycle       (cycle),
+    .m_sym_i     (m_sym_i),
+    .m_sym_q     (m_sym_q),
+    .m_sym_code  (m_sym_code),
+    .m_sym_valid (m_sym_valid),
+    .m_sym_ready (m_sym_ready)
+  );
+
+  axi_lite_master u_axi (
+    .clk           (clk),
+    .ctl_clk       (ctl_clk),
+    .ctl_rst_n     (ctl_rst_n),
+    .sample_clk    (sample_clk),
+    .cycle         (cycle),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  port_monitor u_monitor (
+    .sample_clk     (sample_clk),
+    .cycle          (cycle),
+    .rst_n          (rst_n),
+    .ctl_rst_n      (ctl_rst_n),
+    .datapath_quiet (datapath_quiet),
+    .known_check    (known_check),
+    .s_samp_ready   (s_samp_ready),
+    .m_sym_i        (m_sym_i),
+    .m_sym_q        (m_sym_q),
+    .m_sym_code     (m_sym_code),
+    .m_sym_valid    (m_sym_valid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  string test_name = "";
+  int    errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("[%0t] CHECK FAILED (%s): %s", $time, test_name, message);
+    end
+  endtask
+
+  task automatic finish_bench();
+    int total;
+
+    total = errors + u_axi.errors + u_sink.errors + u_monitor.errors;
+    $display("[%0t] %s: %0d cycles, %0d symbols in the last segment, %0d check failures",
+             $time, test_name, cycle, u_sink.received, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d check failures in %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (cycle >= WATCHDOG_CYCLES);
+    $display("[%0t] watchdog: %s still running after %0d cycles (%0d beats accepted, %0d symbols)",
+             $time, test_name, cycle, u_source.accepted, u_sink.received);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Vector files
+  // ==========================================================================
+
+  logic [31:0] config_words [0:RECORDS*RECORD_WORDS-1];
+  logic [31:0] candidate_taps [0:CANDIDATES*EQ_TAPS-1];
+
+  function automatic logic [31:0] field(input int record, input int index);
+    return config_words[record * RECORD_WORDS + index];
+  endfunction
+
+  function automatic logic [31:0] tap_word(input int record, input int address);
+    return field(record, FIELD_TAPS + address);
+  endfunction
+
+  function automatic string case_file(input string key);
+    return {CASES, test_name, "_", key, ".hex"};
+  endfunction
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  // Every access rotates the write order and the response delays
+  int access_count = 0;
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                output logic [1:0] response);
+    u_axi.write(address, data, access_count % 3, (access_count / 3) % 3, response);
+    access_count++;
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data,
+                               output logic [1:0] response);
+    u_axi.read(address, (access_count / 2) % 3, data, response);
+    access_count++;
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data,
+                              input logic [1:0] expected, input string what);
+    logic [1:0] response;
+
+    write_register(address, data, response);
+    if (response !== expected) begin
+      fail($sformatf("%s: write 0x%08h to 0x%03h answered %s, expected %s", what, data, address,
+                     response_name(response), response_name(expected)));
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    read_register(address, data, response);
+    if (response !== OKAY) begin
+      fail($sformatf("%s: read of 0x%03h answered %s", what, address, response_name(response)));
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, address, data, expected, mask));
+    end
+  endtask
+
+  function automatic string response_name(input logic [1:0] response);
+    case (response)
+      OKAY:    return "OKAY";
+      SLVERR:  return "SLVERR";
+      default: return $sformatf("response %b", response);
+    endcase
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    logic [1:0] response;
+
+    read_register(ADDR_STATUS, status, response);
+    if (response !== OKAY) begin
+      fail($sformatf("STATUS read answered %s", response_name(response)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  task automatic write_shadows(input int record);
+    for (int index = 0; index < 11; index++) begin
+      write_expect(ADDR_STEP_EXP + 12'(4 * index), field(record, 1 + index), OKAY, "shadow register");
+    end
+  endtask
+
+  task automatic check_shadows(input int record, input string what);
+    for (int index = 0; index < 11; index++) begin
+      read_expect(ADDR_STEP_EXP + 12'(4 * index), record < 0 ? 32'h0 : field(record, 1 + index),
+                  32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  task automatic load_taps(input int record, input int first, input int count);
+    write_expect(ADDR_TAP_ADDR, 32'(first), OKAY, "TAP_ADDR");
+    for (int address = first; address < first + count; address++) begin
+      write_expect(ADDR_TAP_DATA, tap_word(record, address), OKAY,
+                   $sformatf("tap %0d load", address));
+    end
+  endtask
+
+  // A negative record expects every tap to be zero
+  task automatic check_taps(input int record, input int first, input int count, input string what);
+    write_expect(ADDR_TAP_ADDR, 32'(first), OKAY, "TAP_ADDR");
+    for (int address = first; address < first + count; address++) begin
+      read_expect(ADDR_TAP_DATA, record < 0 ? 32'h0 : tap_word(record, address), 32'hFFFF_FFFF,
+                  $sformatf("%s, tap %0d", what, address));
+    end
+  endtask
+
+  task automatic configure(input int record);
+    load_taps(record, 0, TAP_WORDS);
+    write_shadows(record);
+    write_expect(ADDR_START_POS, field(record, 0), OKAY, "START_POS");
+  endtask
+
+  // Polls STATUS until the datapath has left reset and cleared its taps
+  task automatic wait_clear(input string what);
+    logic [31:0] status;
+    int          polls = 0;
+
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("%s: DP_IN_RESET still set after %0d polls", what, polls));
+        finish_bench();
+      end
+    end while ((status & DP_IN_RESET) != 0);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Both resets fall shortly after time zero, so that every asynchronous
+  // reset sees an edge even where a gated clock does not run
+  task automatic assert_both_resets();
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+  endtask
+
+  task automatic power_on();
+    assert_both_resets();
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    ctl_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    known_check = 1'b1;
+    wait_clear("power-on reset");
+    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after power-on");
+  endtask
+
+  int accepted_at_reset = 0;
+
+  // Asserts rst_n at once for low_cycles. Call it at a falling edge of clk. A
+  // beat that waits stays offered through the reset and must not be taken.
+  task automatic assert_datapath_reset(input int low_cycles);
+    u_sink.drop_allowed = 1;
+    datapath_quiet = 1'b1;
+    rst_n = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    if (u_source.accepted != accepted_at_reset) begin
+      fail("a beat was accepted while rst_n was asserted");
+    end
+    rst_n = 1'b1;
+  endtask
+
+  task automatic datapath_reset(input int low_cycles);
+    @(negedge clk);
+    accepted_at_reset = u_source.accepted;
+    assert_datapath_reset(low_cycles);
+    u_source.abandon();
+  endtask
+
+  // Asserts ctl_rst_n for low_cycles cycles of ctl_clk, released at a falling
+  // edge of clk. The AXI4-Lite master must be idle.
+  task automatic control_reset(input int low_cycles);
+    @(negedge clk);
+    ctl_rst_n = 1'b0;
+    repeat (2 * low_cycles) @(negedge clk);
+    ctl_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Segments
+  // ==========================================================================
+
+  int segment_record = 0;
+  int segment_index = 0;
+
+  // Loads a segment's beats and symbols and writes START
+  task automatic start_segment(input int index, input int record, input int hold_at);
+    start_segment_with(index, record, hold_at, $sformatf("symbols%0d", index));
+  endtask
+
+  task automatic start_segment_with(input int index, input int record, input int hold_at,
+                                    input string symbols_key);
+    segment_index = index;
+    segment_record = record;
+    u_source.load(case_file($sformatf("beats%0d", index)), field(record, FIELD_BEATS));
+    u_source.limit = hold_at;
+    u_sink.new_segment($sformatf("segment %0d", index), case_file(symbols_key),
+                       field(record, FIELD_SYMBOLS));
+    datapath_quiet = 1'b0;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY, "START");
+    u_sink.drop_allowed = 0;
+    @(negedge clk);
+    u_source.start();
+  endtask
+
+  // Fails when no beat goes in for STALL_CYCLES
+  task automatic wait_accepted(input int count, input string what);
+    longint progress;
+    int     seen;
+
+    progress = cycle;
+    seen = u_source.accepted;
+    while (u_source.accepted < count) begin
+      @(posedge clk);
+      if (u_source.accepted != seen) begin
+        seen = u_source.accepted;
+        progress = cycle;
+      end
+      if (cycle - progress > longint'(STALL_CYCLES)) begin
+        fail($sformatf("%s: input stalled at %0d of %0d beats", what, u_source.accepted, count));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Waits until POSITION_SETTLE_CYCLES have passed since the last beat went in
+  task automatic settle_after_last_beat();
+    while (cycle < u_source.accept_cycle[u_source.accepted - 1] + longint'(POSITION_SETTLE_CYCLES)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Lets the beats up to limit in, offering the next one at once
+  task automatic release_beats(input int limit);
+    @(negedge clk);
+    u_source.limit = limit;
+    if (!s_samp_valid) begin
+      u_source.start();
+    end
+  endtask
+
+  task automatic wait_idle();
+    longint last;
+
+    do begin
+      @(posedge clk);
+      last = u_sink.last_symbol_cycle;
+      if (u_source.accepted > 0 && u_source.accept_cycle[u_source.accepted - 1] > last) begin
+        last = u_source.accept_cycle[u_source.accepted - 1];
+      end
+    end while (cycle - last < longint'(QUIET_CYCLES));
+  endtask
+
+  // Waits for every beat, lets the pipeline drain and checks the count
+  task automatic finish_segment(input string what);
+    int expected;
+    int position;
+
+    wait_accepted(u_source.total, what);
+    u_sink.set_ready(READY_ALWAYS, 100, 1, 0);
+    wait_idle();
+    expected = u_sink.expected_count;
+    if (u_sink.candidates > 0 && u_sink.first_candidate_left() >= 0) begin
+      expected = u_sink.candidate_count[u_sink.first_candidate_left()];
+    end
+    if (u_sink.received < expected - MARGIN_SYMBOLS) begin
+      fail($sformatf("%s: %0d symbols after %0d beats, the model gives %0d (margin %0d)",
+                     what, u_sink.received, u_source.accepted, expected, MARGIN_SYMBOLS));
+    end
+    position = (int'(field(segment_record, 0)) + u_source.accepted) % FRAME_CHIPS;
+    read_expect(ADDR_POSITION, 32'(position), 32'hFFFF, {what, ", POSITION after the last beat"});
+    $display("[%0t] %s: %0d beats, %0d of %0d symbols", $time, what, u_source.accepted,
+             u_sink.received, expected);
+  endtask
+
+  task automatic stop_datapath();
+    u_sink.drop_allowed = 1;
+    write_expect(ADDR_CTRL, CTRL_STOP, OKAY, "STOP");
+    repeat (8) @(posedge clk);
+    datapath_quiet = 1'b1;
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS after STOP");
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    int     first;
+    int     pairs;
+    longint span;
+    real    pair_cycles;
+
+    power_on();
+    configure(0);
+    start_segment(0, 0, field(0, FIELD_BEATS));
+    finish_segment("workload");
+
+    first = field(0, FIELD_EVENT);
+    pairs = field(0, FIELD_EXTRA);
+    span = u_source.accept_cycle[first + 2 * pairs] - u_source.accept_cycle[first];
+    pair_cycles = real'(span) / real'(pairs);
+    $display("FIGURE pair_cycles %0.2f", pair_cycles);
+    if (pair_cycles > FRAME_CYCLES) begin
+      fail($sformatf("%0.2f cycles a chip pair, more than the %0.0f-cycle frame", pair_cycles,
+                     FRAME_CYCLES));
+    end
+  endtask
+
+  // Chip buffers read before they are written after a reset are covered
+  // here, where the datapath reset lands in mid-traffic, and by the first
+  // chips of every run, which must match the model's zero history.
+  task automatic run_reset_dp();
+    power_on();
+    configure(0);
+    start_segment(0, 0, field(0, FIELD_BEATS));
+    wait_accepted(field(0, FIELD_EVENT), "segment 0");
+    datapath_reset(5);
+
+    wait_clear("datapath reset");
+    read_expect(ADDR_STATUS, DP_RESET_SEEN, 32'hFFFF_FFFF, "STATUS after the datapath reset");
+    read_expect(ADDR_POSITION, 32'h0, 32'hFFFF_FFFF, "POSITION after the datapath reset");
+    read_expect(ADDR_COMMIT, 32'h0, 32'h8000_0000, "COMMIT after the datapath reset");
+    check_taps(-1, 0, TAP_WORDS, "taps after the datapath reset");
+    check_shadows(0, "shadow registers kept through the datapath reset");
+    read_expect(ADDR_START_POS, field(0, 0), 32'hFFFF_FFFF, "START_POS kept");
+    write_expect(ADDR_STATUS, DP_RESET_SEEN, OKAY, "STATUS clear");
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after clearing DP_RESET_SEEN");
+
+    configure(1);
+    start_segment(1, 1, field(1, FIELD_BEATS));
+    finish_segment("segment 1 after the datapath reset");
+  endtask
+
+  task automatic run_reset_ctl();
+    int boundary;
+    int slot;
+
+    power_on();
+    configure(0);
+    start_segment(0, 0, field(1, FIELD_EVENT));
+
+    // Control reset with nothing armed
+    write_expect(ADDR_TAP_ADDR, 32'd37, OKAY, "TAP_ADDR");
+    wait_accepted(field(0, FIELD_EVENT), "before the first control reset");
+    control_reset(3);
+    check_shadows(-1, "shadow registers after the control reset");
+    read_expect(ADDR_START_POS, 32'h0, 32'hFFFF_FFFF, "START_POS after the control reset");
+    read_expect(ADDR_TAP_ADDR, 32'h0, 32'hFFFF_FFFF, "TAP_ADDR after the control reset");
+    read_expect(ADDR_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT after the control reset");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the control reset");
+
+    // Commit taken by the input, then a control reset before it is done
+    slot = field(1, FIELD_SLOT);
+    boundary = field(1, FIELD_EVENT);
+    write_shadows(1);
+    write_expect(ADDR_COMMIT, 32'(slot), OKAY, "COMMIT arm");
+    if (u_source.accepted >= boundary) begin
+      fail("the arm was not written before the boundary chip");
+    end
+    release_beats(field(0, FIELD_BEATS));
+    wait_accepted(boundary + 4, "past the boundary");
+    control_reset(2);
+    check_shadows(-1, "shadow registers after the second control reset");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the second control reset");
+    read_expect(ADDR_COMMIT, 32'h0, 32'h8000_0000, "COMMIT after the second control reset");
+
+    // The commit completes in the datapath, but its done is dropped
+    finish_segment("segment through two control resets");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the commit completed");
+  endtask
+
+  task automatic run_first_access();
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+    int          step_exp;
+    longint      release_cycle;
+
+    // Power-on: control side first, with a write and a read in its first cycle
+    assert_both_resets();
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    ctl_rst_n = 1'b1;
+    release_cycle = cycle;
+    u_axi.write_read(ADDR_START_POS, field(0, 0),
+                     ADDR_START_POS, write_response, read_data, read_response);
+    check_write_read("first control cycle", write_response, OKAY, read_response, read_data,
+                     field(0, 0), 32'hFFFF_FFFF);
+    check_release_edges("power-on", release_cycle);
+    known_check = 1'b1;
+
+    // Datapath release: a beat, a symbol ready, START and a STATUS read in the
+    // first cycle
+    u_source.load(case_file("beats0"), field(0, FIELD_BEATS));
+    u_sink.new_segment("segment 0", case_file("symbols0"), field(0, FIELD_SYMBOLS));
+    @(negedge clk);
+    rst_n = 1'b1;
+    u_source.start();
+    u_axi.write_read(ADDR_CTRL, CTRL_START, ADDR_STATUS,
+                     write_response, read_data, read_response);
+    check_write_read("first datapath cycle after power-on", write_response, SLVERR,
+                     read_response, read_data, DP_IN_RESET, DP_IN_RESET);
+    requests_in_clear("power-on");
+    wait_clear("power-on");
+    if (u_source.accepted != 0) begin
+      fail("a beat was accepted before START");
+    end
+
+    segment_record = 0;
+    segment_index = 0;
+    configure(0);
+    datapath_quiet = 1'b0;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY, "START");
+    u_sink.drop_allowed = 0;
+    wait_accepted(field(0, FIELD_EVENT), "segment 0");
+
+    // Datapath reset in mid-traffic, then accesses in its first cycle
+    @(negedge clk);
+    accepted_at_reset = u_source.accepted;
+    assert_datapath_reset(5);
+    u_source.load(case_file("beats1"), field(1, FIELD_BEATS));
+    u_source.start();
+    u_sink.new_segment("segment 1", case_file("symbols1"), field(1, FIELD_SYMBOLS));
+    u_axi.write_read(ADDR_CTRL, CTRL_START, ADDR_STATUS,
+                     write_response, read_data, read_response);
+    check_write_read("first cycle after the datapath reset", write_response, SLVERR,
+                     read_response, read_data, DP_IN_RESET | DP_RESET_SEEN | 32'h0,
+                     DP_IN_RESET | DP_RESET_SEEN | RUNNING);
+    requests_in_clear("datapath reset");
+    wait_clear("datapath reset");
+    if (u_source.accepted != 0) begin
+      fail("a beat was accepted after the datapath reset before START");
+    end
+
+    segment_record = 1;
+    segment_index = 1;
+    configure(1);
+    datapath_quiet = 1'b0;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY, "START");
+    u_sink.drop_allowed = 0;
+    wait_accepted(field(1, FIELD_EVENT), "segment 1");
+
+    // Control reset in mid-traffic, then a write and a read in its first cycle
+    step_exp = field(1, FIELD_EXTRA);
+    @(negedge clk);
+    ctl_rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    ctl_rst_n = 1'b1;
+    release_cycle = cycle;
+    u_axi.write_read(ADDR_STEP_EXP, 32'(step_exp), ADDR_STEP_EXP,
+                     write_response, read_data, read_response);
+    check_write_read("first cycle after the control reset", write_response, OKAY,
+                     read_response, read_data, 32'(step_exp), 32'hFFFF_FFFF);
+    check_release_edges("control reset", release_cycle);
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the control reset");
+
+    finish_segment("segment 1 through the control reset");
+  endtask
+
+  // ctl_rst_n leaves the slave through a two-stage synchronizer, so the
+  // first two ctl_clk edges after its release take no request
+  task automatic check_release_edges(input string what, input longint release_cycle);
+    longint edges;
+
+    edges = (u_axi.address_handshake_cycle + 1) / 2 - (release_cycle + 1) / 2;
+    $display("[%0t] %s: first address taken at ctl_clk edge %0d after the release", $time, what,
+             edges);
+    if (edges < 3) begin
+      fail($sformatf("%s: request taken at ctl_clk edge %0d after ctl_rst_n rose", what, edges));
+    end
+  endtask
+
+  task automatic check_write_read(input string what, input logic [1:0] write_response,
+                                  input logic [1:0] write_expected, input logic [1:0] read_response,
+                                  input logic [31:0] read_data, input logic [31:0] read_expected,
+                                  input logic [31:0] mask);
+    if (write_response !== write_expected) begin
+      fail($sformatf("%s: write answered %s, expected %s", what, response_name(write_response),
+                     response_name(write_expected)));
+    end
+    if (read_response !== OKAY) begin
+      fail($sformatf("%s: read answered %s", what, response_name(read_response)));
+    end else if ((read_data & mask) !== (read_expected & mask)) begin
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h under mask 0x%08h", what, read_data,
+                     read_expected, mask));
+    end
+  endtask
+
+  // COMMIT and TAP_DATA requests while the taps are still clearing. The clear
+  // takes 64 cycles, so a STATUS read that still shows DP_IN_RESET proves
+  // that both landed inside it.
+  task automatic requests_in_clear(input string what);
+    logic [31:0] status;
+    logic [31:0] tap_address;
+    logic [1:0]  response;
+
+    write_expect(ADDR_COMMIT, 32'h1, SLVERR, {what, ": COMMIT while DP_IN_RESET"});
+    write_expect(ADDR_TAP_DATA, 32'h0001_0001, SLVERR, {what, ": TAP_DATA write while DP_IN_RESET"});
+    read_status(status);
+    if ((status & DP_IN_RESET) == 0) begin
+      fail($sformatf("%s: DP_IN_RESET fell before the 64-cycle tap clear could end", what));
+    end
+    read_register(ADDR_TAP_ADDR, tap_address, response);
+    if (response !== OKAY || tap_address !== 32'h0) begin
+      fail($sformatf("%s: TAP_ADDR moved to %0d (%s) after a refused TAP_DATA write", what,
+                     tap_address, response_name(response)));
+    end
+  endtask
+
+  task automatic run_backpressure();
+    power_on();
+    configure(0);
+    u_sink.set_ready(READY_STALLS, 0, 6000, 32'h1234_5678);
+    u_source.set_gaps(30, 40, 32'h8765_4321);
+    start_segment(0, 0, field(0, FIELD_BEATS));
+    finish_segment("backpressure");
+
+    // The symbol stalls must have reached the sample port, where a beat
+    // otherwise waits for one frame at most
+    $display("[%0t] longest wait of an offered beat: %0d cycles", $time, u_source.longest_refusal);
+    if (u_source.longest_refusal < 1000) begin
+      fail($sformatf("symbol stalls held the input for %0d cycles at most", u_source.longest_refusal));
+    end
+    stop_datapath();
+
+    // STOP in mid-traffic while the symbol port stalls, then a new run
+    configure(1);
+    u_sink.set_ready(READY_STALLS, 0, 3000, 32'h0BAD_CAFE);
+    start_segment(1, 1, field(1, FIELD_BEATS));
+    wait_accepted(field(1, FIELD_EVENT), "before the STOP");
+    stop_datapath();
+    u_source.abandon();
+    read_expect(ADDR_POSITION, (field(1, 0) + 32'(u_source.accepted)) % FRAME_CHIPS,
+                32'hFFFF_FFFF, "POSITION held at a STOP in mid-traffic");
+
+    configure(2);
+    u_sink.set_ready(READY_RANDOM, 50, 1, 32'h5EED_0003);
+    start_segment(2, 2, field(2, FIELD_BEATS));
+    finish_segment("run after a STOP in mid-traffic");
+  endtask
+
+  task automatic run_commit();
+    logic [31:0] status;
+    int          boundary;
+    int          slot;
+    int          polls;
+    bit          parity_seen [2];
+
+    power_on();
+    parity_seen[0] = 0;
+    parity_seen[1] = 0;
+    for (int index = 0; index < 2; index++) begin
+      slot = field(2 * index + 1, FIELD_SLOT);
+      boundary = field(2 * index + 1, FIELD_EVENT);
+      configure(2 * index);
+      write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+      start_segment(index, 2 * index, boundary);
+
+      // Arm in mid-traffic
+      wait_accepted(field(2 * index, FIELD_EVENT), "before the arm");
+      write_shadows(2 * index + 1);
+      write_expect(ADDR_COMMIT, 32'(slot), OKAY, "COMMIT arm");
+      read_expect(ADDR_COMMIT, 32'h8000_0000 | 32'(slot), 32'h8000_000F, "COMMIT while armed");
+      read_expect(ADDR_STATUS, RUNNING | ARMED, 32'hFFFF_FFFF, "STATUS while armed");
+      write_expect(ADDR_STEP_EXP, field(2 * index, 1), SLVERR, "shadow write while ARMED");
+      read_expect(ADDR_STEP_EXP, field(2 * index + 1, 1), 32'hFFFF_FFFF, "STEP_EXP kept while ARMED");
+
+      // In the second segment the symbol port stalls from one serving block
+      // before the boundary chip until 3000 cycles after it, so the
+      // despreader is held while the units switch
+      if (index == 1) begin
+        wait_accepted(boundary - 16, "before the symbol stall");
+        u_sink.set_ready(READY_RANDOM, 0, 1, 32'h1);
+      end
+
+      // The boundary chip goes in on a ctl_clk edge in one segment and between
+      // edges in the other
+      wait_accepted(boundary, "up to the boundary");
+      release_on_parity(field(2 * index, FIELD_BEATS), index == 0);
+      wait_accepted(boundary + 1, "the boundary chip");
+      parity_seen[int'(u_source.accept_cycle[boundary] % 2)] = 1;
+      if (index == 1) begin
+        fork
+          begin
+            repeat (3000) @(posedge clk);
+            u_sink.set_ready(READY_ALWAYS, 100, 1, 0);
+          end
+        join_none
+      end
+      $display("[%0t] boundary chip of slot %0d accepted %s", $time, slot,
+               u_source.accept_cycle[boundary] % 2 == 1 ? "on a ctl_clk edge" : "between ctl_clk edges");
+
+      // ARMED holds until COMMIT_DONE sets, and both never show together
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+        if (((status & ARMED) != 0) && ((status & COMMIT_DONE) != 0)) begin
+          fail($sformatf("STATUS 0x%02h shows ARMED and COMMIT_DONE together", status));
+        end
+        if ((status & ARMED) == 0 && (status & COMMIT_DONE) == 0) begin
+          fail($sformatf("STATUS 0x%02h: ARMED cleared without COMMIT_DONE", status));
+        end
+        if ((status & BOUNDARY_MISSED) != 0) begin
+          fail("BOUNDARY_MISSED set at a committed boundary");
+        end
+        if (cycle > u_source.accept_cycle[boundary] + 20000) begin
+          fail($sformatf("COMMIT_DONE not set 20000 cycles after the boundary (%0d reads)", polls));
+          break;
+        end
+      end while ((status & COMMIT_DONE) == 0);
+      read_expect(ADDR_COMMIT, 32'h0, 32'h8000_0000, "COMMIT after COMMIT_DONE");
+      write_expect(ADDR_STEP_EXP, field(2 * index + 1, 1), OKAY, "shadow write after COMMIT_DONE");
+
+      finish_segment($sformatf("commit segment %0d", index));
+      stop_datapath();
+      read_expect(ADDR_POSITION, (field(2 * index, 0) + 32'(u_source.accepted)) % FRAME_CHIPS,
+                  32'hFFFF_FFFF, "POSITION held at STOP");
+      check_taps(2 * index, EQ_TAPS, TAP_WORDS - EQ_TAPS, "neighbor banks kept through STOP");
+    end
+    if (!parity_seen[0] || !parity_seen[1]) begin
+      fail("the boundary chips did not cover both clk phases of ctl_clk");
+    end
+  endtask
+
+  // Offers the held beat once s_samp_ready is high before a clk edge of the
+  // wanted phase (odd cycles carry a ctl_clk edge)
+  task automatic release_on_parity(input int limit, input bit on_ctl_edge);
+    int tries = 0;
+
+    forever begin
+      @(negedge clk);
+      if (s_samp_ready && (((cycle + 1) % 2 == 1) == on_ctl_edge)) begin
+        break;
+      end
+      tries++;
+      if (tries > 5000) begin
+        fail("s_samp_ready never rose before the boundary chip");
+        break;
+      end
+    end
+    u_source.limit = limit;
+    u_source.start();
+  endtask
+
+  task automatic run_start_pos();
+    int hold;
+
+    power_on();
+    configure(0);
+    hold = field(0, FIELD_EVENT);
+    start_segment(0, 0, hold);
+    wait_accepted(hold, "before the hold");
+    settle_after_last_beat();
+    read_expect(ADDR_POSITION, (field(0, 0) + 32'(hold)) % FRAME_CHIPS, 32'hFFFF,
+                "POSITION while the input waits");
+    release_beats(field(0, FIELD_BEATS));
+    finish_segment("start_pos");
+  endtask
+
+  task automatic run_frame_wrap();
+    logic [31:0] status;
+    int          boundary;
+    int          polls;
+
+    power_on();
+    configure(0);
+    boundary = field(0, FIELD_EVENT);
+    start_segment(0, 0, field(1, FIELD_EVENT));
+
+    // Shadow writes while running change nothing until the next START or commit
+    wait_accepted(field(1, FIELD_EVENT), "before the shadow writes");
+    write_shadows(1);
+    release_beats(boundary);
+
+    wait_accepted(boundary, "up to position 0");
+    settle_after_last_beat();
+    read_expect(ADDR_POSITION, 32'h0, 32'hFFFF, "POSITION at the frame wrap");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS before the boundary");
+
+    release_beats(field(0, FIELD_BEATS));
+    wait_accepted(boundary + 1, "past position 0");
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 50) begin
+        fail("BOUNDARY_MISSED not set after a boundary without a commit");
+        break;
+      end
+    end while ((status & BOUNDARY_MISSED) == 0);
+    read_expect(ADDR_STATUS, RUNNING | BOUNDARY_MISSED, 32'hFFFF_FFFF,
+                "STATUS after the missed boundary");
+    write_expect(ADDR_STATUS, BOUNDARY_MISSED, OKAY, "BOUNDARY_MISSED clear");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the clear");
+    finish_segment("frame_wrap");
+    check_shadows(1, "shadow registers written while running");
+  endtask
+
+  task automatic run_reset_armed();
+    logic [31:0] status;
+    int          polls;
+
+    power_on();
+    configure(0);
+    start_segment(0, 0, field(0, FIELD_BEATS));
+    wait_accepted(field(0, FIELD_EVENT), "before the arm");
+    write_shadows(1);
+    write_expect(ADDR_COMMIT, field(1, FIELD_SLOT), OKAY, "COMMIT arm");
+    read_expect(ADDR_STATUS, RUNNING | ARMED, 32'hFFFF_FFFF, "STATUS while armed");
+    wait_accepted(field(1, FIELD_EVENT), "before the reset");
+    datapath_reset(4);
+
+    wait_clear("datapath reset while armed");
+    read_expect(ADDR_STATUS, DP_RESET_SEEN, 32'hFFFF_FFFF, "STATUS after the reset while armed");
+    read_expect(ADDR_COMMIT, 32'h0, 32'h8000_0000, "COMMIT after the reset while armed");
+    check_shadows(1, "armed shadow values kept through the datapath reset");
+    check_taps(-1, 0, TAP_WORDS, "taps after the datapath reset");
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+
+    // The old slot's boundary now passes without a commit
+    configure(2);
+    start_segment(1, 2, field(2, FIELD_BEATS));
+    wait_accepted(field(2, FIELD_EVENT) + 1, "past the old boundary");
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 50) begin
+        fail("BOUNDARY_MISSED not set at the boundary of the cleared arm");
+        break;
+      end
+    end while ((status & BOUNDARY_MISSED) == 0);
+    finish_segment("restart after the reset while armed");
+    read_expect(ADDR_STATUS, RUNNING | BOUNDARY_MISSED, 32'hFFFF_FFFF, "STATUS at the end");
+  endtask
+
+  task automatic run_reset_tap();
+    logic [1:0] response;
+    bit         answered;
+    bit         write_done;
+    int         handshakes;
+    int         address;
+    int         delay;
+
+    power_on();
+    configure(0);
+    start_segment(0, 0, field(0, FIELD_BEATS));
+    for (int index = 0; index < 2; index++) begin
+      address = field(index, FIELD_EXTRA);
+      delay = field(index, FIELD_EXTRA + 2);
+      wait_accepted(field(index, FIELD_EVENT), "before the tap write");
+      write_expect(ADDR_TAP_ADDR, 32'(address), OKAY, "TAP_ADDR");
+
+      // The write may land before the reset, so the symbols after it are kept
+      // but not compared
+      u_sink.checking = 0;
+      answered = 0;
+      write_done = 0;
+      handshakes = u_axi.data_handshakes;
+      fork
+        begin
+          u_axi.write(ADDR_TAP_DATA, field(index, FIELD_EXTRA + 1), index, 0, response);
+          write_done = 1;
+        end
+        begin
+          wait (u_axi.data_handshakes > handshakes);
+          repeat (delay) @(posedge clk);
+          @(negedge clk);
+          answered = write_done || s_axi_bvalid;
+          accepted_at_reset = u_source.accepted;
+          assert_datapath_reset(4);
+        end
+      join
+      u_source.abandon();
+      $display("[%0t] tap write %0d answered %s, %s the reset", $time, index,
+               response_name(response), answered ? "before" : "after");
+      if (!answered && response !== SLVERR) begin
+        fail($sformatf("tap write waiting at the reset answered %s, expected SLVERR",
+                       response_name(response)));
+      end
+
+      wait_clear("datapath reset during a tap write");
+      check_taps(-1, 0, TAP_WORDS, "taps after a reset during a tap write");
+      write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+
+      configure(index + 1);
+      start_segment(index + 1, index + 1, field(index + 1, FIELD_BEATS));
+    end
+    finish_segment("segment after two resets during tap writes");
+  endtask
+
+  task automatic run_axi_meet();
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+    logic [31:0] taps_read [EQ_TAPS];
+    int          stall;
+    int          candidates;
+    int          found;
+    int          other_bank;
+    int          address;
+
+    power_on();
+    $readmemh(case_file("candidate_taps0"), candidate_taps);
+
+    // Meeting requests while stopped
+    u_axi.write_read(ADDR_START_POS, field(0, 0),
+                     ADDR_START_POS, write_response, read_data, read_response);
+    check_write_read("START_POS written and read together", write_response, OKAY, read_response,
+                     read_data, field(0, 0), 32'hFFFF_FFFF);
+    unmapped(12'h018);
+    unmapped(12'h04C);
+    unmapped(12'h088);
+    unmapped(12'hFFC);
+    read_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reads zero");
+    write_expect(ADDR_CTRL, CTRL_STOP, OKAY, "STOP while stopped");
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS after STOP while stopped");
+    write_expect(ADDR_COMMIT, 32'hF, SLVERR, "COMMIT slot 15");
+    read_expect(ADDR_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT after a refused arm");
+    register_rules();
+    configure(0);
+    check_taps(0, 0, TAP_WORDS, "taps read back while stopped");
+    read_expect(ADDR_TAP_ADDR, 32'h0, 32'hFFFF_FFFF, "TAP_ADDR wrapped after 128 reads");
+
+    // Neighbor banks while running
+    stall = field(0, FIELD_EVENT);
+    start_segment_with(0, 0, stall, "symbols0_c00");
+    u_sink.checking = 0;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY, "START while running");
+    other_bank = field(0, 11) != 0 ? 64 : 96;
+    address = field(0, 11) != 0 ? 96 + 3 : 64 + 3;
+    write_expect(ADDR_TAP_ADDR, 32'(address), OKAY, "TAP_ADDR");
+    write_expect(ADDR_TAP_DATA, 32'h0100_0100, SLVERR, "TAP_DATA write to the bank in use");
+    read_expect(ADDR_TAP_ADDR, 32'(address), 32'hFFFF_FFFF, "TAP_ADDR after a refused write");
+    read_expect(ADDR_TAP_DATA, tap_word(0, address), 32'hFFFF_FFFF, "tap of the bank in use");
+    read_expect(ADDR_TAP_ADDR, 32'(address + 1), 32'hFFFF_FFFF, "TAP_ADDR after a read");
+    load_taps(1, other_bank, 32);
+    check_taps(1, other_bank, 32, "bank not in use, written while running");
+
+    // Equalizer taps while running: the read identifies the frame that the
+    // window access followed, which fixes where the writes land
+    wait_accepted(stall, "up to the stall");
+    wait_idle();
+    write_expect(ADDR_TAP_ADDR, 32'h0, OKAY, "TAP_ADDR");
+    for (int tap = 0; tap < EQ_TAPS; tap++) begin
+      read_register(ADDR_TAP_DATA, taps_read[tap], read_response);
+      if (read_response !== OKAY) begin
+        fail($sformatf("equalizer tap %0d read while running answered %s", tap,
+                       response_name(read_response)));
+      end
+    end
+    candidates = field(0, FIELD_EXTRA);
+    found = -1;
+    for (int candidate = 0; candidate < candidates; candidate++) begin
+      bit same = 1;
+      for (int tap = 0; tap < EQ_TAPS; tap++) begin
+        if (taps_read[tap] !== candidate_taps[candidate * EQ_TAPS + tap]) begin
+          same = 0;
+        end
+      end
+      if (same) begin
+        found = candidate;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("equalizer taps read while running match no frame from %0d to %0d (tap 0 0x%08h)",
+                     field(0, FIELD_EXTRA + 1), field(0, FIELD_EXTRA + 1) + candidates - 1,
+                     taps_read[0]));
+    end else begin
+      $display("[%0t] equalizer taps read while running are those of frame %0d", $time,
+               field(0, FIELD_EXTRA + 1) + found);
+    end
+    for (int index = 0; index < 4; index++) begin
+      write_expect(ADDR_TAP_ADDR, field(0, FIELD_EXTRA + 2 + index), OKAY, "TAP_ADDR");
+      write_expect(ADDR_TAP_DATA, field(0, FIELD_EXTRA + 6 + index), OKAY,
+                   "equalizer tap write while running");
+      write_expect(ADDR_TAP_ADDR, field(0, FIELD_EXTRA + 2 + index), OKAY, "TAP_ADDR");
+      read_expect(ADDR_TAP_DATA, field(0, FIELD_EXTRA + 6 + index), 32'hFFFF_FFFF,
+                  "equalizer tap read after its write while the input waits");
+    end
+    if (found >= 0) begin
+      u_sink.replace_expected(case_file($sformatf("symbols0_c%02d", found)),
+                              field(0, FIELD_EXTRA + 10 + found));
+    end
+
+    // Requests meeting an armed commit
+    write_shadows(1);
+    write_expect(ADDR_COMMIT, field(1, FIELD_SLOT), OKAY, "COMMIT arm");
+    write_expect(ADDR_PILOT_AMP, 32'h5, SLVERR, "shadow write while ARMED");
+    write_expect(ADDR_NB_BANK, field(0, 11), SLVERR, "NB_BANK write while ARMED");
+    read_expect(ADDR_PILOT_AMP, field(1, 2), 32'hFFFF_FFFF, "PILOT_AMP kept while ARMED");
+    write_expect(ADDR_COMMIT, field(1, FIELD_SLOT), SLVERR, "COMMIT while ARMED");
+    u_axi.write_read(ADDR_TAP_ADDR, 32'h5, ADDR_TAP_ADDR,
+                     write_response, read_data, read_response);
+    check_write_read("TAP_ADDR written and read together", write_response, OKAY, read_response,
+                     read_data, 32'h5, 32'hFFFF_FFFF);
+
+    release_beats(field(0, FIELD_BEATS));
+    finish_segment("axi_meet segment 0");
+    read_expect(ADDR_STATUS, RUNNING | COMMIT_DONE, 32'hFFFF_FFFF, "STATUS after the commit");
+    stop_datapath();
+
+    // Equalizer tap read and write while beats flow. The write may follow
+    // any frame near the beat at which it is issued, so the symbols must equal
+    // one of the candidate lists in full, and the reads one of the candidate
+    // tap sets.
+    $readmemh(case_file("candidate_taps1"), candidate_taps);
+    configure(2);
+    stall = field(2, FIELD_EVENT);
+    candidates = field(2, FIELD_EXTRA);
+    start_segment_with(1, 2, field(2, FIELD_BEATS), "symbols1_c00");
+    for (int candidate = 0; candidate < candidates; candidate++) begin
+      u_sink.load_candidate(candidate, case_file($sformatf("symbols1_c%02d", candidate)),
+                            field(2, FIELD_EXTRA + 10 + candidate));
+    end
+    u_sink.use_candidates(candidates);
+    wait_accepted(stall - 20, "up to the tap reads");
+    write_expect(ADDR_TAP_ADDR, 32'h0, OKAY, "TAP_ADDR");
+    for (int tap = 0; tap < 4; tap++) begin
+      bit known = 0;
+      read_register(ADDR_TAP_DATA, read_data, read_response);
+      for (int candidate = 0; candidate < candidates; candidate++) begin
+        if (read_data === candidate_taps[candidate * EQ_TAPS + tap]) begin
+          known = 1;
+        end
+      end
+      if (read_response !== OKAY || !known) begin
+        fail($sformatf("equalizer tap %0d read while frames run: 0x%08h (%s), no frame's value", tap,
+                       read_data, response_name(read_response)));
+      end
+    end
+    write_expect(ADDR_TAP_ADDR, field(2, FIELD_EXTRA + 2), OKAY, "TAP_ADDR");
+    if (u_source.accepted > stall) begin
+      fail("the tap reads ran past the beat of the tap write");
+    end
+    wait_accepted(stall, "up to the tap write");
+    write_expect(ADDR_TAP_DATA, field(2, FIELD_EXTRA + 6), OKAY,
+                 "equalizer tap write while frames run");
+    finish_segment("axi_meet segment 1");
+    if (u_sink.candidates_left() > 0) begin
+      $display("[%0t] the tap write while frames run followed frame %0d (%0d frames agree)", $time,
+               field(2, FIELD_EXTRA + 1) + u_sink.first_candidate_left(), u_sink.candidates_left());
+    end
+  endtask
+
+  // Decoding, widths, ranges and write-one-to-clear, while stopped
+  task automatic register_rules();
+    write_expect(ADDR_ID, 32'h1234_5678, OKAY, "write to ID");
+    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    read_expect(ADDR_ID | 12'h003, ID_VALUE, 32'hFFFF_FFFF, "ID at byte address 3");
+    write_expect(ADDR_POSITION, 32'h0000_0100, OKAY, "write to POSITION");
+    read_expect(ADDR_POSITION, 32'h0, 32'hFFFF_FFFF, "POSITION after a write");
+
+    write_expect(ADDR_START_POS | 12'h002, 32'h0000_0065, OKAY, "START_POS at byte address 2");
+    read_expect(ADDR_START_POS, 32'h0000_0064, 32'hFFFF_FFFF, "START_POS bit 0 reads zero");
+    write_expect(ADDR_START_POS, 32'd38400, SLVERR, "START_POS 38400");
+    read_expect(ADDR_START_POS, 32'h0000_0064, 32'hFFFF_FFFF, "START_POS after a refused write");
+    write_expect(ADDR_NB_POS, 32'd38399, OKAY, "NB_POS 38399");
+    write_expect(ADDR_NB_POS, 32'd38400, SLVERR, "NB_POS 38400");
+    read_expect(ADDR_NB_POS, 32'd38399, 32'hFFFF_FFFF, "NB_POS after a refused write");
+    write_expect(ADDR_STEP_EXP, 32'hFFFF_FFFF, OKAY, "STEP_EXP all ones");
+    read_expect(ADDR_STEP_EXP, 32'h0000_000F, 32'hFFFF_FFFF, "STEP_EXP keeps four bits");
+    write_expect(ADDR_NB_MASK, 32'hFFFF_FFFF, OKAY, "NB_MASK all ones");
+    read_expect(ADDR_NB_MASK, 32'h0000_FFFF, 32'hFFFF_FFFF, "NB_MASK keeps sixteen bits");
+    write_expect(ADDR_TAP_ADDR, 32'hFFFF_FFFF, OKAY, "TAP_ADDR all ones");
+    read_expect(ADDR_TAP_ADDR, 32'h0000_007F, 32'hFFFF_FFFF, "TAP_ADDR keeps seven bits");
+
+    write_expect(ADDR_CTRL, CTRL_START | CTRL_STOP, OKAY, "START and STOP together");
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS after START and STOP together");
+
+    // DP_RESET_SEEN is set here by a datapath reset pulse
+    @(negedge clk);
+    accepted_at_reset = u_source.accepted;
+    assert_datapath_reset(3);
+    wait_clear("reset pulse");
+    write_expect(ADDR_STATUS, 32'h0, OKAY, "STATUS write of zero");
+    read_expect(ADDR_STATUS, DP_RESET_SEEN, 32'hFFFF_FFFF, "STATUS after writing zero");
+    write_expect(ADDR_STATUS, DP_RESET_SEEN, OKAY, "STATUS clear");
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after clearing");
+  endtask
+
+  task automatic unmapped(input logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    read_register(address, data, response);
+    if (response !== SLVERR || data !== 32'h0) begin
+      fail($sformatf("unmapped read at 0x%03h: %s, data 0x%08h", address,
+                     response_name(response), data));
+    end
+    write_expect(address, 32'hA5A5_5A5A, SLVERR, $sformatf("unmapped write at 0x%03h", address));
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("[%0t] %s at %0.3f ns", $time, test_name, period_ns);
+    $readmemh(case_file("config"), config_words);
+
+    case (test_name)
+      "workload":     run_workload();
+      "reset_dp":     run_reset_dp();
+      "reset_ctl":    run_reset_ctl();
+      "first_access": run_first_access();
+      "backpressure": run_backpressure();
+      "commit":       run_commit();
+      "start_pos":    run_start_pos();
+      "frame_wrap":   run_frame_wrap();
+      "reset_armed":  run_reset_armed();
+      "reset_tap":    run_reset_tap();
+      "axi_meet":     run_axi_meet();
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+      end
+    endcase
+    finish_bench();
+  end
+
+endmodule
