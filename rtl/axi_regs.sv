@@ -243,7 +243,7 @@ module axi_regs (
 
     clock_gate u_gate_write_capture (
         .clk         (ctl_clk),
-        .enable      (aw_take | w_take),
+        .enable      (aw_take | w_take | !ctl_rst_n),
         .test_enable (scan_en),
         .gated_clk   (write_capture_clk)
     );
@@ -264,7 +264,7 @@ module axi_regs (
 
     clock_gate u_gate_read_capture (
         .clk         (ctl_clk),
-        .enable      (ar_take),
+        .enable      (ar_take | !ctl_rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_capture_clk)
     );
@@ -565,7 +565,7 @@ module axi_regs (
 
     clock_gate u_gate_read_data (
         .clk         (ctl_clk),
-        .enable      (read_finish),
+        .enable      (read_finish | !ctl_rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_data_clk)
     );
@@ -677,7 +677,7 @@ module axi_regs (
 
     clock_gate u_gate_registers (
         .clk         (ctl_clk),
-        .enable      (write_to_shadow | write_start_pos | write_tap_addr | tap_okay),
+        .enable      (write_to_shadow | write_start_pos | write_tap_addr | tap_okay | !ctl_rst_n),
         .test_enable (scan_en),
         .gated_clk   (registers_clk)
     );

@@ -118,7 +118,7 @@ module despreader (
 
             clock_gate u_clock_gate (
                 .clk         (clk),
-                .enable      (move && hold_index_q == 4'(entry)),
+                .enable      ((move && hold_index_q == 4'(entry)) || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -273,7 +273,7 @@ module despreader (
 
     clock_gate u_clock_gate_fht (
         .clk         (clk),
-        .enable      (step),
+        .enable      (step || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (fht_clk)
     );

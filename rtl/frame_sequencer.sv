@@ -273,7 +273,7 @@ module frame_sequencer
     end
 
     always_ff @(posedge clk) begin
-        if (loop_running_q && loop_write) begin
+        if (rst_n && loop_running_q && loop_write) begin
             assert (loop_count_q <= 6'(UPDATE_LOOP_LIMIT))
                 else $error("update loop took %0d cycles", loop_count_q);
         end

@@ -280,7 +280,7 @@ module lane #(
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (active),
+        .enable      (active || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
     );

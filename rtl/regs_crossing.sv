@@ -123,7 +123,7 @@ module regs_crossing (
 
     clock_gate u_gate_tap_data (
         .clk         (clk),
-        .enable      (tap_ack),
+        .enable      (tap_ack || !ctl_rst_n),
         .test_enable (scan_en),
         .gated_clk   (tap_data_clk)
     );

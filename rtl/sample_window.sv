@@ -89,7 +89,7 @@ module sample_window (
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (shift),
+        .enable      (shift || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (window_clk)
     );

@@ -68,7 +68,7 @@ module symbol_fifo (
 
         clock_gate u_clock_gate (
             .clk         (clk),
-            .enable      (push && write_pointer_q == 4'(entry)),
+            .enable      ((push && write_pointer_q == 4'(entry)) || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
