@@ -31,6 +31,10 @@ set_thread_count 8
 #------------------------------------------------------------------------------
 # Design
 #------------------------------------------------------------------------------
+# Lane count of a sizing trial, else the RTL's default
+if {[info exists ::env(EQIC_LANES)]} {
+    read_rtl -parameter LANES=$::env(EQIC_LANES)
+}
 read_rtl -top eqic -ignore_assertions {*}$sources
 
 # Registers keep their RTL names and polarity so the sign-off RTL check and
