@@ -561,12 +561,28 @@ pin, and the floorplan leaves the pin edges free for them.
 
 The outline is a rectangle with its long side north, sized for 54%
 utilization of cells and macros over the core. The synthesis of commit
-b83944b gives 811,757 um2 of cells and 536,534 um2 of macros, so the core
-needs 2,496,835 um2. At an aspect of 1.6:1 the core is 1,998.2 um by
-1,247.4 um and the die 2,018.7 um by 1,269.2 um (2,562,161 um2). The
-cell count is 1.55 times the plan's 32,000, which the sign-off size
+a6d7d50 gives 816,025 um2 of cells and 536,534 um2 of macros, so the core
+needs 2,504,739 um2. At an aspect of 1.6:1, snapped to the rows and
+sites, the core is 2,001.6 um by 1,247.4 um and the die 2,021.9 um by
+1,271.2 um (2,570,203 um2). The
+cell count is 1.56 times the plan's 32,000, which the sign-off size
 limit allows, so the outline is larger than the plan's 1,875 um by
 1,172 um.
+
+The RTL is frozen at commit a6d7d50, and the outline that 54% gave at
+that synthesis is fixed for the block, as the table below lists. After
+the freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
+==================  ===================================
+item                value
+==================  ===================================
+die                 2,021.895 um x 1,271.185 um
+die area            2,570,202.6 um2
+core                2,001.600 um x 1,247.400 um
+core area           2,496,795.8 um2
+core margin         10.08 um west, 11.34 um south
+==================  ===================================
 
 The layout follows the data flow, as the table below gives.
 
@@ -629,9 +645,9 @@ The main budgets are given in the table below.
 ==========================  =============================================
 item                        value
 ==========================  =============================================
-cells at synthesis          49,662 (plan about 32,000, limit 96,000)
+cells at synthesis          50,003 (plan about 32,000, limit 96,000)
 flops                       8,647
-core at 54%                 1,998.2 um x 1,247.4 um
+core at 54%                 2,001.6 um x 1,247.4 um
 clock period                7.27 ns compute, 14.54 ns control, 50 ns shift
 uncertainty                 220 ps setup, 50 ps hold, 5% OCV
 frame                       54 cycles at six lanes, against 71.6

@@ -23,7 +23,7 @@ six lanes and the core unit runs at five and seven.
 lanes  cells   logic cells  flops  cell area     SRAMs   cycles per pair
 =====  ======  ===========  =====  ============  ======  ================
 5      45,384  43,612       8,403  758,962 um2   7       63.85
-6      49,662  47,884       8,647  811,757 um2   7       54.00
+6      50,003  48,339       8,647  816,025 um2   7       54.00
 7      54,900  52,665       9,077  879,267 um2   8       45.89
 =====  ======  ===========  =====  ============  ======  ================
 
