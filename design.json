@@ -53,6 +53,7 @@
       "+test=first_access",
       "+test=backpressure",
       "+test=commit",
+      "+test=commit_wrap",
       "+test=start_pos",
       "+test=frame_wrap",
       "+test=reset_armed",

@@ -161,3 +161,155 @@ No input exercises the lockup rule of ``check-scan``, because no chain
 of the block changes clock. The bad input of ``check-skew`` was built
 from the trial tree of section 1.4, and ``check-slices-final`` has no bad
 input of its own.
+
+3 Mutants
+=========
+
+The mutant check of sign-off changes one bit of the RTL at a time (an
+operator, a condition, a constant, a register bit or a lost reset) and
+runs every testbench run against each change. It draws 30 mutants over
+all modules and 20 more in control logic. A mutant is caught when a run
+fails or hangs.
+
+On the RTL of commit a6d7d50, the testbench without
+``+test=commit_wrap`` left seven survivors, four of the 30 and three of
+the 20. They are listed in the table below with the run that now catches
+each, or the reason that none can. The numbers are those of the draw.
+With ``+test=commit_wrap`` added, ``signoff run signoff/eqic.toml --only
+design,bench,mutants`` on the same RTL caught 26 of 30 and 19 of 20, and
+the twelve runs took 9.5 s of simulation.
+
+======  ======================  ========================================  ======  ===================================
+number  unit                    change                                    caught  run, or the reason for none
+======  ======================  ========================================  ======  ===================================
+8       ``sample_window``       ``regen_window_q`` never reset            no      no effect at any port (3.2)
+15      ``sram_2p_256x32`` of   ``read_active`` stuck at 1                no      no effect while ``scan_mode`` is
+        cancelled buffer 0                                                        low (3.3)
+17      ``reset_sync`` of       ``sync_q`` stuck at 1, so the lane is     no      no effect at any port (3.4)
+        lane 4                  never reset
+23      ``despreader``          ``feed_tag_q != TAG_IDLE`` stuck at 1     no      changes only the symbol latency
+                                in ``in_flight``                                  (3.5)
+93      ``lane`` 3              ``!rst_n`` stuck at 1 in the clock gate   no      no effect at any port (3.6)
+                                enable
+98      ``despreader``          load condition of ``nb_hold_mask_q``      yes     ``+test=commit_wrap``
+                                stuck at 1
+107     ``eqic``                ``position_q[12]`` stuck at 0             yes     ``+test=commit_wrap``
+======  ======================  ========================================  ======  ===================================
+
+3.1 Commit at the frame wrap
+----------------------------
+
+``+test=commit_wrap`` starts 120 chips before the serving radio frame
+wraps (``START_POS`` 38280), with the neighbor 17 chips ahead of the
+serving cell. A commit is armed for slot 0 after 40 beats and is taken
+at the first chip of the new radio frame. It keeps both cells and their
+code states, loads the other neighbor bank with the channel scaled by
+about 7/8, and takes the lowest code out of ``NB_MASK``, so the number
+of decided codes drops from three to two. The run goes on for 4,336
+chips after the commit, through the boundary of slot 1, which must set
+``BOUNDARY_MISSED``. Every symbol received is compared with the model's
+4,155, of which only the last two serving blocks may be missing.
+
+The twelve runs with this one also passed in the four-state simulator
+(seeds 1 and 2) and in Verilator from random start states
+(``+verilator+rand+reset+2``, seeds 5, 9, 13 and 21).
+
+Two survivors are caught by this run.
+
+* A neighbor offset of 1 modulo 16 makes the neighbor block before the
+  commit chip a single chip. That chip reaches the despreader while the
+  full block before it is still being transformed, so it waits in the
+  input register while the commit chip, with the new mask, is at the
+  head of the neighbor queue. Mutant 98 reloads the mask register during
+  the wait and decides the single chip with the new mask. The commits of
+  the other runs have offsets of 3 to 10 modulo 16, where the last chip
+  before the commit chip follows others into an open block and never
+  waits. The symbols differ from symbol 105 on.
+* Mutant 107 loses bit 12 of the input position, which a commit loads
+  into the serving code generator. No carry passes bit 12, so bits 15:13
+  keep their ``START_POS`` value (100) and the position never equals
+  38399. The commit at position 0 then loads 34304, and the generator
+  restarts the serving code 4,096 chips after the commit instead of
+  38,400. The symbols differ from symbol 3960 on. Without a frame wrap
+  before the commit, the shortest run that shows this mutant commits at
+  slot 12 (position 30720, bit 12 set) and runs 7,680 chips to the wrap.
+
+3.2 Regeneration window reset
+-----------------------------
+
+The regeneration window is read only by regeneration operations, which
+run from frame 14 of a run. The window shifts by two chips at row 2 of
+every frame. In frames 0 to 13 the pair shifted in is zero, because the
+regeneration pair is gated by the frame's regeneration flag, which is
+latched at every frame start and is clear before frame 14. The window
+holds nine chips, so from frame 5 of every run it holds only zeros,
+whatever it held before. A datapath reset and a STOP both restart the
+frame count at 0, so frame 14 reads the same window with or without the
+reset.
+
+3.3 Cancelled buffer read enable
+--------------------------------
+
+The 2P macro registers its read data at the clock edge. A pop at edge
+``t`` reads the word at the read pointer in both versions. The output
+register of the chip buffer takes it at edge ``t+1``, and the cancelled
+stage takes it at edge ``t+2``, the only edge at which the stage loads
+from that pop. The extra reads of the mutant change the output register
+from edge ``t+2`` on, and the stage loads again only after the next pop,
+which reads the same address in both versions. The flag that zeroes
+words not yet written does not depend on the macro.
+
+With ``scan_mode`` high, the design holds the macro's enables off while
+the mutant still reads, so the cancelled samples of a run in scan mode
+differ. The specification gives no result for traffic in scan mode, so
+the testbench holds ``scan_mode`` low and no check can be written.
+
+3.4 Lane reset
+--------------
+
+Without its reset, lane 4 keeps its registers through a datapath reset,
+and after a start from all ones it holds ones until its first
+operation. Every register of the lane falls into one of four groups:
+
+* the valid flags and operation bits follow the frame sequencer, whose
+  own reset clears them, so they are zero two cycles after ``rst_n``
+  falls and the lane clock stops;
+* the operand, product and update registers load on every lane clock
+  edge of an operation before it uses them;
+* the tap copy loads at every tap read, and every use follows a read;
+* each accumulator group starts from zero at its first operation.
+
+The lane's results leave only through the lane reduction, which
+collects on the sequencer's rows, and through the tap memories, which
+write only on the sequencer's write rows. No row runs before the next
+START, and the tap clear of 64 cycles overwrites every tap word. In scan
+mode the synchronizer is bypassed, so the mutant changes nothing there
+either.
+
+3.5 Transform start
+-------------------
+
+In the design, a block may start the transform at once when nothing is
+in flight. In the mutant it waits for step count 0, as blocks do back to
+back under load, and the transform steps on while idle with idle tags,
+so nothing more leaves it. Each cell's blocks wait in their own
+collection, so the order of serving blocks and of neighbor blocks is
+kept, and every symbol, decision and regenerated chip is the same. Only
+the cycle at which a block leaves moves, by at most 15 cycles. The
+specification gives no symbol latency, and the mutant still meets the
+54-cycle frame in the sustained workload, so this survivor stays until
+the specification bounds the latency.
+
+3.6 Lane clock gate
+-------------------
+
+With the gate of lane 3 always enabled, the lane's registers also load
+in idle cycles. The valid flags load zero there, which they already hold
+when the design stops the clock. The accumulators load only on a valid
+accumulation and the tap copy only on a valid read, so both hold as in
+the design. The operand and product registers take other values while
+idle, but every operation loads them again before they are used. The
+update register loads on every edge, and the tap memory writes it at the
+edge after it loads, before the mutant can change it. The operation bits
+take other values while idle too, and they act only through the product
+register or with a valid flag. No value that leaves the lane differs.

@@ -950,6 +950,70 @@ module eqic_tb;
     u_source.start();
   endtask
 
+  // Commit at position 0 after the frame wrap, then a slot boundary without
+  // a commit. The run goes on past serving position 4096 after the commit.
+  task automatic run_commit_wrap();
+    logic [31:0] status;
+    int          boundary;
+    int          missed;
+    int          polls;
+
+    power_on();
+    configure(0);
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+    boundary = field(1, FIELD_EVENT);
+    missed = field(1, FIELD_EXTRA);
+    start_segment(0, 0, boundary);
+
+    wait_accepted(field(0, FIELD_EVENT), "before the arm");
+    write_shadows(1);
+    write_expect(ADDR_COMMIT, 32'(field(1, FIELD_SLOT)), OKAY, "COMMIT arm at slot 0");
+    read_expect(ADDR_COMMIT, 32'h8000_0000, 32'h8000_000F, "COMMIT armed at slot 0");
+    read_expect(ADDR_STATUS, RUNNING | ARMED, 32'hFFFF_FFFF, "STATUS while armed");
+
+    // Position 0 is reached by the wrap, not by START
+    wait_accepted(boundary, "up to position 0");
+    settle_after_last_beat();
+    read_expect(ADDR_POSITION, 32'h0, 32'hFFFF, "POSITION at the frame wrap");
+    release_beats(field(0, FIELD_BEATS));
+    wait_accepted(boundary + 1, "the commit chip");
+
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (((status & ARMED) != 0) && ((status & COMMIT_DONE) != 0)) begin
+        fail($sformatf("STATUS 0x%02h shows ARMED and COMMIT_DONE together", status));
+      end
+      if ((status & ARMED) == 0 && (status & COMMIT_DONE) == 0) begin
+        fail($sformatf("STATUS 0x%02h: ARMED cleared without COMMIT_DONE", status));
+      end
+      if ((status & BOUNDARY_MISSED) != 0) begin
+        fail("BOUNDARY_MISSED set at the committed position 0");
+      end
+      if (cycle > u_source.accept_cycle[boundary] + 20000) begin
+        fail($sformatf("COMMIT_DONE not set 20000 cycles after position 0 (%0d reads)", polls));
+        break;
+      end
+    end while ((status & COMMIT_DONE) == 0);
+    write_expect(ADDR_STATUS, COMMIT_DONE, OKAY, "COMMIT_DONE clear");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the commit");
+
+    // Slot 1 passes without an arm
+    wait_accepted(missed + 1, "past the boundary of slot 1");
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 50) begin
+        fail("BOUNDARY_MISSED not set at the boundary of slot 1");
+        break;
+      end
+    end while ((status & BOUNDARY_MISSED) == 0);
+    finish_segment("commit_wrap");
+    read_expect(ADDR_STATUS, RUNNING | BOUNDARY_MISSED, 32'hFFFF_FFFF, "STATUS at the end");
+  endtask
+
   task automatic run_start_pos();
     int hold;
 
@@ -1317,6 +1381,7 @@ module eqic_tb;
       "first_access": run_first_access();
       "backpressure": run_backpressure();
       "commit":       run_commit();
+      "commit_wrap":  run_commit_wrap();
       "start_pos":    run_start_pos();
       "frame_wrap":   run_frame_wrap();
       "reset_armed":  run_reset_armed();

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module sample_source #(
-  parameter int DEPTH = 4096
+  parameter int DEPTH = 8192
 ) (
   input  logic        clk,
   input  logic        sample_clk,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module symbol_sink #(
-  parameter int DEPTH           = 4096,
+  parameter int DEPTH           = 8192,
   parameter int CANDIDATES      = 32,
   parameter int CANDIDATE_DEPTH = 1024
 ) (

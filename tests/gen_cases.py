@@ -43,6 +43,16 @@ WORKLOAD_PAIRS = 1000
 # Frames before the model's count that the equalizer tap access may follow
 AXI_MEET_CANDIDATES = 32
 
+# Chips after the commit at position 0. The serving generator must run well
+# past position 4096 (three serving blocks and the equalizer lag), where a
+# commit position taken with bit 12 lost would restart the code.
+COMMIT_WRAP_CHIPS = 4096 + 240
+
+# Neighbor position minus serving position. At 1 mod 16 the neighbor block
+# before the commit chip holds one chip, which reaches the despreader while
+# the block before it is still being transformed.
+COMMIT_WRAP_NB_OFFSET = 17
+
 
 class Record:
     """Register values, tap words and bench fields of one configuration."""
@@ -334,6 +344,39 @@ def case_commit():
     return case
 
 
+def case_commit_wrap():
+    case = Case("commit_wrap")
+    lead = 120
+    start_pos = FRAME_CHIPS - lead
+    sc = scenario.make(121, lead + COMMIT_WRAP_CHIPS, start_pos=start_pos, serving_code=608,
+                       neighbor_code=624, neighbor_offset=COMMIT_WRAP_NB_OFFSET)
+
+    # The same cells go on after the commit at position 0, with the other
+    # bank holding a scaled copy of the neighbor channel and one code fewer
+    # in the mask. The mask change must alter the count of decided codes.
+    refreshed = [(tap_i - tap_i // 8, tap_q - tap_q // 8) for tap_i, tap_q in sc.nb_taps]
+    record0 = record_of(sc, other_bank=refreshed)
+    old_mask = sc.registers["NB_MASK"]
+    new_mask = old_mask & (old_mask - 1)
+    if bin(old_mask).count("1") % 2 == bin(new_mask).count("1") % 2:
+        raise RuntimeError("the mask change keeps the parity of the decided codes")
+    commit = commit_registers(608, 624, 0, COMMIT_WRAP_NB_OFFSET, sc.registers,
+                              1 - sc.nb_bank, new_mask)
+    record1 = Record(start_pos, commit, record0.taps)
+    record1.slot = 0
+    record1.event = boundary_chip(start_pos, 0)
+    record1.extra[0] = boundary_chip(start_pos, 1)
+    record0.event = lead // 3
+    case.add_record(record0)
+    case.add_record(record1)
+
+    block = segment(case, 0, record0, sc.beats, {record0.event: [arm(commit, 0)]})
+    if not block.sticky & STATUS_COMMIT_DONE or not block.sticky & STATUS_BOUNDARY_MISSED:
+        raise RuntimeError("the wrap case needs a commit and a later missed boundary")
+    must_differ(block.symbols(), run_model(record0, sc.beats).symbols(), "commit at position 0")
+    return case
+
+
 def case_start_pos():
     case = Case("start_pos")
     start_pos = SLOT_CHIPS * 5 + 1234
@@ -530,6 +573,7 @@ CASES = {
     "first_access": case_first_access,
     "backpressure": case_backpressure,
     "commit": case_commit,
+    "commit_wrap": case_commit_wrap,
     "start_pos": case_start_pos,
     "frame_wrap": case_frame_wrap,
     "reset_armed": case_reset_armed,
