@@ -14,6 +14,12 @@ export FOUR_STATE_SIM := $(SIM_RUN)
 # The layout tool stands in for OpenROAD in the flow and in the own scripts
 PNR_RUN     := $(PNR_TOOL) -exit -no_init
 
+# Options of the layout tool's own: the skew bound of its clock tree builder
+# (150 ps, about 2% of the clk period), and the ECO script, which repairs and
+# reroutes the routed design with the tool's own commands
+PNR_FLOW_VARS := CTS_TOOL_ARGS="-max_skew 0.150"
+ECO_SCRIPT    := tools/eco.tcl
+
 #------------------------------------------------------------------------------
 # Synthesis
 #------------------------------------------------------------------------------

@@ -1,0 +1,98 @@
+#==============================================================================
+# eco.tcl : EQIC timing and limit repair on the routed database
+#==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set source_dir $::env(EQIC_ECO_SOURCE)
+
+#------------------------------------------------------------------------------
+# Routed design, both corners
+#------------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(EQIC_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# kit's rules give, and weak cells on long wires lost up to 0.6 ns to it.
+# The repair therefore extracts with rules scaled by that factor.
+set rcx_args [list -ext_model_file $::env(EQIC_ECO_RULES) -exact]
+extract_parasitics {*}$rcx_args -for_timing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+#------------------------------------------------------------------------------
+# Hold at the control port outputs
+#------------------------------------------------------------------------------
+# The SDC gives ctl_clk a source latency window of 0.30 ns. This timer
+# removes it as common to the launch register and the reference pin of an
+# output on ctl_clk, while sign-off keeps it. Such outputs get delay cells
+# until they meet hold here by the window and the hold margin.
+remove_fillers
+global_route -start_incremental
+set window    0.300
+set needed    [expr {$window + $::env(HOLD_SLACK_MARGIN)}]
+set padded    0
+foreach port [get_ports -filter "direction == output" s_axi_*] {
+    for {set round 0} {$round < 4} {incr round} {
+        set path [find_timing_paths -to $port -path_delay min -corner fast]
+        if {![llength $path]} break
+        set slack [get_property $path slack]
+        if {$slack >= $needed} break
+        set cell [expr {$needed - $slack > 0.15 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+        set net [get_nets -of_objects $port]
+        insert_buffer -buffer_cell $cell -net $net -buffer_name port_hold -net_name port_hold
+        incr padded
+    }
+}
+puts "eco: $padded delay cells at the outputs of the control port"
+detailed_placement
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+
+#------------------------------------------------------------------------------
+# Repair rounds
+#------------------------------------------------------------------------------
+# Each round reroutes only the nets it touched and keeps a round only if
+# it gained. This timer read paths of weak cells with edges slower than
+# 1 ns up to 0.2 ns better than sign-off did, and a setup margin was not
+# reached, so the repair runs with a late derate of 8% in place of the 5%
+# of the constraints.
+set setup_margin 0.0
+set_timing_derate -late -cell_delay 1.08
+set_timing_derate -late -net_delay  1.08
+
+# The repair weighs area against period. Cell area counts for little here
+# (63% of the core in use), so each 1% of period may cost up to 20% of the
+# area of the cells it changes.
+set_opt_config -area_per_period 20
+repair_routed_timing -rounds 3 -more_rounds \
+    -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -extract_args $rcx_args \
+    -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+set markers [finish_route]
+set wiring_faults [check_wiring]
+check_antennas
+check_placement -verbose
+puts "eco: $markers router markers and $wiring_faults wiring faults left"
+
+#------------------------------------------------------------------------------
+# Result
+#------------------------------------------------------------------------------
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay  1.05
+extract_parasitics {*}$rcx_args -for_timing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay min -to [get_ports -filter "direction == output" s_axi_*] -corner fast -format end -group_path_count 5
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
