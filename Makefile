@@ -41,7 +41,7 @@ $(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/eqic.v flow/count_cells.py
 # with -o keeps the flow from rebuilding them.
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-         OPENROAD_EXE=$(PNR_TOOL) \
+         OPENROAD_EXE=$(PNR_TOOL) $(PNR_FLOW_VARS) \
          -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 # Any change of the layout scripts or constraints restarts the layout
@@ -89,13 +89,16 @@ redo-cts redo-grt redo-route redo-final: redo-%:
 # the routed design into a flow variant of its own, from which the final
 # reports and the GDS are written as for the base layout.
 ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/eqic/eco
-ECO_LAYOUT   = $(LAYOUT) FLOW_VARIANT=eco EQIC_ECO_SOURCE=$(CURDIR)/$(RESULTS)
+ECO_RULES   := $(ECO_RESULTS)/rcx_slow.rules
+ECO_LAYOUT   = $(LAYOUT) FLOW_VARIANT=eco EQIC_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
+               EQIC_ECO_RULES=$(CURDIR)/$(ECO_RULES)
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_SCRIPT) flow/scale_rules.py
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/ihp-sg13g2/eqic/eco $(BUILD)/reports/ihp-sg13g2/eqic/eco
-	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	python3 flow/scale_rules.py 1.12 $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(ECO_RULES)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_LAYOUT) do-6_report do-gds
 

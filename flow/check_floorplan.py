@@ -240,21 +240,27 @@ def main():
 
     scan_flops = {name for name, c in layout.components.items() if c["master"].startswith("sg13g2_sdf")}
 
-    # Readers of a net, looking through the buffers that repair put on long wires
+    # Readers of a net, looking through the buffers, delay cells and
+    # inverters that repair put on long wires and for hold. A reader behind
+    # an odd number of inverters would take the data inverted and is not one.
     def scan_readers(net):
-        found, ports, pending, visited = [], [], [net], set()
+        found, ports, pending, visited = [], [], [(net, 0)], set()
         while pending:
-            current = pending.pop()
+            current, parity = pending.pop()
             if current in visited or current not in layout.nets:
                 continue
             visited.add(current)
             for inst, pin in layout.nets[current]:
                 if inst == "PIN":
-                    ports.append(pin)
+                    if not parity:
+                        ports.append(pin)
                 elif pin == "SCD":
-                    found.append(inst)
-                elif pin == "A" and layout.components[inst]["master"].startswith("sg13g2_buf"):
-                    pending.append(pin_of.get((inst, "X")))
+                    if not parity:
+                        found.append(inst)
+                elif pin == "A" and layout.components[inst]["master"].startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    pending.append((pin_of.get((inst, "X")), parity))
+                elif pin == "A" and layout.components[inst]["master"].startswith("sg13g2_inv"):
+                    pending.append((pin_of.get((inst, "Y")), 1 - parity))
         return found, ports
 
     seen = set()

@@ -64,3 +64,37 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS  = -random_seed 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/slices.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree as well, so the flags of the
+# tree builder are given whole. The skew bound is an option of the layout
+# tool's own and comes in from the tool layer as CTS_TOOL_ARGS.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 160
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
+                           -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                           -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                           $(CTS_TOOL_ARGS)
+
+# Port budgets follow the mean clock arrival, so timing is repaired only
+# after the constraints are read again on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export EQIC_FLOW_SDC          = $(PROJECT_DIR)/constraints/flow.sdc
+
+# The SRAMs ask 1.0 to 1.4 ns of hold on data and address at the slow corner.
+# Sign-off read paths of weak cells on long wires up to 0.2 ns later than
+# the flow's timer, so setup is repaired with a margin.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.15
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break rule M1.b of the kit's deck
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

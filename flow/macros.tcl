@@ -21,6 +21,7 @@ set grid   0.005
 #------------------------------------------------------------------------------
 set north_band     70.0
 set channel        40.0
+set stack_channel  60.0
 set column_channel 60.0
 set keep_out       10.0
 set mouth_depth    20.0
@@ -105,14 +106,24 @@ place_macro $cancel_1 $column_1_x $cancel_y R0
 # Tap memories, south stack
 #------------------------------------------------------------------------------
 # Tap memories 0 and 1 sit on the south edge with pins up under lanes 0 to 3.
-# Tap memory 2 closes the stack one channel below the cancelled buffers with
-# pins down over lanes 4 and 5.
+# Tap memory 2 closes the stack below the cancelled buffers with pins down
+# over lanes 4 and 5. The channel between them is wider than the others
+# because both cancelled buffers face their pins into it and their buses
+# run west through it to the window spine.
 set tap_pair_x [expr {$core_x0 + ($core_w - 2 * $tap_w - $channel) / 2.0}]
 place_macro $tap_0 $tap_pair_x $core_y0 MX
 place_macro $tap_1 [expr {$tap_pair_x + $tap_w + $channel}] $core_y0 MX
 
 set tap_2_x [expr {$core_x0 + ($core_w - $tap_w) / 2.0}]
-set tap_2_y [expr {[lindex [macro_box $cancel_0] 1] - $channel - $tap_h}]
+set tap_2_y [expr {[lindex [macro_box $cancel_0] 1] - $stack_channel - $tap_h}]
+
+# The cells of the row under the pin edge may be placed against it. Their
+# n-well reaches 0.39 um above the rail and the macro's 0.225 um below its
+# edge, and the p-well between them must be 1.8 um wide, so the macro
+# keeps 2.42 um clear of the rail below.
+set row_h   [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set rail_y  [expr {$core_y0 + floor(($tap_2_y - $core_y0) / $row_h) * $row_h}]
+set tap_2_y [expr {max($tap_2_y, $rail_y + 2.42)}]
 place_macro $tap_2 $tap_2_x $tap_2_y R0
 
 #------------------------------------------------------------------------------
@@ -141,6 +152,11 @@ lassign [macro_box $raw_0]    c0_x0 c0_y0 c0_x1 c0_y1
 lassign [macro_box $cancel_1] c1_x0 c1_y0 c1_x1 c1_y1
 add_blockage $c0_x1 [expr {$c0_y1 - $mouth_depth}] $c1_x0 [expr {$c0_y1 + $mouth_depth}] 1
 add_blockage $c0_x1 [expr {$c1_y0 - $mouth_depth}] $c1_x0 [expr {$c1_y0 + $mouth_depth}] 1
+
+# The east end of the channel under the cancelled buffers, at the pin edge of
+# cancelled buffer 1, carried the worst congestion of the first global routes
+lassign [macro_box $tap_2] t2_x0 t2_y0 t2_x1 t2_y1
+add_blockage [expr {$t2_x1 - $mouth_depth}] $t2_y1 [expr {$t2_x1 + $mouth_depth}] $c1_y0 1
 
 lassign [macro_box $tap_0] t0_x0 t0_y0 t0_x1 t0_y1
 lassign [macro_box $tap_1] t1_x0 t1_y0 t1_x1 t1_y1

@@ -14,4 +14,6 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 1.5 $::env(PICTURE_PNG)
+# Microns per pixel
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 1.5}]
+save_image -resolution $resolution $::env(PICTURE_PNG)

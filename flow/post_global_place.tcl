@@ -6,3 +6,4 @@
 # of detailed placement leave them in their slots. Without that they
 # drifted up to six rows in the first trial.
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] buffer_trees.tcl]

@@ -86,6 +86,17 @@ proc find_port {block name} {
     return $bterm
 }
 
+# Each end of a chain gets a port buffer beside its pin, like every other
+# port of the block
+proc port_buffer {block bterm name} {
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set chain 0
 foreach flops $chains {
     if {![llength $flops]} {
@@ -93,11 +104,15 @@ foreach flops $chains {
     }
 
     set scan_in [find_port $block "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$chain"]
-        $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $port_net
     }
+    set buffer [port_buffer $block $scan_in "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $previous
 
     foreach inst $flops {
         set data [$inst findITerm SCD]
@@ -107,10 +122,15 @@ foreach flops $chains {
     }
 
     # The output was tied low until now, maybe through a port buffer. That
-    # driver chain goes once nothing else reads it.
+    # driver chain goes once nothing else reads it. The old port net keeps
+    # the port's name otherwise, and a netlist written from the DEF would
+    # then join the tie cell to the port, so it is renamed first.
     set scan_out [find_port $block "scan_out\[$chain\]"]
     set net [$scan_out getNet]
     $scan_out disconnect
+    if {$net ne "NULL"} {
+        $net rename "scan_out_tied_$chain"
+    }
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver NULL
         set loads 0
@@ -124,7 +144,11 @@ foreach flops $chains {
         odb::dbNet_destroy $net
         set net $next
     }
-    $scan_out connect $previous
+    set buffer [port_buffer $block $scan_out "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $scan_out connect $port_net
 
     puts [format "scan chain %d: %5d flops on %s" $chain [llength $flops] [expr {$chain < $clk_chains ? "clk" : "ctl_clk"}]]
     incr chain

@@ -125,10 +125,17 @@ lassign [box_um [tap_memory 2]] tap_2_x0 tap_2_y0 tap_2_x1 tap_2_y1
 set windows {raw_window_q cancel_window_q regen_window_q}
 set window_flops {}
 set window_area 0.0
+set stronger {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 foreach window $windows {
     set flops [register_bits "u_sample_window\\.$window"]
     dict set window_flops $window $flops
     foreach inst $flops {
+        # Every window sample feeds all lanes, over wires of about 230 fF,
+        # so the window flops take the stronger drive of the same flop
+        set master_name [[$inst getMaster] getName]
+        if {[dict exists $stronger $master_name]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master_name]]
+        }
         set master [$inst getMaster]
         set window_area [expr {$window_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }

@@ -12,3 +12,10 @@ place-02-density-070-seed-2,d64092e,placed,-0.575,-12.561,-0.626,581,,1096304
 place-02-density-070-seed-3,d64092e,placed,-1.453,-166.634,-0.606,362,,1093092
 place-02,d64092e,placed,-0.303,-7.110,-0.613,862,,1101602
 place-03,34e6206,placed,-1.630,-171.233,-0.557,913,,997481
+route-01,b83944b,eco,0.152,0.000,0.109,404,0,1038145
+route-02,b83944b,eco,0.090,0.000,0.110,598,0,1040578
+route-02-metal3-040,b83944b,grt,0.258,0.000,0.100,248,,1033606
+route-03,866fcc9,eco,0.022,0.000,0.111,241,0,1040595
+route-04,866fcc9,signoff,-0.085,-0.087,0.091,241,1,1051600
+route-05,4fd021d,eco,0.326,0.000,0.111,815,0,1054179
+route-06,31d91be,signoff,0.145,0.000,0.103,788,0,1060836

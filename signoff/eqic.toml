@@ -6,10 +6,16 @@ design = "design.json"
 # ctl_clk is clk divided by two outside the block, rising with every other clk edge
 related_clocks = [["clk", "ctl_clk"]]
 
+# The build folder and the flow variant of the layout to judge: eco is the
+# routed design after the ECO stage, base the one before it
+[vars]
+build   = "build/flow"
+variant = "eco"
+
 [files]
-synth = "build/flow/synth/eqic.v"
-def   = "build/flow/results/ihp-sg13g2/eqic/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/eqic/base/6_final.gds"
+synth = "$build/synth/eqic.v"
+def   = "$build/results/ihp-sg13g2/eqic/$variant/6_final.def"
+gds   = "$build/results/ihp-sg13g2/eqic/$variant/6_final.gds"
 
 # Modes: functional and scan shift
 [[mode]]
@@ -19,6 +25,11 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# The kit's extra rules are left out as at a release of a block of over
+# 10,000 cells
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -38,6 +49,13 @@ scheme = "other"
 from   = ["rst_n", "ctl_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets still while shifting"
+
+# AXI4-Lite addresses are byte addresses of 32-bit words, and every write
+# is taken whole, so the two low address bits and the strobes are not read
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "word-addressed register file whose writes are always whole words, as the interface description gives"
 
 # Scan is swapped in after the floorplan and stitched after global placement
 [[inserted]]

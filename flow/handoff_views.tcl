@@ -1,0 +1,63 @@
+#==============================================================================
+# handoff_views.tcl : EQIC abstract, parasitics and timing views
+#==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set out      $::env(HANDOFF_DIR)
+set view     $::env(HANDOFF_VIEW)
+
+set corner_libs {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+#------------------------------------------------------------------------------
+# Abstract and parasitics
+#------------------------------------------------------------------------------
+# One extraction with the kit's rules gives both SPEF files. The slow file
+# carries 12% more capacitance and the fast one 12% less, the spread of
+# the rules that sign-off times these corners with.
+if {$view eq "layout"} {
+    read_db $::env(FINAL_ODB)
+    write_abstract_lef -bloat_occupied_layers $out/eqic.lef
+
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $out/eqic_typical.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set source [open $out/eqic_typical.spef r]
+        set text [read $source]
+        close $source
+        if {[string first "*C_UNIT 1 PF" $text] < 0} {
+            utl::error FLW 140 "the SPEF has no capacitance unit of 1 pF to scale"
+        }
+        set target [open $out/eqic_$corner.spef w]
+        puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $target
+    }
+    file delete $out/eqic_typical.spef
+    exit
+}
+
+#------------------------------------------------------------------------------
+# Timing view of one corner
+#------------------------------------------------------------------------------
+# Only this corner's libraries are loaded, so the clock-to-output delays of
+# the view are its own. The port driver is left out of the constraints,
+# because the chip's own cells drive these ports.
+lassign [dict get $corner_libs $view] cell_lib sram_corner
+read_liberty $platform/lib/$cell_lib.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_corner.lib
+read_db $::env(FINAL_ODB)
+
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_spef $out/eqic_$view.spef
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name eqic_$view -cell_name eqic $out/eqic_$view.lib
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
