@@ -1,0 +1,18 @@
+==========================================================
+EQIC runs
+==========================================================
+
+``runs.csv`` holds one row for each run of the layout: the stage it
+reached, setup WNS, TNS and hold WNS in ns, the global route overflow in
+tracks, the router's marker count and the cell area in um2. Each run that
+decided something has a record here, failed runs too.
+
+The commit column gives the commit checked out when the run started.
+The runs place-01 to route-06 were made while their layout scripts were
+still being written in the working tree, and those scripts were
+committed afterwards: the placement scripts in 1b7fd26 and the clock
+tree, routing and ECO scripts in e312a7d and 5ae399e. The rebuild of
+every stage from a clean checkout is recorded in ``signoff-clean.rst``.
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run,
+which the sign-off command compares each later run with.
