@@ -12,6 +12,7 @@ place-02-density-070-seed-2,d64092e,placed,-0.575,-12.561,-0.626,581,,1096304
 place-02-density-070-seed-3,d64092e,placed,-1.453,-166.634,-0.606,362,,1093092
 place-02,d64092e,placed,-0.303,-7.110,-0.613,862,,1101602
 place-03,34e6206,placed,-1.630,-171.233,-0.557,913,,997481
+place-04,b83944b,placed,-0.124,-0.373,-0.608,3670,,993868
 route-01,b83944b,eco,0.152,0.000,0.109,404,0,1038145
 route-02,b83944b,eco,0.090,0.000,0.110,598,0,1040578
 route-02-metal3-040,b83944b,grt,0.258,0.000,0.100,248,,1033606
