@@ -75,3 +75,25 @@ failing case of their own:
 * The SRAMs' slow-corner hold of 1.0 to 1.4 ns on data and address pins
   needs delay cells at every timed SRAM pin, and the floorplan leaves
   room for them at each pin edge.
+
+4 Later changes
+===============
+
+Four changes made after the review went through the same review: the
+datapath reset released per region, clock gates opened while their reset
+is asserted, regeneration chips computed directly instead of by an
+inverse transform, and the larger outline with a core grid of Metal1
+rails and TopMetal1 straps. No failing case was shown for the first,
+third and fourth. The finding on the second is given in the table below.
+
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+item   severity  failing case                                                fix                                                         covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+R15    minor     The kit's flops clear on the level of ``RESET_B``, so in    Kept. A two-state simulation from a random start can begin  Gate simulation of sign-off from three random starts and
+                 silicon a register behind a closed clock gate is reset      a synchronizer at zero, and its output then never falls;    from all ones (run route-06); bench runs with random
+                 without the open gate. The OR terms (about 60 cells) serve  the registers behind a closed gate then keep their          starts, seeds 1 to 5
+                 no function of the chip and clock every gated register      power-up values (``TAP_ADDR`` read 101 in
+                 while reset is held.                                        ``first_access``). The open gates make reset act on the
+                                                                             first clock edges there, and cost nothing in operation.
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+
