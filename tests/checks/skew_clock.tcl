@@ -19,6 +19,9 @@ if {[file extension $layout] eq ".odb"} {
     read_def $layout
 }
 
+# A final database is filled, and the delay cells need free sites
+remove_fillers
+
 #------------------------------------------------------------------------------
 # Chain between the port and its loads
 #------------------------------------------------------------------------------
