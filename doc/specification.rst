@@ -66,7 +66,10 @@ term              meaning
 ================  ===========================================================
 
 Products and sums keep full width. Each result that leaves a unit is
-rounded and saturated once, with the shift and width given below.
+rounded and saturated once, with the shift and width given below. This
+follows the pipelines of "Real Time Image Processing based on
+Reconfigurable Hardware Acceleration" (section 3), which let
+intermediate widths grow and round only at the final update.
 
 2.2 Samples, chips and positions
 --------------------------------
@@ -501,6 +504,12 @@ unit                   function
 ``sram_2p_256x32``     wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 ``sram_1p_64x64``      wrapper of ``RM_IHPSG13_1P_64x64_c2_bm_bist``
 =====================  ===========================================================
+
+The sample port feeds two consumers, the raw buffers and the raw window,
+and joins their backpressure as the bumper node of "Compiling Text
+Analytics Queries to FPGAs" (section V) does: each consumer's valid is
+the beat's valid ANDed with the other consumer's ready, and the port's
+ready is the AND of both readies.
 
 The despreader computes each regeneration chip directly as
 ``v(i) = M - 2 popcount(mask & (sign ^ w(i)))`` for each part, where
