@@ -75,3 +75,15 @@ database (DPL-0038, 27 sites short), so make signoff ended with an
 error there. Commit c7a7368 removes the fillers first; the test then
 failed as it must on the same database (``FAIL ctl_clk and clk insertion
 delays differ``).
+
+4 Second rebuild
+================
+
+``make signoff`` was run again in a fresh clone of commit 040b966,
+which holds that fix. It took 31.0 minutes and ended with exit code 0:
+SIGNOFF PASS eqic with 30 checks passed, every own check passed, and
+every bad input failed as it must (``PASS every own check failed on its
+bad input``). Every figure of the report equals the first rebuild's,
+apart from the simulation time of the bench. CI (``.ci/run``) passed on
+a fresh clone of the same commit in 17.8 minutes.
+
