@@ -21,7 +21,7 @@ include tools/tools.mk
 include checks/checks.mk
 
 .PHONY: test test-model test-units test-signoff
-.PHONY: all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
+.PHONY: reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
 
 all: ci-flow
 
@@ -199,7 +199,11 @@ picture: defs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(BUILD)/placed.png \
 		openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
 
-ci-flow: synth timing check-floorplan check-floorplan-bad check-slices congestion early equiv
+ci-flow: synth timing reset-crossings check-floorplan check-floorplan-bad check-slices congestion early equiv
+
+# Reset-domain crossings of the synthesized netlist
+reset-crossings: synth
+	$(MAKE) check-reset-crossings CHECK_NETLIST=$(SYNTH_DIR)/eqic.v
 
 test: test-model test-units test-signoff ci-flow
 

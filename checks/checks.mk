@@ -31,9 +31,10 @@ CLOCK_SPEF    ?=
 CHECK_SIM = $(if $(SIM_RUN),"$(SIM_RUN)",$(error SIM_RUN, the simulator command, is not set))
 
 .PHONY: check-own check-scan check-reset-x check-update-loop check-skew check-slices-final \
-        check-own-bad check-own-bad-scan check-own-bad-reset-x check-own-bad-update-loop check-own-bad-skew
+        check-reset-crossings check-own-bad check-own-bad-scan check-own-bad-reset-x \
+        check-own-bad-update-loop check-own-bad-skew check-own-bad-reset-crossings
 
-check-own: check-scan check-reset-x check-update-loop check-skew check-slices-final
+check-own: check-scan check-reset-x check-update-loop check-skew check-slices-final check-reset-crossings
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -82,10 +83,26 @@ check-slices-final:
 	python3 flow/check_slices.py $(RESULTS)/slices.tsv $(FINAL_DEF)
 
 #------------------------------------------------------------------------------
+# Reset-domain crossings in functional mode
+#------------------------------------------------------------------------------
+# The tap memories are cleared and the chip buffers flushed after every
+# datapath reset, so a clear that reaches their inputs writes nothing
+# that is read later
+RESET_CROSSING_ARGS = $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --reset rst_n --reset ctl_rst_n \
+                      --case scan_mode=0 --case scan_en=0 \
+                      --cleared-macro "g_tap*=rst_n" --cleared-macro "u_raw_buffer*=rst_n" \
+                      --cleared-macro "u_cancel_buffer*=rst_n"
+
+check-reset-crossings:
+	test -f $(CHECK_NETLIST) || { echo "FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
+	python3 checks/reset_crossings.py $(CHECK_NETLIST) $(RESET_CROSSING_ARGS)
+
+#------------------------------------------------------------------------------
 # Bad inputs
 #------------------------------------------------------------------------------
 # Each check must fail on a broken input, with the fault named
-check-own-bad: check-own-bad-scan check-own-bad-reset-x check-own-bad-update-loop check-own-bad-skew
+check-own-bad: check-own-bad-scan check-own-bad-reset-x check-own-bad-update-loop check-own-bad-skew \
+               check-own-bad-reset-crossings
 	@echo "PASS every own check failed on its bad input"
 
 check-own-bad-scan:
@@ -119,3 +136,9 @@ check-own-bad-skew:
 		|| { tail -5 $(BAD_DIR)/skewed_clock_edit.log; exit 1; }
 	CORNER=slow CLOCK_DB=$(BAD_DIR)/skewed_clock.def python3 tests/checks/expect_fail.py $(BAD_DIR)/skewed_clock.log \
 		"FAIL ctl_clk and clk insertion delays differ" -- $(PNR_RUN) checks/clock_skew.tcl
+
+check-own-bad-reset-crossings:
+	mkdir -p $(BAD_DIR)
+	python3 tests/checks/bad_netlist.py clear-crossing $(CHECK_NETLIST) $(BAD_DIR)/clear_crossing.v
+	python3 tests/checks/expect_fail.py $(BAD_DIR)/clear_crossing.log "crossing u_axi_regs.running_q.* samples running_q" -- \
+		python3 checks/reset_crossings.py $(BAD_DIR)/clear_crossing.v $(RESET_CROSSING_ARGS)

@@ -290,9 +290,10 @@ module reset_x_tb;
         #1;
         rst_n = 1'b0;
         ctl_rst_n = 1'b0;
-        repeat (2) @(posedge clk);
+        // Each reset acts at the third edge of its own clock at the latest
+        repeat (3) @(posedge ctl_clk);
         checking = 1'b1;
-        repeat (20) @(posedge clk);
+        repeat (16) @(posedge clk);
         @(negedge clk);
         ctl_rst_n = 1'b1;
         repeat (3) @(posedge clk);

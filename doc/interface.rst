@@ -13,8 +13,8 @@ port                   dir    width   clock         function
 =====================  =====  ======  ============  ===============================================
 ``clk``                in     1                     compute clock, 137.5 MHz
 ``ctl_clk``            in     1                     control clock, ``clk`` divided by two
-``rst_n``              in     1       async         datapath reset, active low
-``ctl_rst_n``          in     1       async         control reset, active low
+``rst_n``              in     1       async         datapath reset, active low, synchronized to ``clk``
+``ctl_rst_n``          in     1       async         control reset, active low, synchronized to ``ctl_clk``
 ``s_samp_data``        in     64      ``clk``       one chip: four streams, 8-bit I and Q
 ``s_samp_valid``       in     1       ``clk``       sample beat valid
 ``s_samp_ready``       out    1       ``clk``       sample beat accepted when high with valid
@@ -145,7 +145,7 @@ write of ``TAP_DATA`` to a neighbor bank in use while running  SLVERR, nothing c
 ``CTRL`` with START and STOP both set                          STOP only
 ``START_POS`` or ``NB_POS`` above 38399, ``COMMIT`` slot 15    SLVERR, nothing changes
 ``CTRL``, ``COMMIT`` or ``TAP_DATA`` while ``DP_IN_RESET``      SLVERR, nothing changes
-``TAP_DATA`` access waiting when ``rst_n`` asserts             SLVERR, nothing changes
+``TAP_DATA`` access not answered when the datapath reset acts  SLVERR, nothing changes
 read or write of an unmapped address                           SLVERR, read data zero
 equalizer tap written by the window and by the update          the window write lands after the update
 =============================================================  ===================================================
@@ -186,18 +186,28 @@ has switched, and ``COMMIT_DONE`` sets at that point.
 5 Resets
 ========
 
+Each reset acts at the second or third rising edge of its own clock
+after the port falls and ends at the second or third edge after it
+rises. The clock must run meanwhile, and the port must stay low for at
+least four cycles of that clock. From the edge at which the reset acts,
+``s_samp_ready`` (for ``rst_n``) or the AXI4-Lite ready and response
+valid outputs (for ``ctl_rst_n``) are low until the reset has ended.
+
 A datapath reset (``rst_n``) alone flushes the windows, lanes, chip
 buffers, symbol FIFO and sequencer, clears every tap memory word in 64
 cycles (both neighbor banks included), stops the datapath, clears the
 commit arm and sets ``DP_RESET_SEEN``. Shadow registers keep their
 values. ``s_samp_ready`` and ``m_sym_valid`` stay low until the clear
-has ended. The control side sees the reset through a two-flop
-synchronizer, and every datapath request that is waiting or arrives
-during it ends with SLVERR. After the reset, software starts the
-datapath again with CTRL START.
+has ended and software has written START again, and the first beat then
+accepted is chip 0 at the ``START_POS`` of that START. The control side
+sees the reset through a two-flop synchronizer. A ``CTRL`` or
+``TAP_DATA`` request that the datapath has not answered when the reset
+acts, or that arrives during it, ends with SLVERR and changes nothing.
 
 A control reset (``ctl_rst_n``) alone returns the AXI slave, the shadow
 registers, ``START_POS``, ``TAP_ADDR`` and the sticky status bits to
 zero and clears the commit arm. The datapath runs on with its active
 values and its running code generators. A commit that the input has
-already taken completes.
+already taken completes, on every unit, with the values that the input
+took. An event that the datapath sends during the control reset, such
+as the done of that commit, is dropped.

@@ -529,20 +529,36 @@ between them. Every event that crosses between the clocks is a level
 held until the other side acknowledges it, or a toggle, and a control
 strobe is edge-detected in ``clk`` so that it acts once.
 
-Each domain has its own asynchronous active-low reset (``rst_n`` for
-``clk``, ``ctl_rst_n`` for ``ctl_clk``), released through a two-stage
-synchronizer. In ``scan_mode`` the synchronizers are bypassed and the
+Each domain has its own active-low reset (``rst_n`` for ``clk``,
+``ctl_rst_n`` for ``ctl_clk``). The port may change at any time, and a
+two-flop synchronizer of the domain's clock samples it for assertion as
+well as release. The domain therefore enters reset at the second or third
+rising edge of its clock after the port falls, and leaves it at the
+second or third edge after the port rises. The clock must run while the
+reset is low, and each reset must be held low for at least four cycles
+of its own clock. In ``scan_mode`` the synchronizers are bypassed and the
 SRAM enables are held off.
+
+Inside the datapath the synchronized reset clears the registers
+asynchronously. Every register whose output is read by the other domain
+is reset synchronously instead, and so is every register of the control
+domain. A reset in one domain then changes what the other domain sees
+only at a clock edge, on paths that the timing analysis covers, and the
+running domain never samples a register while its asynchronous clear
+acts. The AXI4-Lite ready and response valid outputs and ``s_samp_ready``
+are held low from the edge at which the reset acts. The structural check
+of section 1.6 of the verification document lists every register that
+samples an asynchronous clear of the other reset, and there must be none.
 
 The sign-off modes are ``func`` (``scan_mode`` and ``scan_en`` low) and
 ``shift`` (both high, both clocks at 20 MHz).
 
-The datapath reset is released per region: each lane, the sample
+The datapath reset is synchronized per region: each lane, the sample
 windows, the lane reduction and the despreader have a synchronizer of
 their own beside them, and the rest of the datapath shares one. All
-regions leave reset within one cycle of each other, which is harmless
-because the tap clear of 64 cycles follows and nothing runs before
-START.
+regions enter and leave reset within one cycle of each other, which is
+harmless because the tap clear of 64 cycles follows and nothing runs
+before START.
 
 6 Memories
 ==========

@@ -220,7 +220,7 @@ module axi_regs (
     assign w_full_next  = (w_full_q | w_take) & ~b_done;
     assign ar_full_next = (ar_full_q | ar_take) & ~r_done;
 
-    always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+    always_ff @(posedge ctl_clk) begin
         if (!ctl_rst_n) begin
             aw_full_q       <= 1'b0;
             w_full_q        <= 1'b0;
@@ -248,7 +248,7 @@ module axi_regs (
         .gated_clk   (write_capture_clk)
     );
 
-    always_ff @(posedge write_capture_clk or negedge ctl_rst_n) begin
+    always_ff @(posedge write_capture_clk) begin
         if (!ctl_rst_n) begin
             aw_addr_q <= '0;
             w_data_q  <= '0;
@@ -269,7 +269,7 @@ module axi_regs (
         .gated_clk   (read_capture_clk)
     );
 
-    always_ff @(posedge read_capture_clk or negedge ctl_rst_n) begin
+    always_ff @(posedge read_capture_clk) begin
         if (!ctl_rst_n) begin
             ar_addr_q <= '0;
         end else begin
@@ -486,7 +486,7 @@ module axi_regs (
         end
     end
 
-    always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+    always_ff @(posedge ctl_clk) begin
         if (!ctl_rst_n) begin
             exec_state_q     <= EXEC_IDLE;
             exec_read_q      <= 1'b0;
@@ -570,7 +570,7 @@ module axi_regs (
         .gated_clk   (read_data_clk)
     );
 
-    always_ff @(posedge read_data_clk or negedge ctl_rst_n) begin
+    always_ff @(posedge read_data_clk) begin
         if (!ctl_rst_n) begin
             s_axi_rdata_q <= '0;
         end else begin
@@ -578,12 +578,14 @@ module axi_regs (
         end
     end
 
-    assign s_axi_awready = s_axi_awready_q;
-    assign s_axi_wready  = s_axi_wready_q;
-    assign s_axi_bvalid  = s_axi_bvalid_q;
+    // The slave resets synchronously, so its handshakes are held low at the
+    // edges where the reset acts, or a transfer could be taken and dropped
+    assign s_axi_awready = s_axi_awready_q & ctl_rst_n;
+    assign s_axi_wready  = s_axi_wready_q & ctl_rst_n;
+    assign s_axi_bvalid  = s_axi_bvalid_q & ctl_rst_n;
     assign s_axi_bresp   = s_axi_bresp_q;
-    assign s_axi_arready = s_axi_arready_q;
-    assign s_axi_rvalid  = s_axi_rvalid_q;
+    assign s_axi_arready = s_axi_arready_q & ctl_rst_n;
+    assign s_axi_rvalid  = s_axi_rvalid_q & ctl_rst_n;
     assign s_axi_rresp   = s_axi_rresp_q;
     assign s_axi_rdata   = s_axi_rdata_q;
 
@@ -608,7 +610,7 @@ module axi_regs (
     // cannot end a commit armed after that reset.
     assign done_retires_arm = done_event & armed_q & taken_q;
 
-    always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+    always_ff @(posedge ctl_clk) begin
         if (!ctl_rst_n) begin
             taken_seen_q      <= 1'b0;
             done_seen_q       <= 1'b0;
@@ -682,7 +684,7 @@ module axi_regs (
         .gated_clk   (registers_clk)
     );
 
-    always_ff @(posedge registers_clk or negedge ctl_rst_n) begin
+    always_ff @(posedge registers_clk) begin
         if (!ctl_rst_n) begin
             step_exp_q    <= '0;
             pilot_amp_q   <= '0;

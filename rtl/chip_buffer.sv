@@ -98,9 +98,9 @@ module chip_buffer (
     assign count = count_q;
 
     // Protocol checks
-    assert property (@(posedge clk) disable iff (!rst_n || flush) !(pop && count_q == 9'd0))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush !== 1'b0) !(pop && count_q == 9'd0))
         else $error("chip_buffer: pop of an empty buffer");
-    assert property (@(posedge clk) disable iff (!rst_n || flush) !(push && count_q == DEPTH))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush !== 1'b0) !(push && count_q == DEPTH))
         else $error("chip_buffer: push into a full buffer");
 
 endmodule

@@ -165,10 +165,10 @@ module despreader (
         assign collect_latest[stream] = latest_q;
 
         // Block order checks
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                          move |-> filled_q == '0 || hold_index_q == latest_q + 4'd1)
             else $error("despreader: chip index out of order in a block");
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                          move && hold_index_q == 4'd15 |-> hold_last_q)
             else $error("despreader: chip at index 15 does not end its block");
     end

@@ -203,12 +203,26 @@ module eqic
         end
     end
 
-    assign dp_busy = clearing_q;
+    // Copy of the clearing flag for the control side. It changes only on a
+    // clock edge, because the flag itself is set by the asynchronous clear.
+    logic busy_q;
 
-    // STOP lets the running frame finish its tap writes before the flush
+    always_ff @(posedge clk) begin
+        if (!dp_rst_n) begin
+            busy_q <= 1'b1;
+        end else begin
+            busy_q <= clearing_q;
+        end
+    end
+
+    assign dp_busy = busy_q;
+
+    // STOP lets the running frame finish its tap writes before the flush.
+    // The run control resets synchronously, because the control side reads
+    // the run flag.
     assign start_run = !clearing_q && !running_q && !stopping_q && (start_cmd || start_pending_q);
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    always_ff @(posedge clk) begin
         if (!dp_rst_n) begin
             running_q <= 1'b0;
             stopping_q <= 1'b0;
@@ -259,7 +273,7 @@ module eqic
     sample_port u_sample_port (
         .clk          (clk),
         .rst_n        (dp_rst_n),
-        .running      (running_q && !clearing_q),
+        .running      (running_q && !clearing_q && dp_rst_n),
         .flush        (flush_q),
         .s_samp_data  (s_samp_data),
         .s_samp_valid (s_samp_valid),
@@ -351,7 +365,8 @@ module eqic
 
     // Position of the next beat at the port, for the register file. The
     // skid register can hold beats that the chip count has not yet seen.
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    // Synchronous reset, as for every register that the control side reads.
+    always_ff @(posedge clk) begin
         if (!dp_rst_n) begin
             port_position_q <= '0;
         end else if (start_run) begin
@@ -364,7 +379,8 @@ module eqic
     logic boundary_missed_q;
     logic commit_taken_q;
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    // Commit events to the control side, reset synchronously
+    always_ff @(posedge clk) begin
         if (!dp_rst_n) begin
             boundary_missed_q <= 1'b0;
             commit_taken_q <= 1'b0;
@@ -392,7 +408,8 @@ module eqic
     logic [15:0] pending_position_q;
     logic [14:0] commit_frame_q;
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    // Pending set, reset synchronously because its bank is reported
+    always_ff @(posedge clk) begin
         if (!dp_rst_n) begin
             pending_step_exp_q <= '0;
             pending_pilot_amp_q <= '0;
@@ -529,7 +546,9 @@ module eqic
     assign next_matched_bank = switch_matched ? pending_nb_bank_q : matched_bank_q;
     assign next_regen_bank = switch_regen ? pending_nb_bank_q : regen_bank_q;
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    // Active sets, reset synchronously because the banks in use and the
+    // commit done are read by the control side
+    always_ff @(posedge clk) begin
         if (!dp_rst_n) begin
             matched_bank_q <= 1'b0;
             matched_mask_q <= '0;

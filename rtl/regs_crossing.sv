@@ -40,6 +40,9 @@ module regs_crossing (
     // Each toggle pair (request on ctl_clk, seen copy here) is reset by the
     // control reset on both ends. A datapath reset must not split a pair, or
     // the first cycle after it would see a request or event that never happened.
+    // Both resets arrive here as clock-launched levels and act synchronously.
+    // This side clears one clk cycle before the ctl_clk side, so nothing is
+    // accepted while the control reset is low.
 
     // ========================================================================
     // START and STOP
@@ -54,9 +57,9 @@ module regs_crossing (
     // Commands wait while the datapath is in reset or clearing its taps, so the
     // control side can withdraw them with SLVERR.
     assign command_pending = command_toggle ^ command_seen_q;
-    assign command_accept  = command_pending & ~dp_busy;
+    assign command_accept  = command_pending & ~dp_busy & rst_n & ctl_rst_n;
 
-    always_ff @(posedge clk or negedge ctl_rst_n) begin
+    always_ff @(posedge clk) begin
         if (!ctl_rst_n) begin
             command_seen_q <= 1'b0;
         end else if (command_accept) begin
@@ -98,12 +101,12 @@ module regs_crossing (
     // bank comes into use later, because the slot logic may already hold it.
     assign tap_pending = tap_toggle ^ tap_seen_q;
     assign tap_blocked = tap_write & tap_addr[6] & bank_in_use[tap_addr[5]] & running;
-    assign tap_check   = tap_pending & ~tap_checked_q & ~dp_busy;
+    assign tap_check   = tap_pending & ~tap_checked_q & ~dp_busy & rst_n & ctl_rst_n;
     assign tap_refuse  = tap_check & tap_blocked;
-    assign tap_req     = tap_pending & tap_checked_q & ~dp_busy;
+    assign tap_req     = tap_pending & tap_checked_q & ~dp_busy & rst_n & ctl_rst_n;
     assign tap_done    = (tap_ack & tap_pending) | tap_refuse;
 
-    always_ff @(posedge clk or negedge ctl_rst_n) begin
+    always_ff @(posedge clk) begin
         if (!ctl_rst_n) begin
             tap_seen_q    <= 1'b0;
             tap_error_q   <= 1'b0;
@@ -128,7 +131,7 @@ module regs_crossing (
         .gated_clk   (tap_data_clk)
     );
 
-    always_ff @(posedge tap_data_clk or negedge ctl_rst_n) begin
+    always_ff @(posedge tap_data_clk) begin
         if (!ctl_rst_n) begin
             tap_read_data_q <= '0;
         end else begin
@@ -148,7 +151,7 @@ module regs_crossing (
     logic done_toggle_q;
     logic missed_toggle_q;
 
-    always_ff @(posedge clk or negedge ctl_rst_n) begin
+    always_ff @(posedge clk) begin
         if (!ctl_rst_n) begin
             taken_toggle_q  <= 1'b0;
             done_toggle_q   <= 1'b0;
@@ -169,6 +172,6 @@ module regs_crossing (
     // ========================================================================
 
     // The tap slot logic acknowledges only a request that is still waiting.
-    assert property (@(posedge clk) disable iff (!rst_n || !ctl_rst_n) tap_ack |-> tap_pending);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || ctl_rst_n !== 1'b1) tap_ack |-> tap_pending);
 
 endmodule

@@ -13,14 +13,12 @@ module reset_sync (
     logic stage_q;
     logic sync_q;
 
-    always_ff @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            stage_q <= 1'b0;
-            sync_q <= 1'b0;
-        end else begin
-            stage_q <= 1'b1;
-            sync_q <= stage_q;
-        end
+    // Assertion is synchronized as well as release, so every clear in the
+    // domain is launched by a clock edge and never reaches the other domain
+    // at an arbitrary time
+    always_ff @(posedge clk) begin
+        stage_q <= rst_n_in;
+        sync_q <= stage_q;
     end
 
     // Scan drives the reset straight from the port so that ATPG controls it

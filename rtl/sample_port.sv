@@ -94,7 +94,7 @@ module sample_port (
     assign pair_data = {pair_older_q, pair_newer_q};
 
     // Protocol checks
-    assert property (@(posedge clk) disable iff (!rst_n) !(pair_take && !pair_valid))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pair_take && !pair_valid))
         else $error("sample_port: pair taken before it is complete");
 
 endmodule

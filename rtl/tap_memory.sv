@@ -56,7 +56,7 @@ module tap_memory (
 
     assign read_data = read_data_q;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(lane_enable && service_enable))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lane_enable && service_enable))
         else $error("two accesses to one tap memory in a cycle");
 
 endmodule

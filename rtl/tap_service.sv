@@ -75,7 +75,9 @@ module tap_service
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Synchronous reset, because the acknowledge and read data cross to the
+    // control side
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             state_q <= IDLE;
             pair_q <= '0;

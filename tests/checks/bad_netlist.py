@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 #==============================================================================
-# bad_netlist.py : netlists with a broken scan path
+# bad_netlist.py : netlists with a broken scan path or reset
 #==============================================================================
 
 import re
@@ -32,12 +32,37 @@ def tie_gate_test(text):
     return text[:start] + "1'b0" + text[end:]
 
 
+def flop_of(text, register):
+    """The cell instance of a top-level register, by its synthesized name."""
+    pattern = re.compile(r"sg13g2_s?dfrbpq?_\d\s+\\?" + re.escape(register) + r"\$\S*\s*\([^;]*;")
+    match = pattern.search(text)
+    if match is None:
+        sys.exit(f"bad_netlist: no flop of {register}")
+    return match
+
+
+def clear_crossing(text):
+    """The run flag, which the control side reads, takes the datapath's
+    asynchronous clear in place of its synchronous reset."""
+    source = flop_of(text, "clearing_q")
+    reset = re.search(r"\.RESET_B\(\s*(\\\S+\s|[\w\[\]$.']+)\s*\)", source.group(0))
+    target = flop_of(text, "running_q")
+    pin = re.search(r"\.RESET_B\(\s*(\\\S+\s|[\w\[\]$.']+)\s*\)", target.group(0))
+    if reset is None or pin is None:
+        sys.exit("bad_netlist: no RESET_B pin on the run or clearing flop")
+    print(f"running_q clear tied to the datapath reset {reset.group(1).strip()}, it took {pin.group(1).strip()}")
+    start = target.start() + pin.start(1)
+    end = target.start() + pin.end(1)
+    return text[:start] + reset.group(1).strip() + " " + text[end:]
+
+
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("break-chain", "tie-gate-test"):
-        sys.exit("usage: bad_netlist.py break-chain|tie-gate-test NETLIST OUTPUT")
+    edits = {"break-chain": break_chain, "tie-gate-test": tie_gate_test, "clear-crossing": clear_crossing}
+    if len(sys.argv) != 4 or sys.argv[1] not in edits:
+        sys.exit("usage: bad_netlist.py break-chain|tie-gate-test|clear-crossing NETLIST OUTPUT")
     with open(sys.argv[2]) as handle:
         text = handle.read()
-    text = break_chain(text) if sys.argv[1] == "break-chain" else tie_gate_test(text)
+    text = edits[sys.argv[1]](text)
     with open(sys.argv[3], "w") as handle:
         handle.write(text)
 
