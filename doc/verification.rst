@@ -313,3 +313,167 @@ update register loads on every edge, and the tap memory writes it at the
 edge after it loads, before the mutant can change it. The operation bits
 take other values while idle too, and they act only through the product
 register or with a valid flag. No value that leaves the lane differs.
+
+4 Commit and reset runs
+=======================
+
+Five runs of the testbench carry segments that show, at the ports, how a
+commit and a reset of one domain alone behave. Sign-off allows twelve
+runs, so these are segments of existing runs. Their vectors and symbols
+come from the model through ``tests/gen_cases.py``, as for every run. The
+segments are listed in the table below (``fc`` is the frame of the commit
+chip, as in section 3.5 of the specification).
+
+================  =======  ==========================================================================
+run               segment  checks
+================  =======  ==========================================================================
+``commit``        0, 1     As soon as ``COMMIT_DONE`` is read, all eleven shadow registers are
+                           written with values that differ from the committed ones. The symbols must
+                           stay those of the committed set. In segment 0 the input waits 38 chips
+                           past the commit chip until the writes are answered, so the equalizer
+                           (frame ``fc + 20``, input chips 40 and 41) cannot have switched before.
+``frame_wrap``    1        Both codes change at slot 14 (position 35,840). The new neighbor reaches
+                           its position 0 six chips after the commit chip and the serving cell one
+                           slot later, so each generator is loaded from ``*_X_LOAD`` and
+                           ``*_Y_LOAD`` and restarts from the committed ``*_X_FRAME``. Other shadow
+                           values are written after ``COMMIT_DONE``, and ``BOUNDARY_MISSED`` must
+                           set at the serving frame wrap.
+``reset_ctl``     1        A control reset 18 chips past the commit chip of a commit to another
+                           neighbor code and bank, between the matched filter's switch (frame
+                           ``fc + 4``) and the regeneration's (``fc + 14``). The commit must
+                           complete, ``COMMIT_DONE`` stays clear, and 60 chips past the commit chip
+                           a ``TAP_DATA`` write to the old bank ends OKAY and one to the new bank
+                           SLVERR.
+``reset_armed``   2, 3     The same interval with a datapath reset. ``STATUS`` shows only
+                           ``DP_RESET_SEEN`` and the shadow registers keep the committed set. After
+                           the taps are loaded again, START must run every unit on that set: the
+                           symbols of a fresh run, a write to the other bank ending OKAY and one to
+                           the bank of the set ending SLVERR.
+``reset_dp``      1        The source offers its next beat from the datapath reset until START.
+                           No beat is taken, and after a new ``START_POS`` and START the waiting beat
+                           must be chip 0 at that position (``POSITION`` after 40 beats, and the
+                           symbols). A beat may still be taken at the two edges before the reset
+                           acts, so symbols are generated for each beat that can be waiting, and the
+                           testbench takes those of the beat that it saw.
+================  =======  ==========================================================================
+
+Two checks hold in every run. The port monitor requires ``s_samp_ready``
+to stay low from each fall of ``rst_n`` until a START written after it
+has been answered OKAY, and a START answered SLVERR must not have let it
+rise. The resets follow section 5 of the specification: each port is held
+low for at least four cycles of its own clock, beats and AXI4-Lite
+handshakes are allowed at the first two edges after the fall and judged
+from the third, and in ``+test=reset_tap`` a tap write already answered
+when ``rst_n`` falls must end OKAY, while one answered more than seven
+``clk`` cycles after the fall must end SLVERR.
+
+4.1 Events across a reset of one domain
+---------------------------------------
+
+A request or event that crosses between the clocks as a toggle is safe
+across a reset of one domain only if both ends of the pair are reset
+together. A fault there shows only after an odd number of events, so the
+testbench counts the ``CTRL`` writes and ``TAP_DATA`` accesses that the
+slave has taken since the last control reset and, before each planned
+reset, brings both counts to the parity given in the table below. It adds
+a START while running (or a STOP while stopped) and a ``TAP_DATA`` read
+whose address increment it undoes.
+
+================  ==================================  ========  =================
+run               reset                               commands  tap accesses
+================  ==================================  ========  =================
+``reset_ctl``     control, nothing armed              odd       odd
+``reset_ctl``     control, commit taken by the input  even      even
+``reset_ctl``     control, inside the commit          odd       even
+``reset_dp``      datapath, in mid-traffic            odd       odd
+``reset_armed``   datapath, commit armed              even      even
+``reset_armed``   datapath, inside the commit         odd       even
+================  ==================================  ========  =================
+
+After a control reset, ``STATUS`` must read ``RUNNING``, eight neighbor
+tap words must read back unchanged and the symbols must match. The model
+shows that a tap write that software never issued, with the values that
+a control reset leaves (tap 0, data 0), changes the symbols of each
+control reset. After a datapath reset, ``STATUS`` must show no run,
+``POSITION`` must read zero, no beat may be taken while the source
+offers one, all 128 tap words must read zero after the clear, and the
+words written after it must read back.
+
+4.2 What the vectors can tell apart
+-----------------------------------
+
+The generator stops when a case could not tell its fault from the
+correct outcome. For each segment it compares the model's symbols with
+those of a wrong run, as the table below lists, and all of them differ.
+
+================  ==========================================================================
+run               wrong runs that must give other symbols
+================  ==========================================================================
+``commit``        the serving values, ``STEP_EXP``, ``PILOT_AMP``, or ``SRV_X_LOAD`` with
+                  ``SRV_Y_LOAD`` taken from the writes after ``COMMIT_DONE``
+``frame_wrap``    frame-start state loaded at the commit chip (each cell), the old code's
+                  ``*_X_FRAME`` at the restart (each cell), ``SRV_X_FRAME`` of the later writes
+``reset_ctl``     no commit, regeneration left on the old bank from the commit chip on, an
+                  unissued tap write at each control reset
+``reset_armed``   restart on the old neighbor set, or on the old neighbor bank alone
+``reset_dp``      each waiting beat against the next, and the old ``START_POS``
+================  ==========================================================================
+
+``SRV_X_FRAME`` written after ``COMMIT_DONE`` changes nothing in
+``+test=commit``, which never reaches position 0, so segment 1 of
+``+test=frame_wrap`` covers it. The model sets ``COMMIT_DONE`` for a commit
+completed after a control reset, which the interface description drops.
+The testbench follows the interface description, and no symbol depends on
+the bit.
+
+4.3 Results
+-----------
+
+The runs were made on the RTL of commit efb7864, in sign-off
+(``signoff run signoff/eqic.toml --only design,bench``) and in the
+four-state simulator with seeds 1 and 2. Eleven of the twelve runs pass.
+The twelve took 9.5 s of simulation in sign-off. The longest is
+``+test=commit_wrap`` at 1.9 s, and ``+test=frame_wrap`` now takes 1.1 s.
+
+``+test=reset_ctl`` fails in its segment 1, in both simulators::
+
+  CHECK FAILED (reset_ctl): past the regeneration's switch: input stalled at 222 of 260 beats
+
+The stall does not need the control reset. The commit of that segment
+moves the neighbor from block index 3 to index 11 at the commit chip, and
+the same commit without the reset stalls at the same beat. The despreader
+then waits for room in the regeneration stage, the next frame waits for
+room in the neighbor queue, and no frame starts again. With the old
+neighbor at index 3, new indexes 8 to 15 stalled and 0, 3, 4 and 7 ran in
+runs of the same segment with other offsets. With index 7 the segment
+passed every check of section 4. The commits of the other runs land on
+indexes 0 to 7 or, in ``+test=frame_wrap``, move from index 11 to 10.
+
+Each check was seen to fail on the broken inputs in the table below,
+each a copy of the RTL or the testbench changed at one place.
+
+==========================================================  ================  ===========================================
+change                                                      run               failure seen
+==========================================================  ================  ===========================================
+equalizer takes ``PILOT_AMP`` and ``STEP_EXP`` from the     ``commit``        symbol 153 of segment 0 differs (the
+shadow registers at its switch                                                testbench without these segments passes)
+serving code restarts from the old ``SRV_X_FRAME`` after    ``frame_wrap``    symbol 2445 of segment 1 differs
+a commit                                                                      (``commit`` and ``commit_wrap`` pass)
+neighbor generator loaded with the frame-start state at a   ``frame_wrap``    symbol 31 of segment 1 differs
+commit
+regeneration switches only while the arm is still set       ``reset_ctl``     write to the old bank answered SLVERR
+                                                            (index 7)
+START leaves the regeneration bank as it was                ``reset_armed``   write to the old bank answered SLVERR,
+                                                                              symbols of segment 3 differ
+sample port ready without START                             every run         ``s_samp_ready`` high after a datapath
+                                                                              reset, before a START was answered
+symbols of the next waiting beat taken                      ``reset_dp``      symbol 0 of segment 1 differs
+START command's seen copy also reset by ``rst_n``           ``reset_dp``,     ``RUNNING`` after the clear, taps not
+                                                            ``reset_armed``   zero (the even reset of ``reset_armed``
+                                                                              passes)
+tap request's seen copy reset by ``rst_n`` only, and the    ``reset_ctl``     symbol 108 of segment 0 differs
+request's write flag reset to 1                                               (``first_access`` passes)
+==========================================================  ================  ===========================================
+
+The mutant, coverage and gate-level checks of sign-off were not run with
+these segments.

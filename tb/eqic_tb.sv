@@ -75,6 +75,25 @@ module eqic_tb;
 
   localparam longint WATCHDOG_CYCLES = 400000;
 
+  // A reset acts at the second or third rising edge of its own clock after
+  // its port falls, with the port's handshakes low from that edge, and is
+  // held low for at least four cycles of that clock
+  localparam int RESET_ACT_EDGE = 3;
+  localparam int RESET_LOW_CYCLES = 4;
+
+  // Cycles after rst_n falls in which a waiting TAP_DATA access may still be
+  // answered OKAY: the datapath may serve it up to the edge before the reset
+  // acts, and its answer reaches the response channel at the next ctl_clk
+  // edges
+  localparam int LATE_ANSWER_CYCLES = RESET_ACT_EDGE + 4;
+
+  // Chips after a commit chip: the matched filter switches at frame fc + 4
+  // (input chips 8 and 9) and the regeneration at frame fc + 14 (chips 28 and
+  // 29), and the equalizer at frame fc + 20 (chips 40 and 41)
+  localparam int MATCHED_SWITCH_CHIPS = 10;
+  localparam int REGEN_SWITCH_CHIPS = 28;
+  localparam int EQUALIZER_SWITCH_CHIPS = 40;
+
   // Ready patterns of the symbol sink
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -241,10 +260,15 @@ module eqic_tb;
     .m_sym_q        (m_sym_q),
     .m_sym_code     (m_sym_code),
     .m_sym_valid    (m_sym_valid),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wvalid   (s_axi_wvalid),
     .s_axi_wready   (s_axi_wready),
     .s_axi_bresp    (s_axi_bresp),
     .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
     .s_axi_arready  (s_axi_arready),
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
@@ -359,6 +383,60 @@ module eqic_tb;
     endcase
   endfunction
 
+  // Commands (CTRL writes) and tap-window accesses (TAP_DATA reads and
+  // writes) that the slave has taken since the last control reset
+  int command_requests = 0;
+  int tap_requests = 0;
+
+  always @(posedge sample_clk) begin
+    if (cycle % 2 == 0) begin
+      if (ctl_rst_n !== 1'b1) begin
+        command_requests = 0;
+        tap_requests = 0;
+      end else begin
+        if (s_axi_awvalid && s_axi_awready && s_axi_awaddr[11:2] == ADDR_CTRL[11:2]) begin
+          command_requests++;
+        end
+        if (s_axi_awvalid && s_axi_awready && s_axi_awaddr[11:2] == ADDR_TAP_DATA[11:2]) begin
+          tap_requests++;
+        end
+        if (s_axi_arvalid && s_axi_arready && s_axi_araddr[11:2] == ADDR_TAP_DATA[11:2]) begin
+          tap_requests++;
+        end
+      end
+    end
+  end
+
+  // Brings both counts to the wanted parity before a reset alone, with a
+  // CTRL write that has no effect and a TAP_DATA read whose address
+  // increment is undone
+  task automatic set_parity(input int commands, input int taps, input string what);
+    logic [31:0] status;
+    logic [31:0] address;
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    if (command_requests % 2 != commands) begin
+      read_status(status);
+      write_expect(ADDR_CTRL, (status & RUNNING) != 0 ? CTRL_START : CTRL_STOP, OKAY,
+                   {what, ": CTRL write without effect"});
+    end
+    if (tap_requests % 2 != taps) begin
+      read_register(ADDR_TAP_ADDR, address, response);
+      read_register(ADDR_TAP_DATA, data, response);
+      if (response !== OKAY) begin
+        fail($sformatf("%s: TAP_DATA read answered %s", what, response_name(response)));
+      end
+      write_expect(ADDR_TAP_ADDR, address, OKAY, {what, ": TAP_ADDR restored"});
+    end
+    $display("[%0t] %s: %0d commands and %0d tap-window accesses since the control reset", $time,
+             what, command_requests, tap_requests);
+    if (command_requests % 2 != commands || tap_requests % 2 != taps) begin
+      fail($sformatf("%s: counts of parity %0d and %0d, wanted %0d and %0d", what,
+                     command_requests % 2, tap_requests % 2, commands, taps));
+    end
+  endtask
+
   task automatic read_status(output logic [31:0] status);
     logic [1:0] response;
 
@@ -437,7 +515,7 @@ module eqic_tb;
 
   task automatic power_on();
     assert_both_resets();
-    repeat (6) @(posedge clk);
+    repeat (2 * RESET_LOW_CYCLES) @(posedge clk);
     @(negedge clk);
     ctl_rst_n = 1'b1;
     repeat (3) @(posedge clk);
@@ -451,24 +529,41 @@ module eqic_tb;
     read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after power-on");
   endtask
 
+  // Beats taken before the datapath reset took effect
   int accepted_at_reset = 0;
 
   // Asserts rst_n at once for low_cycles. Call it at a falling edge of clk. A
-  // beat that waits stays offered through the reset and must not be taken.
+  // beat that waits stays offered through the reset. The port may take beats
+  // at the first two clk edges after the fall, and none after them.
   task automatic assert_datapath_reset(input int low_cycles);
+    longint fall_cycle;
+
+    if (low_cycles < RESET_LOW_CYCLES) begin
+      fail($sformatf("rst_n held for %0d cycles, less than %0d", low_cycles, RESET_LOW_CYCLES));
+    end
     u_sink.drop_allowed = 1;
     datapath_quiet = 1'b1;
+    fall_cycle = cycle;
     rst_n = 1'b0;
-    repeat (low_cycles) @(negedge clk);
-    if (u_source.accepted != accepted_at_reset) begin
-      fail("a beat was accepted while rst_n was asserted");
+    repeat (low_cycles - 1) @(negedge clk);
+
+    // Late in the last cycle every beat taken so far has been counted
+    @(posedge sample_clk);
+    accepted_at_reset = u_source.accepted;
+    while (accepted_at_reset > 0 &&
+           u_source.accept_cycle[accepted_at_reset - 1] >= fall_cycle + longint'(RESET_ACT_EDGE)) begin
+      accepted_at_reset--;
     end
+    if (u_source.accepted != accepted_at_reset) begin
+      fail($sformatf("%0d beats accepted from the third clk edge after rst_n fell",
+                     u_source.accepted - accepted_at_reset));
+    end
+    @(negedge clk);
     rst_n = 1'b1;
   endtask
 
   task automatic datapath_reset(input int low_cycles);
     @(negedge clk);
-    accepted_at_reset = u_source.accepted;
     assert_datapath_reset(low_cycles);
     u_source.abandon();
   endtask
@@ -476,10 +571,71 @@ module eqic_tb;
   // Asserts ctl_rst_n for low_cycles cycles of ctl_clk, released at a falling
   // edge of clk. The AXI4-Lite master must be idle.
   task automatic control_reset(input int low_cycles);
+    if (low_cycles < RESET_LOW_CYCLES) begin
+      fail($sformatf("ctl_rst_n held for %0d cycles, less than %0d", low_cycles,
+                     RESET_LOW_CYCLES));
+    end
     @(negedge clk);
     ctl_rst_n = 1'b0;
     repeat (2 * low_cycles) @(negedge clk);
     ctl_rst_n = 1'b1;
+  endtask
+
+  // The input must be between the matched filter's and the regeneration's
+  // switch for the commit at chip boundary, both when the reset falls and
+  // when the reset task returns
+  task automatic check_commit_interval(input int boundary, input int accepted_at_fall,
+                                       input string what);
+    int low;
+    int high;
+
+    low = boundary + MATCHED_SWITCH_CHIPS;
+    high = boundary + REGEN_SWITCH_CHIPS - 1;
+    $display("[%0t] %s: %0d and %0d chips past the commit chip", $time, what,
+             accepted_at_fall - boundary, u_source.accepted - boundary);
+    if (accepted_at_fall < low || u_source.accepted > high) begin
+      fail($sformatf("%s: the input was at chips %0d to %0d past the commit chip, outside %0d to %0d",
+                     what, accepted_at_fall - boundary, u_source.accepted - boundary,
+                     MATCHED_SWITCH_CHIPS, REGEN_SWITCH_CHIPS - 1));
+    end
+  endtask
+
+  // Polls STATUS until the commit is done, with ARMED held until then
+  task automatic wait_commit_done(input int boundary, input string what);
+    logic [31:0] status;
+    int          polls = 0;
+
+    do begin
+      read_status(status);
+      polls++;
+      if (((status & ARMED) != 0) && ((status & COMMIT_DONE) != 0)) begin
+        fail($sformatf("%s: STATUS 0x%02h shows ARMED and COMMIT_DONE together", what, status));
+      end
+      if ((status & ARMED) == 0 && (status & COMMIT_DONE) == 0) begin
+        fail($sformatf("%s: STATUS 0x%02h, ARMED cleared without COMMIT_DONE", what, status));
+        break;
+      end
+      if (cycle > u_source.accept_cycle[boundary] + 20000) begin
+        fail($sformatf("%s: COMMIT_DONE not set 20000 cycles after the commit chip (%0d reads)",
+                       what, polls));
+        break;
+      end
+    end while ((status & COMMIT_DONE) == 0);
+  endtask
+
+  // Polls STATUS for a sticky bit that an input event sets
+  task automatic wait_status_bit(input logic [31:0] bit_mask, input string what);
+    logic [31:0] status;
+    int          polls = 0;
+
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 50) begin
+        fail($sformatf("%s: STATUS bit 0x%02h not set", what, bit_mask));
+        break;
+      end
+    end while ((status & bit_mask) == 0);
   endtask
 
   // ==========================================================================
@@ -488,6 +644,9 @@ module eqic_tb;
 
   int segment_record = 0;
   int segment_index = 0;
+
+  // Index in the source's beats of the segment's chip 0
+  int segment_first_beat = 0;
 
   // Loads a segment's beats and symbols and writes START
   task automatic start_segment(input int index, input int record, input int hold_at);
@@ -498,6 +657,7 @@ module eqic_tb;
                                     input string symbols_key);
     segment_index = index;
     segment_record = record;
+    segment_first_beat = 0;
     u_source.load(case_file($sformatf("beats%0d", index)), field(record, FIELD_BEATS));
     u_source.limit = hold_at;
     u_sink.new_segment($sformatf("segment %0d", index), case_file(symbols_key),
@@ -573,10 +733,10 @@ module eqic_tb;
       fail($sformatf("%s: %0d symbols after %0d beats, the model gives %0d (margin %0d)",
                      what, u_sink.received, u_source.accepted, expected, MARGIN_SYMBOLS));
     end
-    position = (int'(field(segment_record, 0)) + u_source.accepted) % FRAME_CHIPS;
+    position = (int'(field(segment_record, 0)) + u_source.accepted - segment_first_beat) % FRAME_CHIPS;
     read_expect(ADDR_POSITION, 32'(position), 32'hFFFF, {what, ", POSITION after the last beat"});
-    $display("[%0t] %s: %0d beats, %0d of %0d symbols", $time, what, u_source.accepted,
-             u_sink.received, expected);
+    $display("[%0t] %s: %0d beats, %0d of %0d symbols", $time, what,
+             u_source.accepted - segment_first_beat, u_sink.received, expected);
   endtask
 
   task automatic stop_datapath();
@@ -615,13 +775,28 @@ module eqic_tb;
 
   // Chip buffers read before they are written after a reset are covered
   // here, where the datapath reset lands in mid-traffic, and by the first
-  // chips of every run, which must match the model's zero history.
+  // chips of every run, which must match the model's zero history. The
+  // source offers its next beat from the reset to the START after it, which
+  // must take that beat as chip 0 at the START_POS written after the reset.
   task automatic run_reset_dp();
+    int first_beat;
+    int candidate;
+    int hold;
+
     power_on();
     configure(0);
     start_segment(0, 0, field(0, FIELD_BEATS));
+    set_parity(1, 1, "before the datapath reset");
     wait_accepted(field(0, FIELD_EVENT), "segment 0");
-    datapath_reset(5);
+    @(negedge clk);
+    assert_datapath_reset(5);
+    first_beat = u_source.accepted;
+    candidate = first_beat - int'(field(1, FIELD_EXTRA + 1));
+    $display("[%0t] beat %0d waits at the port through the datapath reset", $time, first_beat);
+    if (candidate < 0 || candidate >= int'(field(1, FIELD_EXTRA))) begin
+      fail($sformatf("beat %0d waits after the reset, outside the generated range", first_beat));
+      finish_bench();
+    end
 
     wait_clear("datapath reset");
     read_expect(ADDR_STATUS, DP_RESET_SEEN, 32'hFFFF_FFFF, "STATUS after the datapath reset");
@@ -633,14 +808,51 @@ module eqic_tb;
     write_expect(ADDR_STATUS, DP_RESET_SEEN, OKAY, "STATUS clear");
     read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after clearing DP_RESET_SEEN");
 
+    // New values while the beat still waits
     configure(1);
-    start_segment(1, 1, field(1, FIELD_BEATS));
+    check_taps(1, 0, 4, "equalizer taps written after the clear");
+    check_taps(1, EQ_TAPS, 4, "neighbor taps written after the clear");
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS before START");
+    read_expect(ADDR_POSITION, 32'h0, 32'hFFFF_FFFF, "POSITION before START");
+    if (u_source.accepted != first_beat || !s_samp_valid) begin
+      fail($sformatf("the source offers beat %0d (valid %b), expected %0d waiting",
+                     u_source.accepted, s_samp_valid, first_beat));
+    end
+
+    // START takes the waiting beat as chip 0
+    segment_index = 1;
+    segment_record = 1;
+    segment_first_beat = first_beat;
+    hold = field(1, FIELD_EVENT);
+    u_source.total = first_beat + int'(field(1, FIELD_BEATS));
+    u_source.limit = first_beat + hold;
+    u_sink.new_segment("segment 1", case_file($sformatf("symbols1_b%02d", candidate)),
+                       field(1, FIELD_EXTRA + 10 + candidate));
+    datapath_quiet = 1'b0;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY, "START");
+    u_sink.drop_allowed = 0;
+    wait_accepted(first_beat + hold, "segment 1 up to the hold");
+    settle_after_last_beat();
+    read_expect(ADDR_POSITION, (field(1, 0) + 32'(hold)) % FRAME_CHIPS, 32'hFFFF_FFFF,
+                "POSITION after the first beats of segment 1");
+    release_beats(u_source.total);
     finish_segment("segment 1 after the datapath reset");
+  endtask
+
+  // Neighbor taps of both banks read back after a control reset. A tap
+  // window access that software never issued would change one of them, or
+  // equalizer tap 0, which the symbols show.
+  task automatic check_banks(input int record, input string what);
+    check_taps(record, EQ_TAPS + 8, 4, {what, ", bank 0"});
+    check_taps(record, EQ_TAPS + 32 + 8, 4, {what, ", bank 1"});
   endtask
 
   task automatic run_reset_ctl();
     int boundary;
     int slot;
+    int fall_beat;
+    int old_address;
+    int new_address;
 
     power_on();
     configure(0);
@@ -648,31 +860,76 @@ module eqic_tb;
 
     // Control reset with nothing armed
     write_expect(ADDR_TAP_ADDR, 32'd37, OKAY, "TAP_ADDR");
+    set_parity(1, 1, "before the first control reset");
     wait_accepted(field(0, FIELD_EVENT), "before the first control reset");
-    control_reset(3);
+    control_reset(RESET_LOW_CYCLES);
     check_shadows(-1, "shadow registers after the control reset");
     read_expect(ADDR_START_POS, 32'h0, 32'hFFFF_FFFF, "START_POS after the control reset");
     read_expect(ADDR_TAP_ADDR, 32'h0, 32'hFFFF_FFFF, "TAP_ADDR after the control reset");
     read_expect(ADDR_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT after the control reset");
     read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the control reset");
+    check_banks(0, "taps after the control reset");
 
     // Commit taken by the input, then a control reset before it is done
     slot = field(1, FIELD_SLOT);
     boundary = field(1, FIELD_EVENT);
     write_shadows(1);
     write_expect(ADDR_COMMIT, 32'(slot), OKAY, "COMMIT arm");
+    set_parity(0, 0, "before the second control reset");
     if (u_source.accepted >= boundary) begin
       fail("the arm was not written before the boundary chip");
     end
     release_beats(field(0, FIELD_BEATS));
     wait_accepted(boundary + 4, "past the boundary");
-    control_reset(2);
+    control_reset(RESET_LOW_CYCLES);
     check_shadows(-1, "shadow registers after the second control reset");
     read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the second control reset");
     read_expect(ADDR_COMMIT, 32'h0, 32'h8000_0000, "COMMIT after the second control reset");
+    check_banks(0, "taps after the second control reset");
 
     // The commit completes in the datapath, but its done is dropped
     finish_segment("segment through two control resets");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the commit completed");
+    stop_datapath();
+
+    // Control reset between the matched filter's and the regeneration's
+    // switch of a commit to another neighbor code and bank
+    configure(2);
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+    slot = field(3, FIELD_SLOT);
+    boundary = field(3, FIELD_EVENT);
+    start_segment(1, 2, field(2, FIELD_BEATS));
+    wait_accepted(field(2, FIELD_EVENT), "segment 1 before the arm");
+    write_shadows(3);
+    write_expect(ADDR_COMMIT, 32'(slot), OKAY, "COMMIT arm");
+    set_parity(1, 0, "before the control reset in the commit");
+    if (u_source.accepted >= boundary) begin
+      fail("the arm was not written before the boundary chip");
+    end
+    wait_accepted(boundary + field(3, FIELD_EXTRA), "into the commit");
+    fall_beat = u_source.accepted;
+    control_reset(RESET_LOW_CYCLES);
+    check_commit_interval(boundary, fall_beat, "control reset in the commit");
+    check_shadows(-1, "shadow registers after the control reset in the commit");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the control reset in the commit");
+    read_expect(ADDR_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT after the control reset in the commit");
+    check_banks(2, "taps after the control reset in the commit");
+
+    // Once the regeneration has switched, the old bank is free and the new
+    // one is in use
+    old_address = field(3, FIELD_EXTRA + 2);
+    new_address = field(3, FIELD_EXTRA + 4);
+    wait_accepted(boundary + field(3, FIELD_EXTRA + 1), "past the regeneration's switch");
+    write_expect(ADDR_TAP_ADDR, 32'(old_address), OKAY, "TAP_ADDR");
+    write_expect(ADDR_TAP_DATA, field(3, FIELD_EXTRA + 3), OKAY,
+                 "TAP_DATA write to the bank that the commit left");
+    write_expect(ADDR_TAP_ADDR, 32'(new_address), OKAY, "TAP_ADDR");
+    write_expect(ADDR_TAP_DATA, 32'h0100_0100, SLVERR, "TAP_DATA write to the bank in use");
+    write_expect(ADDR_TAP_ADDR, 32'(old_address), OKAY, "TAP_ADDR");
+    read_expect(ADDR_TAP_DATA, field(3, FIELD_EXTRA + 3), 32'hFFFF_FFFF, "tap written to the free bank");
+    check_taps(2, new_address, 1, "tap of the bank in use after a refused write");
+
+    finish_segment("segment 1 through the control reset in the commit");
     read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the commit completed");
   endtask
 
@@ -685,7 +942,7 @@ module eqic_tb;
 
     // Power-on: control side first, with a write and a read in its first cycle
     assert_both_resets();
-    repeat (6) @(posedge clk);
+    repeat (2 * RESET_LOW_CYCLES) @(posedge clk);
     @(negedge clk);
     ctl_rst_n = 1'b1;
     release_cycle = cycle;
@@ -723,7 +980,6 @@ module eqic_tb;
 
     // Datapath reset in mid-traffic, then accesses in its first cycle
     @(negedge clk);
-    accepted_at_reset = u_source.accepted;
     assert_datapath_reset(5);
     u_source.load(case_file("beats1"), field(1, FIELD_BEATS));
     u_source.start();
@@ -751,7 +1007,7 @@ module eqic_tb;
     step_exp = field(1, FIELD_EXTRA);
     @(negedge clk);
     ctl_rst_n = 1'b0;
-    repeat (6) @(negedge clk);
+    repeat (2 * RESET_LOW_CYCLES) @(negedge clk);
     ctl_rst_n = 1'b1;
     release_cycle = cycle;
     u_axi.write_read(ADDR_STEP_EXP, 32'(step_exp), ADDR_STEP_EXP,
@@ -851,6 +1107,7 @@ module eqic_tb;
     int          boundary;
     int          slot;
     int          polls;
+    longint      done_cycle;
     bit          parity_seen [2];
 
     power_on();
@@ -881,9 +1138,11 @@ module eqic_tb;
       end
 
       // The boundary chip goes in on a ctl_clk edge in one segment and between
-      // edges in the other
+      // edges in the other. The first segment holds its input short of the
+      // equalizer's switch until the shadow writes after COMMIT_DONE are in.
       wait_accepted(boundary, "up to the boundary");
-      release_on_parity(field(2 * index, FIELD_BEATS), index == 0);
+      release_on_parity(index == 0 ? boundary + int'(field(1, FIELD_EXTRA))
+                                   : int'(field(2 * index, FIELD_BEATS)), index == 0);
       wait_accepted(boundary + 1, "the boundary chip");
       parity_seen[int'(u_source.accept_cycle[boundary] % 2)] = 1;
       if (index == 1) begin
@@ -916,8 +1175,21 @@ module eqic_tb;
           break;
         end
       end while ((status & COMMIT_DONE) == 0);
+
+      // The next slot's values, written at once. The equalizer and the
+      // despreader must keep the committed ones.
+      done_cycle = cycle;
+      write_shadows(4 + index);
+      $display("[%0t] shadow writes after COMMIT_DONE took %0d cycles, input %0d chips past the commit chip",
+               $time, cycle - done_cycle, u_source.accepted - boundary);
+      if (index == 0 && u_source.accepted >= boundary + EQUALIZER_SWITCH_CHIPS) begin
+        fail("the input reached the equalizer's switch before the shadow writes were answered");
+      end
       read_expect(ADDR_COMMIT, 32'h0, 32'h8000_0000, "COMMIT after COMMIT_DONE");
-      write_expect(ADDR_STEP_EXP, field(2 * index + 1, 1), OKAY, "shadow write after COMMIT_DONE");
+      check_shadows(4 + index, "shadow values written after COMMIT_DONE");
+      if (index == 0) begin
+        release_beats(field(0, FIELD_BEATS));
+      end
 
       finish_segment($sformatf("commit segment %0d", index));
       stop_datapath();
@@ -1033,6 +1305,7 @@ module eqic_tb;
     logic [31:0] status;
     int          boundary;
     int          polls;
+    int          slot;
 
     power_on();
     configure(0);
@@ -1066,11 +1339,38 @@ module eqic_tb;
     read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the clear");
     finish_segment("frame_wrap");
     check_shadows(1, "shadow registers written while running");
+    stop_datapath();
+
+    // Both codes change at slot 14, the new neighbor wraps a few chips later
+    // and the serving cell one slot later. The values of record 1 are written
+    // again after COMMIT_DONE.
+    configure(2);
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+    slot = field(3, FIELD_SLOT);
+    boundary = field(3, FIELD_EVENT);
+    start_segment(1, 2, boundary);
+    wait_accepted(field(2, FIELD_EVENT), "before the arm at slot 14");
+    write_shadows(3);
+    write_expect(ADDR_COMMIT, 32'(slot), OKAY, "COMMIT arm at slot 14");
+    wait_accepted(boundary, "up to slot 14");
+    settle_after_last_beat();
+    read_expect(ADDR_POSITION, 32'(slot * 2560), 32'hFFFF, "POSITION at slot 14");
+    release_beats(field(2, FIELD_BEATS));
+    wait_accepted(boundary + 1, "the commit chip at slot 14");
+    wait_commit_done(boundary, "commit at slot 14");
+    write_shadows(1);
+    wait_accepted(field(3, FIELD_EXTRA) + 1, "past the serving frame wrap");
+    wait_status_bit(BOUNDARY_MISSED, "serving frame wrap without a commit");
+    finish_segment("frame_wrap segment 1");
+    read_expect(ADDR_STATUS, RUNNING | COMMIT_DONE | BOUNDARY_MISSED, 32'hFFFF_FFFF,
+                "STATUS after the frame wrap of segment 1");
+    check_shadows(1, "shadow registers written after COMMIT_DONE");
   endtask
 
   task automatic run_reset_armed();
-    logic [31:0] status;
-    int          polls;
+    int boundary;
+    int slot;
+    int fall_beat;
 
     power_on();
     configure(0);
@@ -1079,31 +1379,86 @@ module eqic_tb;
     write_shadows(1);
     write_expect(ADDR_COMMIT, field(1, FIELD_SLOT), OKAY, "COMMIT arm");
     read_expect(ADDR_STATUS, RUNNING | ARMED, 32'hFFFF_FFFF, "STATUS while armed");
+    set_parity(0, 0, "before the datapath reset while armed");
     wait_accepted(field(1, FIELD_EVENT), "before the reset");
-    datapath_reset(4);
+    @(negedge clk);
+    assert_datapath_reset(RESET_LOW_CYCLES);
 
+    // The source offers its next beat until the checks are done
     wait_clear("datapath reset while armed");
     read_expect(ADDR_STATUS, DP_RESET_SEEN, 32'hFFFF_FFFF, "STATUS after the reset while armed");
     read_expect(ADDR_COMMIT, 32'h0, 32'h8000_0000, "COMMIT after the reset while armed");
     check_shadows(1, "armed shadow values kept through the datapath reset");
     check_taps(-1, 0, TAP_WORDS, "taps after the datapath reset");
+    check_idle_after_reset("datapath reset while armed");
     write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
 
     // The old slot's boundary now passes without a commit
     configure(2);
     start_segment(1, 2, field(2, FIELD_BEATS));
     wait_accepted(field(2, FIELD_EVENT) + 1, "past the old boundary");
-    polls = 0;
-    do begin
-      read_status(status);
-      polls++;
-      if (polls > 50) begin
-        fail("BOUNDARY_MISSED not set at the boundary of the cleared arm");
-        break;
-      end
-    end while ((status & BOUNDARY_MISSED) == 0);
+    wait_status_bit(BOUNDARY_MISSED, "boundary of the cleared arm");
     finish_segment("restart after the reset while armed");
     read_expect(ADDR_STATUS, RUNNING | BOUNDARY_MISSED, 32'hFFFF_FFFF, "STATUS at the end");
+    stop_datapath();
+
+    // Datapath reset between the matched filter's and the regeneration's
+    // switch of a commit to another neighbor code and bank
+    configure(3);
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+    slot = field(4, FIELD_SLOT);
+    boundary = field(4, FIELD_EVENT);
+    start_segment(2, 3, field(3, FIELD_BEATS));
+    wait_accepted(field(3, FIELD_EVENT), "segment 2 before the arm");
+    write_shadows(4);
+    write_expect(ADDR_COMMIT, 32'(slot), OKAY, "COMMIT arm");
+    set_parity(1, 0, "before the datapath reset in the commit");
+    if (u_source.accepted >= boundary) begin
+      fail("the arm was not written before the boundary chip");
+    end
+    wait_accepted(boundary + field(4, FIELD_EXTRA), "into the commit");
+    @(negedge clk);
+    fall_beat = u_source.accepted;
+    assert_datapath_reset(5);
+    check_commit_interval(boundary, fall_beat, "datapath reset in the commit");
+
+    wait_clear("datapath reset in the commit");
+    read_expect(ADDR_STATUS, DP_RESET_SEEN, 32'hFFFF_FFFF, "STATUS after the reset in the commit");
+    read_expect(ADDR_COMMIT, 32'h0, 32'h8000_0000, "COMMIT after the reset in the commit");
+    check_shadows(4, "committed values kept in the shadow registers");
+    check_taps(-1, 0, TAP_WORDS, "taps after the reset in the commit");
+    check_idle_after_reset("datapath reset in the commit");
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+
+    // START from the shadow registers as they are, with the taps loaded again
+    load_taps(5, 0, TAP_WORDS);
+    write_expect(ADDR_START_POS, field(5, 0), OKAY, "START_POS");
+    check_banks(5, "taps loaded after the clear");
+    start_segment(3, 5, field(5, FIELD_BEATS));
+    wait_accepted(field(5, FIELD_EVENT), "segment 3 before the tap writes");
+    write_expect(ADDR_TAP_ADDR, field(5, FIELD_EXTRA), OKAY, "TAP_ADDR");
+    write_expect(ADDR_TAP_DATA, field(5, FIELD_EXTRA + 1), OKAY,
+                 "TAP_DATA write to the bank of the old set");
+    write_expect(ADDR_TAP_ADDR, field(5, FIELD_EXTRA + 2), OKAY, "TAP_ADDR");
+    write_expect(ADDR_TAP_DATA, 32'h0100_0100, SLVERR, "TAP_DATA write to the bank of the shadow set");
+    write_expect(ADDR_TAP_ADDR, field(5, FIELD_EXTRA), OKAY, "TAP_ADDR");
+    read_expect(ADDR_TAP_DATA, field(5, FIELD_EXTRA + 1), 32'hFFFF_FFFF, "tap written to the free bank");
+    finish_segment("restart on the shadow values");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the restart");
+  endtask
+
+  // After a datapath reset and its tap clear, with the source still offering
+  // a beat: not running, no beat taken and POSITION at zero. The source then
+  // lets go of the beat, because the next segment brings other data.
+  task automatic check_idle_after_reset(input string what);
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, {what, ": STATUS before START"});
+    read_expect(ADDR_POSITION, 32'h0, 32'hFFFF_FFFF, {what, ": POSITION before START"});
+    if (u_source.accepted != accepted_at_reset || !s_samp_valid) begin
+      fail($sformatf("%s: %0d beats taken after the reset (valid %b)", what,
+                     u_source.accepted - accepted_at_reset, s_samp_valid));
+    end
+    @(negedge clk);
+    u_source.abandon();
   endtask
 
   task automatic run_reset_tap();
@@ -1113,6 +1468,8 @@ module eqic_tb;
     int         handshakes;
     int         address;
     int         delay;
+    longint     fall_cycle;
+    longint     answer_cycle;
 
     power_on();
     configure(0);
@@ -1129,6 +1486,7 @@ module eqic_tb;
       answered = 0;
       write_done = 0;
       handshakes = u_axi.data_handshakes;
+      answer_cycle = 0;
       fork
         begin
           u_axi.write(ADDR_TAP_DATA, field(index, FIELD_EXTRA + 1), index, 0, response);
@@ -1139,16 +1497,28 @@ module eqic_tb;
           repeat (delay) @(posedge clk);
           @(negedge clk);
           answered = write_done || s_axi_bvalid;
-          accepted_at_reset = u_source.accepted;
+          fall_cycle = cycle;
           assert_datapath_reset(4);
+        end
+        begin
+          wait (u_axi.data_handshakes > handshakes);
+          wait (s_axi_bvalid === 1'b1);
+          answer_cycle = cycle;
         end
       join
       u_source.abandon();
-      $display("[%0t] tap write %0d answered %s, %s the reset", $time, index,
-               response_name(response), answered ? "before" : "after");
-      if (!answered && response !== SLVERR) begin
-        fail($sformatf("tap write waiting at the reset answered %s, expected SLVERR",
-                       response_name(response)));
+
+      // Answered at the fall of rst_n, the write must have landed. A write
+      // still waiting may be served until the reset takes effect, and an
+      // answer that comes later than that must be SLVERR.
+      $display("[%0t] tap write %0d answered %s at cycle %0d, %0d cycles after rst_n fell", $time,
+               index, response_name(response), answer_cycle, answer_cycle - fall_cycle);
+      if (answered && response !== OKAY) begin
+        fail($sformatf("tap write answered before the reset ended %s", response_name(response)));
+      end
+      if (!answered && answer_cycle > fall_cycle + LATE_ANSWER_CYCLES && response !== SLVERR) begin
+        fail($sformatf("tap write answered %s %0d cycles after rst_n fell, expected SLVERR",
+                       response_name(response), answer_cycle - fall_cycle));
       end
 
       wait_clear("datapath reset during a tap write");
@@ -1342,8 +1712,7 @@ module eqic_tb;
 
     // DP_RESET_SEEN is set here by a datapath reset pulse
     @(negedge clk);
-    accepted_at_reset = u_source.accepted;
-    assert_datapath_reset(3);
+    assert_datapath_reset(RESET_LOW_CYCLES);
     wait_clear("reset pulse");
     write_expect(ADDR_STATUS, 32'h0, OKAY, "STATUS write of zero");
     read_expect(ADDR_STATUS, DP_RESET_SEEN, 32'hFFFF_FFFF, "STATUS after writing zero");
