@@ -502,24 +502,34 @@ module despreader (
     assign sym_code = sym_code_q;
 
     // ========================================================================
-    // Neighbor decisions, two blocks queued for regeneration
+    // Neighbor decisions, three blocks queued for regeneration
     // ========================================================================
 
-    logic [1:0]  entry_busy_q;
-    logic [1:0]  entry_decided_q;
-    logic        alloc_pointer_q;
-    logic        decide_pointer_q;
-    logic        read_pointer_q;
-    logic [31:0] entry_code_q [2];
-    logic [3:0]  entry_first_q [2];
-    logic [3:0]  entry_last_q [2];
-    logic [15:0] entry_mask_q [2];
-    logic [15:0] entry_negative_i_q [2];
-    logic [15:0] entry_negative_q_q [2];
+    // A commit closes a block early and starts a short one. The tail of the
+    // old block, the short block and the next full block can then all wait
+    // for the regeneration, and with two entries the full block would hold
+    // the collector, fill the neighbor queue and stop the frames for good.
+    localparam int ENTRIES = 3;
+
+    logic [ENTRIES-1:0] entry_busy_q;
+    logic [ENTRIES-1:0] entry_decided_q;
+    logic [1:0]  alloc_pointer_q;
+    logic [1:0]  decide_pointer_q;
+    logic [1:0]  read_pointer_q;
+    logic [31:0] entry_code_q [ENTRIES];
+    logic [3:0]  entry_first_q [ENTRIES];
+    logic [3:0]  entry_last_q [ENTRIES];
+    logic [15:0] entry_mask_q [ENTRIES];
+    logic [15:0] entry_negative_i_q [ENTRIES];
+    logic [15:0] entry_negative_q_q [ENTRIES];
     logic [31:0] block_code;
     logic        alloc;
     logic        decide;
     logic        release_entry;
+
+    function automatic logic [1:0] next_entry(input logic [1:0] pointer);
+        return pointer == 2'(ENTRIES - 1) ? 2'd0 : pointer + 2'd1;
+    endfunction
 
     assign nb_entry_free = !entry_busy_q[alloc_pointer_q];
     assign alloc = step && slot_start && choice == TAG_NB;
@@ -533,10 +543,10 @@ module despreader (
         if (!rst_n) begin
             entry_busy_q <= '0;
             entry_decided_q <= '0;
-            alloc_pointer_q <= 1'b0;
-            decide_pointer_q <= 1'b0;
-            read_pointer_q <= 1'b0;
-            for (int entry = 0; entry < 2; entry++) begin
+            alloc_pointer_q <= '0;
+            decide_pointer_q <= '0;
+            read_pointer_q <= '0;
+            for (int entry = 0; entry < ENTRIES; entry++) begin
                 entry_code_q[entry] <= '0;
                 entry_first_q[entry] <= '0;
                 entry_last_q[entry] <= '0;
@@ -547,9 +557,9 @@ module despreader (
         end else if (flush) begin
             entry_busy_q <= '0;
             entry_decided_q <= '0;
-            alloc_pointer_q <= 1'b0;
-            decide_pointer_q <= 1'b0;
-            read_pointer_q <= 1'b0;
+            alloc_pointer_q <= '0;
+            decide_pointer_q <= '0;
+            read_pointer_q <= '0;
         end else begin
             if (alloc) begin
                 entry_busy_q[alloc_pointer_q] <= 1'b1;
@@ -557,20 +567,20 @@ module despreader (
                 entry_first_q[alloc_pointer_q] <= collect_first[NB];
                 entry_last_q[alloc_pointer_q] <= collect_latest[NB];
                 entry_mask_q[alloc_pointer_q] <= nb_block_mask_q;
-                alloc_pointer_q <= !alloc_pointer_q;
+                alloc_pointer_q <= next_entry(alloc_pointer_q);
             end
             if (decide) begin
                 entry_negative_i_q[decide_pointer_q][out_code] <= sum_i[17];
                 entry_negative_q_q[decide_pointer_q][out_code] <= sum_q[17];
                 if (out_code == 4'd15) begin
                     entry_decided_q[decide_pointer_q] <= 1'b1;
-                    decide_pointer_q <= !decide_pointer_q;
+                    decide_pointer_q <= next_entry(decide_pointer_q);
                 end
             end
             if (release_entry) begin
                 entry_busy_q[read_pointer_q] <= 1'b0;
                 entry_decided_q[read_pointer_q] <= 1'b0;
-                read_pointer_q <= !read_pointer_q;
+                read_pointer_q <= next_entry(read_pointer_q);
             end
         end
     end
