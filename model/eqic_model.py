@@ -331,8 +331,9 @@ class _Run:
                 eqic.trace_data["r"].append(tuple(r_all))
                 eqic.trace_data["xc"].append(tuple(xc_all))
             if self.pending_commit is not None and self.pending_commit[0] == n:
+                epoch = self.pending_commit[2]
                 self.pending_commit = None
-                eqic.commit_done()
+                eqic.commit_done(epoch)
 
     def equalize(self):
         while 2 * self.frame + 9 < self.regenerated:
@@ -440,6 +441,7 @@ class Eqic:
         self.sticky = 0
         self.run = None
         self.last_run = None
+        self.control_epoch = 0
         self._reset_control_registers()
 
     @staticmethod
@@ -485,7 +487,10 @@ class Eqic:
             value |= STATUS_ARMED
         return value
 
-    def commit_done(self):
+    def commit_done(self, epoch):
+        # The done of a commit taken before a control reset is dropped
+        if epoch != self.control_epoch:
+            return
         self.sticky |= STATUS_COMMIT_DONE
         self.armed = False
 
@@ -601,7 +606,7 @@ class Eqic:
         if run is None:
             return
         if run.pending_commit is not None:
-            self.commit_done()
+            self.commit_done(run.pending_commit[2])
         self.run = None
 
     def reset_datapath(self):
@@ -614,6 +619,7 @@ class Eqic:
         self.sticky |= STATUS_DP_RESET_SEEN
 
     def reset_control(self):
+        self.control_epoch += 1
         self._reset_control_registers()
 
     # ------------------------------------------------------------------------
@@ -628,6 +634,7 @@ class Eqic:
         taken, missed = run.accept(unpack_beat(word), arm)
         if taken is not None:
             self.arm = None
+            run.pending_commit = run.pending_commit + (self.control_epoch,)
         if missed:
             self.sticky |= STATUS_BOUNDARY_MISSED
         self.position = (self.position + 1) % FRAME_CHIPS
