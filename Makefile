@@ -102,7 +102,9 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_SCRIPT) flow/scale_rule
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_LAYOUT) do-6_report do-gds
 
-$(RESULTS)/6_final.gds:
+# A new netlist or layout script removes every later result, so the base
+# layout is built again before its ECO
+$(RESULTS)/6_final.gds: $(RESULTS)/1_2_yosys.v
 	$(MAKE) final
 
 #------------------------------------------------------------------------------

@@ -8,8 +8,7 @@ import pathlib
 import sys
 
 EDITS = [
-    ("always_ff @(posedge clk or negedge rst_n_in)", "always_ff @(posedge clk)"),
-    ("if (!rst_n_in) begin", "if (1'b0) begin"),
+    ("stage_q <= rst_n_in;", "stage_q <= 1'b1;"),
 ]
 
 
@@ -31,7 +30,7 @@ def main():
                 text = text.replace(old, new)
             path = folder / path.name
             path.write_text(text)
-            print(f"{name}: reset removed from the synchronizer flops")
+            print(f"{name}: the synchronizer flops never take the reset")
         files.append(str(path))
     if not any(pathlib.Path(name).name == "reset_sync.sv" for name in files):
         sys.exit("bad_rtl: the design has no reset_sync.sv")
