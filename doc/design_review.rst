@@ -97,3 +97,54 @@ R15    minor     The kit's flops clear on the level of ``RESET_B``, so in    Kep
                                                                              first clock edges there, and cost nothing in operation.
 =====  ========  ==========================================================  ==========================================================  ==========================================================
 
+
+5 Second review
+===============
+
+A second reading of the plan against the requirements gave six more
+cases, found without running anything. Each was given a test, an
+assertion or a structural check and run on the design as it stood. One
+failed and was fixed at its cause (R18). The other five were already
+handled by the specification and the RTL, and their tests now stay in
+the regression. The test of R19 found a stall of its own, fixed as R22.
+The cases are given in the table below.
+
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+item   severity  failing case                                                outcome                                                     covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+R16    serious   The commit is reported done when the regeneration           Already handled. The input copies the whole shadow set      ``+test=commit`` (segments 0 and 1)
+                 switches, some 320 clk cycles before the equalizer takes    into a pending set on ``clk`` when it takes the commit,
+                 the new serving code and step. Software may then rewrite    and every unit switches from that copy. The next commit
+                 the shadow registers, and the equalizer would load the      can be taken only at a later slot boundary.
+                 next slot's values.
+R17    serious   A code committed inside a radio frame, or a first beat      Already handled. Software loads the state at the commit     ``+test=frame_wrap`` (segment 1), ``+test=commit``,
+                 inside one, has no defined generator state, because only    chip or first beat (``*_X_LOAD``, ``*_Y_LOAD``) and the     ``+test=start_pos``
+                 the frame-start state is given.                             frame-start state (``*_X_FRAME``) of each cell, as section
+                                                                             2.3 of the specification gives.
+R18    serious   A reset asserted in one domain clears registers that the    Fixed. Both resets are synchronized for assertion as well   ``make check-reset-crossings`` (664 registers on the
+                 running domain samples directly, at any time relative to    as release, and every register that the other domain reads  netlist of the first frozen RTL, none now); unit tests of
+                 its clock, so a request, a shadow value or an acknowledge   is reset synchronously, so a reset changes the other        the control registers at both ``clk`` phases; ``slack`` of
+                 can be taken half old and half cleared, or go metastable.   domain's inputs only at a clock edge on timed paths. The    sign-off on the new paths
+                 Zero-delay simulation and timing analysis do not show it.   AXI4-Lite handshakes and ``s_samp_ready`` are held low at
+                                                                             the edges where a reset acts.
+R19    serious   A control reset, or a datapath reset, between the matched   Already handled. The pending set lives on ``clk`` and only  ``+test=reset_ctl`` (segment 1), ``+test=reset_armed``
+                 filter's switch and the regeneration's switch leaves the    the datapath reset clears it, so a taken commit completes   (segments 2 and 3)
+                 two units on different neighbor codes and banks.            through a control reset. A datapath reset stops the run,
+                                                                             and START loads every unit from the one shadow set.
+R20    serious   After a datapath reset alone the run enable, held on        Already handled. The run flag is a ``clk`` register that    the port monitor in every run, ``+test=reset_dp`` (segment
+                 ``ctl_clk``, restarts reception at once from a stale chip   the datapath reset clears, ``s_samp_ready`` stays low       1)
+                 position.                                                   until software writes START again, and START restarts the
+                                                                             count from ``START_POS``.
+R21    serious   A toggle crossing reset in one domain only shows an event   Already handled for the toggles, whose two ends are both    odd and even event counts before each reset in
+                 that software never issued.                                 reset by the control reset and never by the datapath        ``+test=reset_ctl``, ``reset_dp`` and ``reset_armed``;
+                                                                             reset. The glitch that the asynchronous assertion of the    unit tests of the control registers
+                                                                             control reset could cause between the two ends is R18.
+R22    serious   Found by the test of R19: a commit that moves the neighbor  Fixed. The despreader holds three decided blocks, so the    ``+test=reset_ctl`` (segment 1, index 3 to 11); the sweep
+                 from block index 3 to 11 stops the pipeline for good. The   tail of the old block, the short block and the next full    of old and new block indexes in runs/
+                 despreader holds two decided blocks, the next full block    block can all wait for the regeneration.
+                 holds the collector, the neighbor queue fills and no frame
+                 starts again.
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+
+With R18 the clock gates of the control domain take the synchronous
+reset as an enable, so the OR terms of R15 are now needed there.

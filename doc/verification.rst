@@ -7,24 +7,27 @@ EQIC verification
 
 The sign-off command judges the testbench, equivalence, timing, the
 layout and the decks. Five targets of the block are not measured there,
-and the project checks them with its own scripts in ``checks/``. Each
+and it leaves reset-domain crossings to the project. The project checks
+these six with its own scripts in ``checks/``. Each
 is a make target, and each fails when its input is missing, when its
 simulation or timer session ends early, or when its report lacks a line
 that it must read. The checks are listed in the table below.
 
-======================  ====================================  ==============================================  ==========================================
-make target             runs                                  input                                           limit
-======================  ====================================  ==============================================  ==========================================
-``check-scan``          chain trace and shift simulation      final netlist, else the placed netlist          8 chains, every scan flop on one, no bit
-                                                                                                              lost
-``check-reset-x``       four-state simulation                 RTL, then the netlist of ``check-scan``         no unknown control output after reset
-``check-update-loop``   RTL simulation of model scenarios     RTL at 5, 6 and 7 lanes                         14 cycles
-``check-skew``          timer session at slow and fast        database with clock trees (``CLOCK_DB``)        150 ps between the trees at the crossings,
-                                                                                                              port registers within 300 ps of the mean
-``check-slices-final``  slice distance check                  final routed DEF                                2 rows
-======================  ====================================  ==============================================  ==========================================
+==========================  ====================================  ==============================================  ==========================================
+make target                 runs                                  input                                           limit
+==========================  ====================================  ==============================================  ==========================================
+``check-scan``              chain trace and shift simulation      final netlist, else the placed netlist          8 chains, every scan flop on one, no bit
+                                                                                                                  lost
+``check-reset-x``           four-state simulation                 RTL, then the netlist of ``check-scan``         no unknown control output after reset
+``check-update-loop``       RTL simulation of model scenarios     RTL at 5, 6 and 7 lanes                         14 cycles
+``check-skew``              timer session at slow and fast        database with clock trees (``CLOCK_DB``)        150 ps between the trees at the crossings,
+                                                                                                                  port registers within 300 ps of the mean
+``check-slices-final``      slice distance check                  final routed DEF                                2 rows
+``check-reset-crossings``   structural search                     final netlist, in CI the synthesized one        no register samples an asynchronous
+                                                                                                                  clear of another reset
+==========================  ====================================  ==============================================  ==========================================
 
-``make check-own`` runs all five, and ``make check-own-bad`` runs each
+``make check-own`` runs all six, and ``make check-own-bad`` runs each
 check on a broken input and passes only when every check fails with the
 fault named (section 2).
 
@@ -65,7 +68,8 @@ control reset first, writes the registers and a few taps, starts the
 datapath and streams samples with random backpressure on the symbol
 port. It then resets the datapath alone and the control side alone, each
 in mid-traffic, and starts again after the datapath reset. From the
-second edge after the first reset on, ``s_samp_ready``, ``m_sym_valid``
+third ``ctl_clk`` edge after the first reset on, when both synchronized
+resets have acted, ``s_samp_ready``, ``m_sym_valid``
 and the AXI ready and valid outputs must be known at every falling edge,
 and the data and response outputs must be known while their valid is
 high. The run fails if no beat, symbol, read or write response was seen.
@@ -140,6 +144,27 @@ on the final routed DEF, against the slot record that the slice script
 wrote at placement. No scripted register may lie more than two rows from
 its slot. It has not run yet, because no routed DEF exists.
 
+1.6 Reset crossings
+-------------------
+
+A register with an asynchronous clear changes through its clear arc,
+which static timing does not cover, and a reset port changes at any
+time. ``checks/reset_crossings.py`` reads a gate-level netlist and the
+cells' Liberty functions, holds ``scan_mode`` and ``scan_en`` low, and
+follows every such change through the logic that it can pass. Each
+register, clock gate or macro input that it reaches must be cleared by
+the same reset port, be reset synchronously from the same clock-launched
+root as the clear, or be the first stage of a synchronizer. Anything
+else is listed as a crossing, and the check fails. The inputs of the
+tap memories and chip buffers may take a clear of the datapath reset,
+because the memories are cleared and the buffers flushed after it.
+
+The netlist synthesized from the RTL of commit a6d7d50 (the first
+freeze) gave 664 crossings. Examples are the datapath's position and tap
+read data sampled on ``ctl_clk``, and the shadow, request and tap address
+registers of the control domain sampled on ``clk``. The netlist of the
+RTL of commit efb7864 gave none, and synchronizer first stages only.
+
 2 Bad inputs
 ============
 
@@ -147,15 +172,16 @@ Each check was seen to fail on the broken inputs listed in the table
 below, which ``make check-own-bad`` builds from the same inputs as the
 checks and runs again.
 
-======================  ===========================================================  ==============================================
-check                   bad input                                                    failure seen
-======================  ===========================================================  ==============================================
-``check-scan``          scan data pin of the middle stitched flop tied low           chain 5 broken, its 1,187 flops on no chain
-``check-scan``          test enable of the lane 0 clock gate tied low                chain 0: 1205 of 1205 bits wrong
-``check-reset-x``       reset synchronizers without their asynchronous reset         ``s_samp_ready`` unknown at cycle 2
-``check-update-loop``   limit lowered to 8 cycles                                    worst loop 10 cycles, above 8
-``check-skew``          three delay cells added at the ``ctl_clk`` root              insertion delays differ by more than 150 ps
-======================  ===========================================================  ==============================================
+==========================  ===========================================================  ==============================================
+check                       bad input                                                    failure seen
+==========================  ===========================================================  ==============================================
+``check-scan``              scan data pin of the middle stitched flop tied low           chain 5 broken, its 1,187 flops on no chain
+``check-scan``              test enable of the lane 0 clock gate tied low                chain 0: 1205 of 1205 bits wrong
+``check-reset-x``           reset synchronizers that never take the reset                ``s_samp_ready`` unknown at cycle 5
+``check-update-loop``       limit lowered to 8 cycles                                    worst loop 10 cycles, above 8
+``check-skew``              three delay cells added at the ``ctl_clk`` root              insertion delays differ by more than 150 ps
+``check-reset-crossings``   run flag of the datapath given the datapath's clear again    ``u_axi_regs.running_q`` listed as a crossing
+==========================  ===========================================================  ==============================================
 
 No input exercises the lockup rule of ``check-scan``, because no chain
 of the block changes clock. The bad input of ``check-skew`` was built
@@ -421,10 +447,10 @@ run               wrong runs that must give other symbols
 
 ``SRV_X_FRAME`` written after ``COMMIT_DONE`` changes nothing in
 ``+test=commit``, which never reaches position 0, so segment 1 of
-``+test=frame_wrap`` covers it. The model sets ``COMMIT_DONE`` for a commit
+``+test=frame_wrap`` covers it. The model set ``COMMIT_DONE`` for a commit
 completed after a control reset, which the interface description drops.
-The testbench follows the interface description, and no symbol depends on
-the bit.
+Commit 79357a8 corrected the model, and every case file came out the
+same, because no symbol depends on the bit.
 
 4.3 Results
 -----------
@@ -448,6 +474,13 @@ neighbor at index 3, new indexes 8 to 15 stalled and 0, 3, 4 and 7 ran in
 runs of the same segment with other offsets. With index 7 the segment
 passed every check of section 4. The commits of the other runs land on
 indexes 0 to 7 or, in ``+test=frame_wrap``, move from index 11 to 10.
+
+The cause was the number of neighbor blocks that can wait for the
+regeneration. A commit closes a block early and starts a short one, so
+the tail of the old block, the short block and the next full block can
+all be waiting, and the despreader held two. Commit cff99f9 gives it
+three (R22 of the design review). On that RTL all twelve runs pass in
+sign-off (run bench-lead1, 145 s for the bench check).
 
 Each check was seen to fail on the broken inputs in the table below,
 each a copy of the RTL or the testbench changed at one place.
