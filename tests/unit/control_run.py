@@ -19,9 +19,11 @@ CELLS = [PDK / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
 
 MODULES = ["axi_regs", "regs_crossing", "regs_synchronizer", "clock_gate", "reset_sync"]
 
-# Runs that must fail: a bad input for one of the RTL's own checks
+# Runs that must fail: a bad input for one of the RTL's own checks, and
+# request toggle pairs split by a datapath reset for the request scoreboard
 EXPECTED_FAILURES = [
     ("+stray_ack", "regs_crossing.sv"),
+    ("+split_toggles", "software did not issue"),
 ]
 
 VERILATOR_OPTIONS = ["--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -68,7 +70,7 @@ def main():
     for plusarg, message in EXPECTED_FAILURES:
         code, output = run([str(binary), plusarg], folder)
         caught = code != 0 and "Assertion failed" in output and message in output
-        print(f"{'PASS' if caught else 'FAIL'} run control_tb {plusarg} (must fail in {message})")
+        print(f"{'PASS' if caught else 'FAIL'} run control_tb {plusarg} (must fail: {message})")
         failures += not caught
 
     print(f"{failures} failures")

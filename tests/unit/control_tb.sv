@@ -184,14 +184,25 @@ module control_tb;
     int   stop_count = 0;
     int   pulse_cycles = 0;
 
+    logic busy_q;
+
+    // The clear count is cleared asynchronously as inside the datapath. The
+    // run flag and the copy of the clearing flag are read by the control
+    // side, so they reset synchronously.
     always @(posedge clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
-            running_q   <= 1'b0;
             clear_count <= 64;
+        end else if (clear_count != 0) begin
+            clear_count <= clear_count - 1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!dp_rst_n) begin
+            running_q <= 1'b0;
+            busy_q    <= 1'b1;
         end else begin
-            if (clear_count != 0) begin
-                clear_count <= clear_count - 1;
-            end
+            busy_q <= clear_count != 0;
             if (start_cmd) begin
                 running_q <= 1'b1;
             end
@@ -202,7 +213,7 @@ module control_tb;
     end
 
     assign running = running_q;
-    assign dp_busy = !dp_rst_n || clear_count != 0;
+    assign dp_busy = busy_q;
 
     // Commands and the values that a start copies
     logic [15:0] active_start_pos;
@@ -260,7 +271,7 @@ module control_tb;
         cycle <= cycle + 1;
     end
 
-    always @(posedge clk or negedge dp_rst_n) begin
+    always @(posedge clk) begin
         if (!dp_rst_n) begin
             for (int index = 0; index < 128; index++) begin
                 tap_memory[index] = '0;
@@ -405,7 +416,9 @@ module control_tb;
     bit control_reset_seen;
     int held_cycles;
 
-    always @(negedge ctl_rst_n_pin) begin
+    // The master is reset with the block: a transfer that started after the
+    // pin fell still ends when the synchronized reset acts.
+    always @(negedge ctl_rst_n_pin or negedge ctl_rst_n) begin
         control_reset_seen = 1'b1;
     end
 
@@ -555,6 +568,176 @@ module control_tb;
         repeat (cycles) @(posedge clk);
         #1 rst_n_pin = 1'b1;
     endtask
+
+    // ========================================================================
+    // Request scoreboard
+    // ========================================================================
+
+    // The slave taking a CTRL command or a TAP_DATA access on the bus grants
+    // one credit. A command pulse or a served tap request spends it, and the
+    // response, or an edge at which either synchronized reset is low, takes
+    // back what is left. A pulse or request without a credit is an event
+    // that software never issued.
+    bit          command_credit = 1'b0;
+    bit          command_credit_stop = 1'b0;
+    bit          tap_write_credit = 1'b0;
+    logic [31:0] tap_write_credit_data;
+    bit          tap_write_served = 1'b0;
+    bit          tap_read_credit = 1'b0;
+    int          false_events = 0;
+
+    bit          bus_aw_taken = 1'b0;
+    bit          bus_w_taken = 1'b0;
+    logic [11:0] bus_awaddr;
+    logic [31:0] bus_wdata;
+    int          reset_edges = 0;
+
+    function automatic bit same_word(input logic [11:0] address, input logic [11:0] register);
+        return address[11:2] == register[11:2];
+    endfunction
+
+    task automatic false_event(input string message);
+        false_events++;
+        check(1'b0, message);
+    endtask
+
+    // Bus side and handshakes in reset
+    always @(posedge ctl_clk) begin
+        if (!ctl_rst_n) begin
+            reset_edges++;
+            if (awready || wready || arready || bvalid || rvalid) begin
+                check(1'b0, $sformatf("handshake output high at an edge in control reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                                      awready, wready, arready, bvalid, rvalid));
+            end
+            bus_aw_taken = 1'b0;
+            bus_w_taken  = 1'b0;
+        end else begin
+            if (bvalid && bready) begin
+                command_credit   = 1'b0;
+                tap_write_credit = 1'b0;
+            end
+            if (rvalid && rready) begin
+                tap_read_credit = 1'b0;
+            end
+            if (awvalid && awready) begin
+                bus_aw_taken = 1'b1;
+                bus_awaddr   = awaddr;
+            end
+            if (wvalid && wready) begin
+                bus_w_taken = 1'b1;
+                bus_wdata   = wdata;
+            end
+            if (bus_aw_taken && bus_w_taken) begin
+                bus_aw_taken = 1'b0;
+                bus_w_taken  = 1'b0;
+                if (same_word(bus_awaddr, CTRL) && bus_wdata[1:0] != 2'b00) begin
+                    command_credit      = 1'b1;
+                    command_credit_stop = bus_wdata[1];
+                end
+                if (same_word(bus_awaddr, TAP_DATA)) begin
+                    tap_write_credit      = 1'b1;
+                    tap_write_credit_data = bus_wdata;
+                    tap_write_served      = 1'b0;
+                end
+            end
+            if (arvalid && arready && same_word(araddr, TAP_DATA)) begin
+                tap_read_credit = 1'b1;
+            end
+        end
+    end
+
+    // Datapath side
+    always @(posedge clk) begin
+        if (start_cmd || stop_cmd) begin
+            if (!command_credit || (start_cmd && stop_cmd) || stop_cmd != command_credit_stop) begin
+                false_event(stop_cmd ? "STOP pulse that software did not issue" : "START pulse that software did not issue");
+            end
+            command_credit = 1'b0;
+        end
+        if (tap_req && tap_write) begin
+            if (!tap_write_credit || tap_wdata !== tap_write_credit_data) begin
+                false_event($sformatf("tap write request that software did not issue, data 0x%08h", tap_wdata));
+            end
+            if (tap_ack) begin
+                tap_write_credit = 1'b0;
+                tap_write_served = 1'b1;
+            end
+        end
+        if (tap_req && !tap_write) begin
+            if (!tap_read_credit) begin
+                false_event("tap read request that software did not issue");
+            end
+            if (tap_ack) begin
+                tap_read_credit = 1'b0;
+            end
+        end
+        if (!ctl_rst_n || !dp_rst_n) begin
+            if (tap_req) begin
+                false_event("tap request at an edge where a synchronized reset is low");
+            end
+            command_credit   = 1'b0;
+            tap_write_credit = 1'b0;
+            tap_read_credit  = 1'b0;
+        end
+    end
+
+    // Bad input for the scoreboard: a datapath reset clears the clk-side
+    // copies of the request toggles, which splits every pair left at 1
+    bit split_toggles = 1'b0;
+
+    initial begin
+        split_toggles = $test$plusargs("split_toggles");
+    end
+
+    always @(negedge dp_rst_n) begin
+        if (split_toggles) begin
+            @(posedge clk);
+            force u_axi_regs.u_crossing.command_seen_q = 1'b0;
+            force u_axi_regs.u_crossing.tap_seen_q = 1'b0;
+            @(posedge clk);
+            release u_axi_regs.u_crossing.command_seen_q;
+            release u_axi_regs.u_crossing.tap_seen_q;
+        end
+    end
+
+    // ========================================================================
+    // Crossing signals move only at their own clock edges
+    // ========================================================================
+
+    // Every level that one domain launches towards the other, and every bus
+    // output, may change only at a rising edge of its own clock. An
+    // asynchronous clear would show here as a change between edges.
+    time last_clk_edge = 0;
+    time last_ctl_edge = 0;
+    int  off_edge_changes = 0;
+
+    always @(posedge clk) begin
+        last_clk_edge = $time;
+    end
+
+    always @(posedge ctl_clk) begin
+        last_ctl_edge = $time;
+    end
+
+    always @(ctl_rst_n or start_pos or step_exp or pilot_amp or srv_x_frame or srv_x_load
+             or srv_y_load or nb_x_frame or nb_x_load or nb_y_load or nb_pos or nb_mask or nb_bank
+             or commit_armed or commit_slot or tap_write or tap_addr or tap_wdata
+             or u_axi_regs.command_toggle_q or u_axi_regs.command_stop_q or u_axi_regs.tap_toggle_q
+             or awready or wready or arready or bvalid or bresp or rvalid or rresp or rdata) begin
+        if ($time > 0 && $time != last_ctl_edge) begin
+            off_edge_changes++;
+            check(1'b0, "ctl_clk level or bus output changed between ctl_clk edges");
+        end
+    end
+
+    always @(dp_rst_n or start_cmd or stop_cmd or tap_req or u_axi_regs.command_seen
+             or u_axi_regs.tap_seen or u_axi_regs.tap_error or u_axi_regs.tap_read_data
+             or u_axi_regs.taken_toggle or u_axi_regs.done_toggle or u_axi_regs.missed_toggle) begin
+        if ($time > 0 && $time != last_clk_edge) begin
+            off_edge_changes++;
+            check(1'b0, "clk level changed between clk edges");
+        end
+    end
 
     // ========================================================================
     // Tests
@@ -1047,6 +1230,10 @@ module control_tb;
                   $sformatf("tap write across reset at offset %0d: response %0d, address %0d", offset, resp, data));
         end
         clear_sticky();
+
+        // Every request state against a reset of eight cycles or more, after
+        // an even and an odd number of requests
+        reset_sweep(1'b0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1156,6 +1343,316 @@ module control_tb;
             wait_ctl(2);
         end
         check(pulse_cycles == 0, "command pulse longer than one cycle");
+
+        // Every request state against a reset of more than five cycles, after
+        // an even and an odd number of requests
+        reset_sweep(1'b1);
+        control_reset_held(1'b1);
+        control_reset_held(1'b0);
+        check(pulse_cycles == 0, "command pulse longer than one cycle");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Toggle pairs and requests across one reset
+    // ------------------------------------------------------------------------
+
+    typedef enum int {
+        NO_REQUEST,
+        START_REQUEST,
+        STOP_REQUEST,
+        TAP_WRITE,
+        TAP_READ
+    } request_t;
+
+    // Resets that acted on the clk side while a request toggle was pending,
+    // by domain (1 for the control reset) and parity
+    int pending_commands [2][2];
+    int pending_taps [2][2];
+
+    task automatic set_running(input bit value);
+        if (running != value) begin
+            write_expect(CTRL, value ? 32'h1 : 32'h2, OKAY, "START or STOP");
+        end
+    endtask
+
+    // Both request pairs and the BOUNDARY_MISSED pair are brought to the
+    // parity with requests and events that change nothing else, so that an
+    // odd count leaves every toggle and its copy at 1.
+    task automatic set_parity(input bit odd);
+        slot_period = 1;
+        while (u_axi_regs.command_toggle_q != odd) begin
+            write_expect(CTRL, running ? 32'h1 : 32'h2, OKAY, "command without effect");
+        end
+        while (u_axi_regs.tap_toggle_q != odd) begin
+            read_value(TAP_DATA, data);
+        end
+        while (u_axi_regs.u_crossing.missed_toggle_q != odd) begin
+            boundary(1'b0);
+        end
+        wait_ctl(3);
+        clear_sticky();
+        check(u_axi_regs.command_seen == odd && u_axi_regs.tap_seen == odd && u_axi_regs.missed_seen_q == odd,
+              $sformatf("toggle pairs not settled at parity %0d", odd));
+    endtask
+
+    function automatic string domain_name(input bit control);
+        if (control) begin
+            return "control";
+        end
+        return "datapath";
+    endfunction
+
+    function automatic bit memory_matches_copy();
+        for (int index = 0; index < 128; index++) begin
+            if (memory_copy[index] !== tap_memory[index]) begin
+                $display("    tap %0d: 0x%08h, expected 0x%08h", index, tap_memory[index], memory_copy[index]);
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // One reset pin falls offset clk edges after the start, while the request
+    // goes out on the bus two ctl_clk cycles after the start. With hold set
+    // the tap window has no free slot, and the pin falls after the first
+    // (offset 1) or second (offset 0) clk edge of a ctl_clk cycle once the
+    // request waits at the slot logic. Without a request the pin falls in
+    // the same way.
+    task automatic reset_across(input bit control, input request_t request, input bit odd,
+                                input bit run, input int offset, input bit hold);
+        string       label;
+        int          starts;
+        int          stops;
+        logic [1:0]  request_resp;
+        logic [31:0] request_data;
+        logic [31:0] tap_value;
+        bit          request_aborted;
+        bit          written_before;
+        bit          expect_running;
+
+        label = $sformatf("%s reset, %s, parity %0d, running %0d, offset %0d", domain_name(control),
+                          request.name(), odd, run, offset);
+        if (hold) begin
+            label = {label, ", request waiting"};
+        end
+        set_running(run);
+        set_parity(odd);
+        write_expect(TAP_ADDR, 32'd40, OKAY, "TAP_ADDR");
+        save_memory();
+        starts = start_count;
+        stops  = stop_count;
+        tap_value = {8'hC5, 7'(offset), control, 7'(request), odd, 7'd0, run};
+        slot_period = hold ? 0 : 1;
+        request_resp = 2'bxx;
+        request_aborted = 1'b0;
+        tap_write_served = 1'b0;
+
+        // Request and reset
+        @(negedge ctl_clk);
+        fork
+            begin
+                @(negedge ctl_clk);
+                case (request)
+                    START_REQUEST: axi_write(CTRL, 32'h1, 0, 0, request_resp);
+                    STOP_REQUEST:  axi_write(CTRL, 32'h2, 0, 0, request_resp);
+                    TAP_WRITE:     axi_write(TAP_DATA, tap_value, 0, 0, request_resp);
+                    TAP_READ:      axi_read(TAP_DATA, 0, request_data, request_resp);
+                    default: begin
+                    end
+                endcase
+                request_aborted = request != NO_REQUEST && aborted;
+            end
+            begin
+                if (hold) begin
+                    wait (tap_req);
+                end
+                if (hold || request == NO_REQUEST) begin
+                    wait_clk_edge(offset % 2 == 1);
+                end else begin
+                    repeat (offset) @(posedge clk);
+                end
+                #1000;
+                if (control) begin
+                    ctl_rst_n_pin = 1'b0;
+                    @(negedge ctl_rst_n);
+                end else begin
+                    rst_n_pin = 1'b0;
+                    @(negedge dp_rst_n);
+                end
+                @(posedge clk);
+                pending_commands[control][odd] += int'(u_axi_regs.u_crossing.command_pending);
+                pending_taps[control][odd] += int'(u_axi_regs.u_crossing.tap_pending);
+                if (control) begin
+                    repeat (4 + offset % 2) @(posedge ctl_clk);
+                    wait_clk_edge(offset % 2 == 0);
+                    #1000 ctl_rst_n_pin = 1'b1;
+                end else begin
+                    repeat (5 + offset % 2) @(posedge clk);
+                    #1000 rst_n_pin = 1'b1;
+                end
+            end
+        join
+        awvalid = 1'b0;
+        wvalid  = 1'b0;
+        arvalid = 1'b0;
+        written_before = tap_write_served;
+        slot_period = 1;
+
+        if (control) begin
+            // The first request after the release is a tap write, served at
+            // address 0. A request that was waiting when the reset acted
+            // never reaches the slot logic.
+            @(posedge ctl_rst_n);
+            write_expect(TAP_DATA, ~tap_value, OKAY, {label, ": first request after release"});
+            repeat (30) @(posedge clk);
+            if (request == TAP_WRITE && written_before) begin
+                memory_copy[40] = tap_value;
+            end
+            memory_copy[0] = ~tap_value;
+            check(memory_matches_copy(), {label, ": tap memory"});
+            read_expect(TAP_ADDR, 32'd1, OKAY, {label, ": TAP_ADDR after reset and one write"});
+
+            // A completed command has acted, an aborted one at most once
+            expect_running = run;
+            if (start_count != starts) begin
+                expect_running = 1'b1;
+            end
+            if (stop_count != stops) begin
+                expect_running = 1'b0;
+            end
+            check(running == expect_running && (start_count - starts) + (stop_count - stops) <= 1,
+                  $sformatf("%s: running %b, %0d START and %0d STOP pulses", label, running,
+                            start_count - starts, stop_count - stops));
+            if (!request_aborted && request == START_REQUEST) begin
+                check(request_resp == OKAY && start_count == starts + (run ? 0 : 1),
+                      {label, ": START answered before the reset"});
+            end
+            if (!request_aborted && request == STOP_REQUEST) begin
+                check(request_resp == OKAY && stop_count == stops + (run ? 1 : 0),
+                      {label, ": STOP answered before the reset"});
+            end
+            if (!request_aborted && request == TAP_WRITE) begin
+                check(request_resp == OKAY && written_before, {label, ": tap write answered before the reset"});
+            end
+            if (hold) begin
+                check(request_aborted && !written_before, {label, ": waiting request ended by the reset"});
+            end
+            read_expect(STATUS, running ? RUNNING_BIT : 32'h0, OKAY, {label, ": no event after the reset"});
+        end else begin
+            // A request that the datapath had not answered ends with SLVERR
+            // and changes nothing. The tap clear wipes the memory, and no
+            // tap write lands after it.
+            if (hold) begin
+                check(request_resp == SLVERR, {label, ": waiting request withdrawn"});
+            end
+            if (request == START_REQUEST || request == STOP_REQUEST) begin
+                check(request_resp == OKAY || (start_count == starts && stop_count == stops),
+                      $sformatf("%s: response %0d, %0d START and %0d STOP pulses", label, request_resp,
+                                start_count - starts, stop_count - stops));
+            end
+            wait_clear_end();
+            repeat (30) @(posedge clk);
+            for (int index = 0; index < 128; index++) begin
+                memory_copy[index] = '0;
+            end
+            check(memory_matches_copy(), {label, ": tap memory after the clear"});
+            check(!running && start_count - starts <= 1 && stop_count - stops <= 1,
+                  $sformatf("%s: running %b after the clear", label, running));
+            if (request == TAP_WRITE || request == TAP_READ) begin
+                read_expect(TAP_ADDR, request_resp == OKAY ? 32'd41 : 32'd40, OKAY,
+                            $sformatf("%s: TAP_ADDR after response %0d", label, request_resp));
+            end
+            read_expect(STATUS, RESET_BIT, OKAY, {label, ": no event after the reset"});
+
+            // First requests once the clear has ended
+            write_expect(TAP_ADDR, 32'd0, OKAY, "TAP_ADDR");
+            write_expect(TAP_DATA, ~tap_value, OKAY, {label, ": first tap write after the clear"});
+            check(tap_memory[0] == ~tap_value, {label, ": first tap write landed"});
+            clear_sticky();
+        end
+    endtask
+
+    // A response waiting when the control reset acts is dropped. A write and
+    // a read held on the bus from inside the reset are taken after it, the
+    // write first.
+    task automatic control_reset_held(input bit aligned);
+        string label;
+        label = "control reset in the second clk cycle";
+        if (aligned) begin
+            label = "control reset in the first clk cycle";
+        end
+        fork
+            axi_write(NB_MASK, 32'h0F0F, 0, 1000, resp);
+            begin
+                wait (bvalid);
+                wait_clk_edge(aligned);
+                #1000 ctl_rst_n_pin = 1'b0;
+            end
+        join
+        check(aborted && bready == 1'b0, {label, ": waiting response survived"});
+        wait (!ctl_rst_n);
+        @(negedge ctl_clk);
+        awaddr  = NB_POS;
+        awvalid = 1'b1;
+        wdata   = 32'd700 + aligned;
+        wvalid  = 1'b1;
+        araddr  = NB_POS;
+        arvalid = 1'b1;
+        repeat (4) @(posedge ctl_clk);
+        wait_clk_edge(!aligned);
+        #1000 ctl_rst_n_pin = 1'b1;
+
+        @(negedge ctl_clk);
+        while (!(awready && wready)) begin
+            check(!bvalid && !rvalid && !arready, {label, ": response or read taken before the write"});
+            @(negedge ctl_clk);
+        end
+        check(arready, {label, ": read not taken with the write"});
+        @(posedge ctl_clk);
+        #1 awvalid = 1'b0;
+        wvalid  = 1'b0;
+        arvalid = 1'b0;
+        while (!bvalid) begin
+            @(negedge ctl_clk);
+        end
+        check(bresp == OKAY, {label, ": held write"});
+        bready = 1'b1;
+        @(posedge ctl_clk);
+        #1 bready = 1'b0;
+        while (!rvalid) begin
+            @(negedge ctl_clk);
+        end
+        check(rdata == 32'd700 + aligned && rresp == OKAY, $sformatf("%s: held read gave %0d", label, rdata));
+        rready = 1'b1;
+        @(posedge ctl_clk);
+        #1 rready = 1'b0;
+        read_expect(NB_MASK, 32'h0, OKAY, {label, ": NB_MASK after reset"});
+    endtask
+
+    task automatic reset_sweep(input bit control);
+        string domain;
+        domain = domain_name(control);
+        for (int odd = 0; odd < 2; odd++) begin
+            for (int run = 0; run < 2; run++) begin
+                for (int phase = 0; phase < 2; phase++) begin
+                    reset_across(control, NO_REQUEST, 1'(odd), 1'(run), phase, 1'b0);
+                    reset_across(control, TAP_WRITE, 1'(odd), 1'(run), phase, 1'b1);
+                    reset_across(control, TAP_READ, 1'(odd), 1'(run), phase, 1'b1);
+                end
+                for (int offset = 0; offset < 14; offset++) begin
+                    reset_across(control, START_REQUEST, 1'(odd), 1'(run), offset, 1'b0);
+                    reset_across(control, STOP_REQUEST, 1'(odd), 1'(run), offset, 1'b0);
+                    reset_across(control, TAP_WRITE, 1'(odd), 1'(run), offset, 1'b0);
+                    reset_across(control, TAP_READ, 1'(odd), 1'(run), offset, 1'b0);
+                end
+            end
+        end
+        for (int odd = 0; odd < 2; odd++) begin
+            $display("control_tb: %s reset, parity %0d: %0d resets met a pending command, %0d a pending tap request",
+                     domain, odd, pending_commands[control][odd], pending_taps[control][odd]);
+            check(pending_commands[control][odd] > 0 && pending_taps[control][odd] > 0,
+                  $sformatf("%s reset at parity %0d met no pending command or tap request", domain, odd));
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1182,6 +1679,10 @@ module control_tb;
         test_datapath_reset();
         test_control_reset();
         wait_ctl(4);
+        check(reset_edges > 0 && false_events == 0 && off_edge_changes == 0,
+              $sformatf("%0d ctl_clk edges in control reset, %0d false events, %0d changes between edges",
+                        reset_edges, false_events, off_edge_changes));
+        $display("control_tb: %0d ctl_clk edges in control reset checked for handshakes", reset_edges);
         if (errors != 0) begin
             $fatal(1, "control_tb: %0d of %0d checks failed", errors, checks);
         end

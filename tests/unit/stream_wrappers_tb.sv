@@ -34,6 +34,21 @@ module stream_wrappers_tb;
     int errors = 0;
     int gated_edges = 0;
 
+    // The synchronized reset moves only on a rising clock edge outside scan
+    realtime last_edge = -1.0;
+    bit      scan_section = 1'b0;
+
+    always @(posedge clk) begin
+        last_edge = $realtime;
+    end
+
+    always @(rst_n_out) begin
+        if (!scan_section && $realtime > 0 && $realtime != last_edge) begin
+            $error("rst_n_out changed to %b at %0.3f ns, between clock edges", rst_n_out, $realtime);
+            errors++;
+        end
+    end
+
     always @(posedge gated_clk) begin
         gated_edges++;
     end
@@ -45,6 +60,26 @@ module stream_wrappers_tb;
         end
     endtask
 
+    // The port changes offset ns after a rising edge. The output must keep
+    // its value through the first edge after the change and take the new
+    // value by the third.
+    task automatic expect_synchronized(input logic value, input real offset);
+        string what;
+        what = $sformatf("assertion %0.2f ns after an edge", offset);
+        if (value) begin
+            what = $sformatf("release %0.2f ns after an edge", offset);
+        end
+        @(posedge clk);
+        #(offset);
+        rst_n_in = value;
+        @(posedge clk);
+        #0.5;
+        expect_reset(!value, {what, ", first edge"});
+        repeat (2) @(posedge clk);
+        #0.5;
+        expect_reset(value, {what, ", third edge"});
+    endtask
+
     task automatic expect_edges(input int count, input string what);
         if (gated_edges != count) begin
             $error("%s: %0d gated edges, expected %0d", what, gated_edges, count);
@@ -53,29 +88,26 @@ module stream_wrappers_tb;
         gated_edges = 0;
     endtask
 
+    // Points of the 7.27 ns cycle at which the port changes
+    real offsets [6] = '{0.1, 1.0, 2.5, 3.6, 5.0, 7.1};
+
     initial begin
-        // Release takes two rising edges
+        // Both edges of the port are synchronized, from any point of the cycle
         repeat (3) @(posedge clk);
         #1.0;
         expect_reset(1'b0, "in reset");
-        rst_n_in = 1'b1;
-        @(posedge clk);
-        #0.5;
-        expect_reset(1'b0, "one edge after release");
-        @(posedge clk);
-        #0.5;
-        expect_reset(1'b1, "two edges after release");
-
-        // Assertion acts at once, between edges
-        #1.0;
-        rst_n_in = 1'b0;
-        #0.1;
-        expect_reset(1'b0, "asynchronous assertion");
-        @(posedge clk);
-        #0.5;
-        rst_n_in = 1'b1;
+        foreach (offsets[index]) begin
+            expect_synchronized(1'b1, offsets[index]);
+            repeat (2) @(posedge clk);
+            expect_synchronized(1'b0, offsets[index]);
+            repeat (2) @(posedge clk);
+        end
+        expect_synchronized(1'b1, 2.0);
 
         // Scan mode passes the port straight through
+        @(posedge clk);
+        #0.5;
+        scan_section = 1'b1;
         scan_mode = 1'b1;
         #0.1;
         expect_reset(1'b1, "scan mode, released");
@@ -86,6 +118,9 @@ module stream_wrappers_tb;
         #0.1;
         expect_reset(1'b1, "scan mode, released again");
         scan_mode = 1'b0;
+        @(posedge clk);
+        #0.5;
+        scan_section = 1'b0;
 
         // Gate: enable is taken while the clock is low
         @(posedge clk);
