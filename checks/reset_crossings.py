@@ -37,6 +37,7 @@ class Cell:
         self.clock_pins = set()
         self.sequential = False
         self.clock_gate = False
+        self.next_state = None
 
 
 def pins_of(expression):
@@ -82,6 +83,8 @@ def read_liberty(paths):
                         cell.clear_pins |= pins_of(value)
                     elif key in ("clocked_on", "enable") and stack[-1] in ("ff", "latch"):
                         cell.clock_pins |= pins_of(value)
+                    elif key in ("next_state", "data_in") and stack[-1] in ("ff", "latch"):
+                        cell.next_state = value
                     elif key == "clock_gating_integrated_cell":
                         cell.clock_gate = True
                         cell.sequential = True
@@ -349,6 +352,38 @@ class Design:
                 roots.add(("cell", instance))
         return roots
 
+    def samples(self, instance, pin):
+        """True when the register's next state can depend on the data pin."""
+        cell = self.cell(instance)
+        if pin in cell.clear_pins or pin in cell.clock_pins:
+            return False
+        if cell.next_state is None or cell.clock_gate:
+            return True
+        key = (cell.name, "next_state")
+        if key not in self.functions:
+            self.functions[key] = Expression(cell.next_state)
+        expression = self.functions[key]
+        inputs = pins_of(cell.next_state)
+        if pin not in inputs:
+            return False
+        fixed = {}
+        free = []
+        for name in sorted(inputs - {pin}):
+            net = self.pins[instance].get(name)
+            if net in self.constants:
+                fixed[name] = self.constants[net]
+            else:
+                free.append(name)
+        for bits in itertools.product((0, 1), repeat=len(free)):
+            values = dict(fixed)
+            values.update(zip(free, bits))
+            values[pin] = 0
+            low = expression.value(values)
+            values[pin] = 1
+            if expression.value(values) != low:
+                return True
+        return False
+
     def live_clear_nets(self, instance):
         cell = self.cell(instance)
         nets = []
@@ -436,17 +471,33 @@ def main():
 
     sequential = [name for name in netlist.instances if not design.is_combinational(name)]
 
-    # Synchronizer first stages: a flop whose output feeds one other flop's data pin only
+    # Synchronizer first stages: a flop whose output feeds, through buffers or
+    # delay cells only, the data pin of one other flop and nothing else
+    def single_input(instance):
+        cell = design.cell(instance)
+        return (design.is_combinational(instance) and len(cell.inputs) == 1
+                and len(cell.outputs) == 1)
+
     design.is_synchronizer = {}
     for name in sequential:
         cell = design.cell(name)
         if cell.clock_gate or not cell.clock_pins:
             continue
-        loads = [load for net in output_nets(design, name) for load in design.loads.get(net, [])]
+        loads = []
+        queue = deque(output_nets(design, name))
+        while queue:
+            net = queue.popleft()
+            for load, pin in design.loads.get(net, []):
+                if not design.cell(load).outputs:
+                    continue
+                if single_input(load):
+                    queue.extend(output_nets(design, load))
+                else:
+                    loads.append((load, pin))
         if len(loads) == 1:
             load, pin = loads[0]
             load_cell = design.cell(load)
-            if load_cell.sequential and load_cell.clock_pins and pin not in load_cell.clear_pins | load_cell.clock_pins:
+            if load_cell.sequential and load_cell.clock_pins and design.samples(load, pin):
                 design.is_synchronizer[name] = True
 
     memo = {}
@@ -488,8 +539,14 @@ def main():
             if kind == "cell" and endpoint in root_reach.get(root, set()):
                 return "synchronous reset from the clear's root"
         if cell.clock_gate and depth == 0:
-            gated = [net for pin, net in design.pins[endpoint].items() if pin.split("[")[0] in cell.outputs]
-            loads = [load for net in gated for load in clocked_by.get(net, [])]
+            loads = []
+            queue = deque(output_nets(design, endpoint))
+            while queue:
+                net = queue.popleft()
+                loads.extend(clocked_by.get(net, []))
+                for load, _ in design.loads.get(net, []):
+                    if single_input(load):
+                        queue.extend(output_nets(design, load))
             if loads and all(benign(load, ports, roots, 1) for load in loads):
                 return "gates only registers cleared by the same reset"
         for pattern, port in macro_rules:
@@ -503,8 +560,7 @@ def main():
     # Reset ports themselves
     for port in arguments.reset:
         for endpoint, pin in design.forward([netlist.net(port)]):
-            cell = design.cell(endpoint)
-            if pin in cell.clear_pins or pin in cell.clock_pins:
+            if not design.samples(endpoint, pin):
                 continue
             if design.is_synchronizer.get(endpoint):
                 synchronizers.add(endpoint)
@@ -514,8 +570,7 @@ def main():
     # Clears of registers
     for name, ports in cleared.items():
         for endpoint, pin in design.forward(output_nets(design, name)):
-            cell = design.cell(endpoint)
-            if pin in cell.clear_pins or pin in cell.clock_pins:
+            if not design.samples(endpoint, pin):
                 continue
             if benign(endpoint, ports, roots_of[name]):
                 continue
