@@ -210,4 +210,8 @@ zero and clears the commit arm. The datapath runs on with its active
 values and its running code generators. A commit that the input has
 already taken completes, on every unit, with the values that the input
 took. An event that the datapath sends during the control reset, such
-as the done of that commit, is dropped.
+as the done of that commit, is dropped. A ``TAP_DATA`` access that the
+control reset catches before its write has reached the tap memory is
+dropped and changes nothing, and one whose write has reached it stays
+written. Either way it gives no response, and the next access after the
+reset gets its own.

@@ -76,7 +76,8 @@ module tap_service
     end
 
     // Synchronous reset, because the acknowledge and read data cross to the
-    // control side
+    // control side. A request that a control reset withdraws is dropped
+    // before its write, so that no late acknowledge answers the next one.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state_q <= IDLE;
@@ -104,7 +105,9 @@ module tap_service
                     end
                 end
                 WAIT_DATA: begin
-                    if (wait_q != 2'd0) begin
+                    if (!tap_req) begin
+                        state_q <= IDLE;
+                    end else if (wait_q != 2'd0) begin
                         wait_q <= wait_q - 2'd1;
                     end else begin
                         rdata_q <= half_q ? pair_data[63:32] : pair_data[31:0];
@@ -113,7 +116,9 @@ module tap_service
                     end
                 end
                 WRITE: begin
-                    if (write_slot) begin
+                    if (!tap_req) begin
+                        state_q <= IDLE;
+                    end else if (write_slot) begin
                         state_q <= ACK;
                     end
                 end
@@ -153,7 +158,7 @@ module tap_service
                     enable_q[pair] <= location.pair == 2'(pair);
                 end
                 address_q <= location.word;
-            end else if (state_q == WRITE && write_slot) begin
+            end else if (state_q == WRITE && write_slot && tap_req) begin
                 for (int pair = 0; pair < PAIRS; pair++) begin
                     enable_q[pair] <= pair_q == 2'(pair);
                     write_enable_q[pair] <= pair_q == 2'(pair);
