@@ -75,6 +75,6 @@ set_output_delay {*}$outside_ctl -min 0.000 [get_ports {scan_out[7]}]
 #------------------------------------------------------------------------------
 # Both resets are asynchronous inputs that reach only their two-flop
 # synchronizers in this mode. The bound keeps the wire to them short and the
-# hold check is dropped because release is resynchronized.
+# hold check is dropped because assertion and release are resynchronized.
 set_max_delay -ignore_clock_latency 7.270 -from [get_ports {rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

@@ -57,10 +57,15 @@ gives a mean arrival at the port registers of 2.68 ns for ``clk`` and
 ========
 
 ``rst_n`` resets the datapath and ``ctl_rst_n`` the control side. Both
-are asynchronous, active low, and released through synchronizers inside
-the block. Either can be asserted alone. After ``rst_n`` ends, the
-datapath clears its tap memories for 64 ``clk`` cycles and then waits
-for a START command.
+are active low and may change at any time, and a two-flop synchronizer
+inside the block samples each for assertion as well as release. A reset
+therefore acts at the second or third edge of its own clock after the
+pin falls, and only while that clock runs. Each pin must be held low for
+at least four cycles of its clock (eight ``clk`` cycles for
+``ctl_rst_n``), and the clocks must run from before the first reset.
+Either reset can be asserted alone. After ``rst_n`` ends, the datapath
+clears its tap memories for 64 ``clk`` cycles and then waits for a START
+command.
 
 5 Power
 =======

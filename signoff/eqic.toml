@@ -37,7 +37,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# Resets: asynchronous assertion, release through reset_sync
+# Resets: assertion and release both sampled by reset_sync
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ctl_rst_n"]
