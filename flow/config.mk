@@ -31,10 +31,10 @@ export SKIP_REPORT_METRICS          = 1
 #------------------------------------------------------------------------------
 # Floorplan
 #------------------------------------------------------------------------------
-# Cells and macros over core, long side north
-export CORE_UTILIZATION   = 54
-export CORE_ASPECT_RATIO  = 0.625
-export CORE_MARGIN        = 10
+# The outline was frozen with the first RTL freeze, sized then at 54%
+# utilization with the long side north, and stays fixed for later RTL
+export DIE_AREA           = 0 0 2021.895 1271.185
+export CORE_AREA          = 10.08 11.34 2011.68 1258.74
 
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
