@@ -33,7 +33,7 @@ compute clock ``clk``                  137.5 MHz (7.27 ns)
 control clock ``ctl_clk``              68.75 MHz, ``clk`` divided by two
 chip rate                              3.84 Mcps, 35.8 ``clk`` cycles a chip
 frame                                  one chip pair, 54 cycles at six lanes
-lanes (``LANES``)                      6 (5 to 7 accepted)
+lanes (``LANES``)                      6 (5 and 7 synthesize, section 3)
 SRAMs                                  four 2P 256x32, three 1P 64x64
 cells at synthesis                     about 32,000
 =====================================  ==================================
@@ -261,6 +261,11 @@ chip pair, so a frame advances the matched filter, the regeneration and
 the equalizer by two chips each. The schedule is static. It is built
 and checked by ``scripts/frame_schedule.py``, which writes the tables of
 ``rtl/frame_schedule_pkg.sv`` for 5, 6 and 7 lanes.
+
+The block is built and verified at six lanes. Five and seven lanes
+synthesize and pass the update-loop check, but at both the testbench's
+tap-window run gets no answer to an equalizer tap access while frames
+run, so those two widths are not usable until that is mended.
 
 3.1 Lane shares
 ---------------
