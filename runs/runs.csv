@@ -20,3 +20,4 @@ route-03,866fcc9,eco,0.022,0.000,0.111,241,0,1040595
 route-04,866fcc9,signoff,-0.085,-0.087,0.091,241,1,1051600
 route-05,4fd021d,eco,0.326,0.000,0.111,815,0,1054179
 route-06,31d91be,signoff,0.145,0.000,0.103,788,0,1060836
+route-07,234882d,signoff,0.305,0.000,0.072,195,0,1067200
