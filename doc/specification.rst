@@ -599,10 +599,15 @@ cell count is 1.56 times the plan's 32,000, which the sign-off size
 limit allows, so the outline is larger than the plan's 1,875 um by
 1,172 um.
 
-The RTL is frozen at commit a6d7d50, and the outline that 54% gave at
-that synthesis is fixed for the block, as the table below lists. After
-the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL was first frozen at commit a6d7d50, and the outline that 54%
+gave at that synthesis is fixed for the block, as the table below lists.
+After the freeze an RTL change needs a reason from a report, a review or
+a failing test. The second review (R18 and R22 of the design review) and
+a unit-level probe of the tap service changed it, and the RTL is frozen
+again at commit f118d72 (51,209 cells at synthesis, 54.8% of the same
+core). The floorplan check holds the core to the frozen size and the
+utilization at synthesis to 56% at most, above which the outline would
+have to be derived again.
 
 ==================  ===================================
 item                value

@@ -11,8 +11,13 @@ import sys
 
 from defread import Def, lef_macros
 
+# The core was sized for 54% at the first freeze and is fixed since, so a
+# later netlist may fill it a little more. Beyond 56% the outline must be
+# derived again.
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 0.5
+UTILIZATION_GROWTH = 2.0
+CORE = (2001.6, 1247.4)
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
 CHANNEL = 40.0
@@ -109,8 +114,11 @@ def main():
         counts = dict(line.split() for line in handle if line.strip())
     used = float(counts["cell_area_um2"]) + float(counts["macro_area_um2"])
     utilization = 100.0 * used / (width * height)
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization at synthesis {utilization:.2f}% (target {UTILIZATION}%), core {width:.1f} x {height:.1f} um")
+    report.check(abs(width - CORE[0]) < 0.01 and abs(height - CORE[1]) < 0.01,
+                 f"core {width:.1f} x {height:.1f} um (frozen {CORE[0]} x {CORE[1]} um)")
+    report.check(UTILIZATION - UTILIZATION_TOLERANCE <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
+                 f"utilization at synthesis {utilization:.2f}% (sized for {UTILIZATION}%, "
+                 f"{UTILIZATION + UTILIZATION_GROWTH}% at most)")
     report.check(width > height and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
                  f"outline {width / height:.3f}:1 with the long side north (target {ASPECT}:1)")
 
