@@ -222,6 +222,12 @@ number  unit                    change                                    caught
 107     ``eqic``                ``position_q[12]`` stuck at 0             yes     ``+test=commit_wrap``
 ======  ======================  ========================================  ======  ===================================
 
+The RTL of commit f118d72 moved the draw. The clean rebuild of commit
+4ee5adb (``runs/signoff-clean.rst``) caught 27 of 30 and 19 of 20. Its
+four survivors are the same changes as 8, 15, 23 and 93 above (now
+numbers 8, 16, 24 and 94), for the same reasons, and the lane reset of
+number 17 was not drawn.
+
 3.1 Commit at the frame wrap
 ----------------------------
 
