@@ -106,7 +106,8 @@ cases, found without running anything. Each was given a test, an
 assertion or a structural check and run on the design as it stood. One
 failed and was fixed at its cause (R18). The other five were already
 handled by the specification and the RTL, and their tests now stay in
-the regression. The test of R19 found a stall of its own, fixed as R22.
+the regression. The test of R19 found a stall of its own, fixed as R22,
+and a review of the unit tests found R23.
 The cases are given in the table below.
 
 =====  ========  ==========================================================  ==========================================================  ==========================================================
@@ -144,6 +145,10 @@ R22    serious   Found by the test of R19: a commit that moves the neighbor  Fix
                  despreader holds two decided blocks, the next full block    block can all wait for the regeneration.
                  holds the collector, the neighbor queue fills and no frame
                  starts again.
+R23    serious   Found by a review of the unit tests: the tap service        Fixed. The tap service returns to idle when the request     ``+test=reset_ctl`` (caught tap writes, which do not reach
+                 finishes an access that a control reset has withdrawn, so   falls before the write, and the interface description       the late acknowledge)
+                 a write can land after the reset and its late acknowledge   states the outcome of an access that a control reset
+                 can answer the first access issued after the release.       catches.
 =====  ========  ==========================================================  ==========================================================  ==========================================================
 
 With R18 the clock gates of the control domain take the synchronous

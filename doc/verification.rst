@@ -516,3 +516,23 @@ request's write flag reset to 1                                               (`
 
 The mutant, coverage and gate-level checks of sign-off were not run with
 these segments.
+
+4.4 Tap access caught by a control reset
+----------------------------------------
+
+A later segment of ``+test=reset_ctl`` writes an equalizer tap while
+frames run, so the write waits for the rows after the frame's last
+update write, and asserts ``ctl_rst_n`` a set number of cycles after the
+beat that the write follows, in four variants. The write must get no
+response and either stay out or land whole before one frame, the first
+``TAP_DATA`` access after the release (a read of tap 0, or a write to
+the free neighbor bank) must get its own answer, and the symbols must
+match the model's for the outcome that the equalizer taps show. On the
+RTL of commit f118d72 the four variants saw the write dropped in the
+first and landed in the other three, and every check passed. The same
+testbench with the tap service of the commit before f118d72, which
+finished a withdrawn access, passed as well (run bench-old2): in these
+variants the release and the next access came after the caught write
+had ended, so the segment does not show the late acknowledge that
+f118d72 removes. R23 of the design review rests on reading the RTL.
+

@@ -39,6 +39,12 @@ module axi_lite_master (
   int     data_handshakes = 0;
   longint address_handshake_cycle = 0;
 
+  // The master is reset with the slave. A fall of ctl_rst_n lowers every
+  // valid and ready at once, and the access in progress then gives up,
+  // with abandoned set and an unknown response.
+  int     resets_seen = 0;
+  bit     abandoned = 0;
+
   // Handshakes that the coming ctl_clk edge takes, sampled late in the cycle
   // before it. Inputs change only at falling edges of clk, away from both
   // clock edges, because a process resumed by a clock edge may already see
@@ -97,6 +103,27 @@ module axi_lite_master (
     @(negedge clk);
   endtask
 
+  always @(negedge ctl_rst_n) begin
+    resets_seen++;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_bready <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    s_axi_rready <= 1'b0;
+  end
+
+  // The drop is repeated here, because an access may have driven a valid
+  // again at the falling edge of the reset itself
+  task automatic give_up(output logic [1:0] response);
+    abandoned = 1;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_bready <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    s_axi_rready <= 1'b0;
+    response = 2'bxx;
+  endtask
+
   task automatic report(input string message);
     errors++;
     if (errors <= 20) begin
@@ -123,8 +150,11 @@ module axi_lite_master (
     bit address_done = 0;
     bit data_done = 0;
     int waited = 0;
+    int resets;
 
     align();
+    resets = resets_seen;
+    abandoned = 0;
     if (order != ORDER_DATA_FIRST) begin
       s_axi_awaddr <= address;
       s_axi_awvalid <= 1'b1;
@@ -137,6 +167,10 @@ module axi_lite_master (
 
     while (!(address_done && data_done)) begin
       next_edge();
+      if (resets_seen != resets) begin
+        give_up(response);
+        return;
+      end
       if (aw_fire) begin
         address_done = 1;
         s_axi_awvalid <= 1'b0;
@@ -160,16 +194,25 @@ module axi_lite_master (
       end
     end
 
-    take_write_response(response_delay, response);
+    take_write_response(response_delay, resets, response);
   endtask
 
-  task automatic take_write_response(input int response_delay, output logic [1:0] response);
+  task automatic take_write_response(input int response_delay, input int resets,
+                                     output logic [1:0] response);
     int waited = 0;
 
     repeat (response_delay) next_edge();
+    if (resets_seen != resets) begin
+      give_up(response);
+      return;
+    end
     s_axi_bready <= 1'b1;
     do begin
       next_edge();
+      if (resets_seen != resets) begin
+        give_up(response);
+        return;
+      end
       waited++;
       if (waited > TIMEOUT_CYCLES) begin
         expire("write response");
@@ -186,12 +229,20 @@ module axi_lite_master (
   task automatic read(input logic [11:0] address, input int response_delay,
                       output logic [31:0] data, output logic [1:0] response);
     int waited = 0;
+    int resets;
 
     align();
+    resets = resets_seen;
+    abandoned = 0;
     s_axi_araddr <= address;
     s_axi_arvalid <= 1'b1;
     do begin
       next_edge();
+      if (resets_seen != resets) begin
+        give_up(response);
+        data = 'x;
+        return;
+      end
       waited++;
       if (waited > TIMEOUT_CYCLES) begin
         expire($sformatf("read address handshake at 0x%03h", address));
@@ -199,17 +250,27 @@ module axi_lite_master (
     end while (!ar_fire);
     s_axi_arvalid <= 1'b0;
 
-    take_read_response(response_delay, data, response);
+    take_read_response(response_delay, resets, data, response);
   endtask
 
-  task automatic take_read_response(input int response_delay, output logic [31:0] data,
-                                    output logic [1:0] response);
+  task automatic take_read_response(input int response_delay, input int resets,
+                                    output logic [31:0] data, output logic [1:0] response);
     int waited = 0;
 
     repeat (response_delay) next_edge();
+    if (resets_seen != resets) begin
+      give_up(response);
+      data = 'x;
+      return;
+    end
     s_axi_rready <= 1'b1;
     do begin
       next_edge();
+      if (resets_seen != resets) begin
+        give_up(response);
+        data = 'x;
+        return;
+      end
       waited++;
       if (waited > TIMEOUT_CYCLES) begin
         expire("read response");

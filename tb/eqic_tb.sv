@@ -55,6 +55,7 @@ module eqic_tb;
   localparam int TAP_WORDS     = 128;
   localparam int EQ_TAPS       = 64;
   localparam int CANDIDATES    = 32;
+  localparam int TRACE_FRAMES  = 64;
 
   // A run may end with up to two serving blocks (32 chips) still inside the
   // pipeline, because the cancellation delay is fixed while the model
@@ -318,6 +319,7 @@ module eqic_tb;
 
   logic [31:0] config_words [0:RECORDS*RECORD_WORDS-1];
   logic [31:0] candidate_taps [0:CANDIDATES*EQ_TAPS-1];
+  logic [31:0] tap_trace [0:CANDIDATES*TRACE_FRAMES-1];
 
   function automatic logic [31:0] field(input int record, input int index);
     return config_words[record * RECORD_WORDS + index];
@@ -931,6 +933,181 @@ module eqic_tb;
 
     finish_segment("segment 1 through the control reset in the commit");
     read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after the commit completed");
+    stop_datapath();
+
+    // Equalizer tap writes caught by a control reset while frames run
+    load_taps(4, EQ_TAPS, TAP_WORDS - EQ_TAPS);
+    $readmemh(case_file("final_taps2"), candidate_taps);
+    $readmemh(case_file("tap0_trace2"), tap_trace);
+    for (int variant = 0; variant < int'(field(4, FIELD_EXTRA + 7)); variant++) begin
+      caught_tap_write(variant);
+    end
+  endtask
+
+  // An equalizer tap write issued while frames run waits for the window
+  // after a frame's last update write. ctl_rst_n falls a set number of
+  // cycles after the beat that the write follows, while the write waits. The
+  // write may land whole before one frame or not at all, and it gets no
+  // response. The first TAP_DATA access after the release, a read of tap 0
+  // or a write to the free neighbor bank, must get its own. Outcome 0 of the
+  // model is the write dropped, and outcome k the write landed before frame
+  // first + k - 1.
+  task automatic caught_tap_write(input int variant);
+    int          outcomes;
+    int          first_frame;
+    int          caught_address;
+    logic [31:0] caught_data;
+    int          spare_address;
+    logic [31:0] spare_data;
+    int          trace_frames;
+    int          issue;
+    logic [31:0] timing;
+    int          offset;
+    bit          write_after;
+    logic [1:0]  caught_response;
+    bit          caught_abandoned;
+    longint      fall_cycle;
+    logic [31:0] first_read;
+    logic [1:0]  response;
+    logic [31:0] taps_read [EQ_TAPS];
+    int          found;
+    bit          known;
+    string       what;
+
+    outcomes = field(4, FIELD_EXTRA);
+    first_frame = field(4, FIELD_EXTRA + 1);
+    caught_address = field(4, FIELD_EXTRA + 2);
+    caught_data = field(4, FIELD_EXTRA + 3);
+    spare_address = field(4, FIELD_EXTRA + 4);
+    spare_data = field(4, FIELD_EXTRA + 5);
+    trace_frames = field(4, FIELD_EXTRA + 6);
+    timing = field(4, FIELD_EXTRA + 8 + variant);
+    offset = timing[7:0];
+    write_after = timing[9];
+    issue = field(4, FIELD_EVENT);
+    what = $sformatf("caught tap write %0d", variant);
+
+    // The previous control reset cleared the shadow registers, and the
+    // updates changed the equalizer taps
+    load_taps(4, 0, EQ_TAPS);
+    write_shadows(4);
+    write_expect(ADDR_START_POS, field(4, 0), OKAY, "START_POS");
+    write_expect(ADDR_TAP_ADDR, 32'(caught_address), OKAY, "TAP_ADDR");
+
+    // Start, with every outcome's symbols as candidates. A first beat
+    // offered one clk cycle after s_samp_ready rises moves the frames by one
+    // cycle against ctl_clk, so that the reset acts at rows of the other
+    // parity.
+    segment_index = 2;
+    segment_record = 4;
+    segment_first_beat = 0;
+    u_source.abandon();
+    u_source.load(case_file("beats2"), field(4, FIELD_BEATS));
+    u_sink.new_segment($sformatf("segment 2, variant %0d", variant), case_file("symbols2_c00"),
+                       field(4, FIELD_EXTRA + 16));
+    for (int outcome = 0; outcome < outcomes; outcome++) begin
+      u_sink.load_candidate(outcome, case_file($sformatf("symbols2_c%02d", outcome)),
+                            field(4, FIELD_EXTRA + 16 + outcome));
+    end
+    u_sink.use_candidates(outcomes);
+    datapath_quiet = 1'b0;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY, "START");
+    u_sink.drop_allowed = 0;
+    do begin
+      @(negedge clk);
+    end while (!s_samp_ready);
+    repeat (int'(timing[8])) @(negedge clk);
+    u_source.start();
+
+    // The write, and the reset while it waits
+    wait_accepted(issue, {what, ": up to the write"});
+    fork
+      begin
+        u_axi.write(ADDR_TAP_DATA, caught_data, 0, 0, caught_response);
+        caught_abandoned = u_axi.abandoned;
+      end
+      begin
+        do begin
+          @(negedge clk);
+        end while (cycle < u_source.accept_cycle[issue - 1] + longint'(offset));
+        fall_cycle = cycle;
+        ctl_rst_n = 1'b0;
+        repeat (2 * RESET_LOW_CYCLES) @(negedge clk);
+        ctl_rst_n = 1'b1;
+      end
+    join
+    if (!caught_abandoned) begin
+      fail($sformatf("%s: answered %s before ctl_rst_n fell, %0d cycles after beat %0d", what,
+                     response_name(caught_response), fall_cycle - u_source.accept_cycle[issue - 1],
+                     issue - 1));
+    end
+
+    // First access after the release, in its first cycle
+    if (write_after) begin
+      write_expect(ADDR_TAP_ADDR, 32'(spare_address), OKAY, "TAP_ADDR");
+      write_expect(ADDR_TAP_DATA, spare_data, OKAY,
+                   {what, ": first TAP_DATA access after the control reset, a write"});
+      read_expect(ADDR_TAP_ADDR, 32'(spare_address + 1), 32'hFFFF_FFFF,
+                  {what, ": TAP_ADDR after the first write"});
+      write_expect(ADDR_TAP_ADDR, 32'(spare_address), OKAY, "TAP_ADDR");
+      read_expect(ADDR_TAP_DATA, spare_data, 32'hFFFF_FFFF,
+                  {what, ": free neighbor tap written after the control reset"});
+    end else begin
+      read_register(ADDR_TAP_DATA, first_read, response);
+      if (response !== OKAY) begin
+        fail($sformatf("%s: first TAP_DATA access after the control reset, a read, answered %s",
+                       what, response_name(response)));
+      end
+      read_expect(ADDR_TAP_ADDR, 32'h1, 32'hFFFF_FFFF, {what, ": TAP_ADDR after the first read"});
+    end
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, {what, ": STATUS after the control reset"});
+    finish_segment(what);
+
+    // The equalizer taps after the segment tell the outcome
+    write_expect(ADDR_TAP_ADDR, 32'h0, OKAY, "TAP_ADDR");
+    for (int tap = 0; tap < EQ_TAPS; tap++) begin
+      read_register(ADDR_TAP_DATA, taps_read[tap], response);
+      if (response !== OKAY) begin
+        fail($sformatf("%s: equalizer tap %0d read answered %s", what, tap, response_name(response)));
+      end
+    end
+    found = -1;
+    for (int outcome = 0; outcome < outcomes; outcome++) begin
+      bit same = 1;
+      for (int tap = 0; tap < EQ_TAPS; tap++) begin
+        if (taps_read[tap] !== candidate_taps[outcome * EQ_TAPS + tap]) begin
+          same = 0;
+        end
+      end
+      if (same) begin
+        found = outcome;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: equalizer taps match no outcome, so the write neither stayed out nor landed whole (tap %0d reads 0x%08h)",
+                     what, caught_address, taps_read[caught_address]));
+    end else begin
+      if (!u_sink.candidate_alive[found]) begin
+        fail($sformatf("%s: the symbols are not those of outcome %0d, which the taps show", what,
+                       found));
+      end
+      if (!write_after) begin
+        known = 0;
+        for (int frame = 0; frame < trace_frames; frame++) begin
+          if (first_read === tap_trace[found * trace_frames + frame]) begin
+            known = 1;
+          end
+        end
+        if (!known) begin
+          fail($sformatf("%s: the first read after the control reset returned 0x%08h, which tap 0 never held",
+                         what, first_read));
+        end
+      end
+      $display("[%0t] %s: ctl_rst_n fell %0d cycles after beat %0d, the write %s", $time, what,
+               fall_cycle - u_source.accept_cycle[issue - 1], issue - 1,
+               found == 0 ? "was dropped" : $sformatf("landed before frame %0d", first_frame + found - 1));
+    end
+    stop_datapath();
   endtask
 
   task automatic run_first_access();

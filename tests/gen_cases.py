@@ -80,6 +80,41 @@ REGENERATION_SWITCHED_CHIPS = 60
 # acts
 RESET_LATE_BEATS = 3
 
+# The equalizer runs 20 frames behind the input, so after 2B beats the
+# design has made B - 20 updates, while the model runs ahead as far as the
+# regenerated chips allow
+EQUALIZER_LAG_FRAMES = 20
+
+# Equalizer tap write caught by a control reset, issued after beat 100 while
+# frames run. It may land before one of the frames from six before the
+# design's count at that beat to six after it, or not at all.
+CAUGHT_WRITE_BEAT = 100
+CAUGHT_WRITE_CHIPS = 160
+CAUGHT_WRITE_FRAMES = (6, 6)
+
+# Timing of that control reset in each variant: the cycles from the beat to
+# the fall of ctl_rst_n (bits 7:0), a first beat offered one clk cycle after
+# s_samp_ready rises instead of at once (bit 8), and a write instead of a
+# read as the first access after the release (bit 9). On the RTL of commit
+# d9ec22f with the tap service of the working tree, the reset then acts
+# while the write waits for the window, waits for its read data (two
+# variants), waits for its write slot (two), or is being acknowledged (three).
+LATE_FIRST_BEAT = 1 << 8
+WRITE_AFTER = 1 << 9
+CAUGHT_WRITE_VARIANTS = [
+    30,
+    37,
+    39,
+    40 | LATE_FIRST_BEAT,
+    38 | LATE_FIRST_BEAT | WRITE_AFTER,
+    40 | WRITE_AFTER,
+    41 | WRITE_AFTER,
+    41 | LATE_FIRST_BEAT | WRITE_AFTER,
+]
+
+# Symbols at the end of a segment that the testbench may not receive
+MARGIN_SYMBOLS = 30
+
 
 class Record:
     """Register values, tap words and bench fields of one configuration."""
@@ -438,7 +473,74 @@ def case_reset_ctl():
     must_differ(symbols, kept_on_old.symbols(), "regeneration left on the old bank")
     unissued = run_model(record2, second.beats, add_action(actions, reset_beat, false_tap_write))
     must_differ(symbols, unissued.symbols(), "tap write at the control reset in the commit")
+
+    caught_write(case, 2)
     return case
+
+
+def caught_write(case, segment_index):
+    """An equalizer tap write caught by a control reset. Outcome 0 is the
+    write dropped, and outcome k the write landed before frame first + k - 1.
+    For each outcome the segment's symbols, the equalizer taps at its end and
+    tap 0 after every frame from first on, which the first read after the
+    release returns."""
+    third = scenario.make(35, CAUGHT_WRITE_CHIPS, start_pos=SLOT_CHIPS * 2 + 600,
+                          serving_code=96, neighbor_code=112, neighbor_offset=3)
+    record = record_of(third)
+    caught_address = 21
+    caught_tap = (-6000, 3500)
+    spare_address = EQ_TAPS + NB_TAPS * (1 - third.nb_bank) + 13
+    spare_tap = (1111, -2222)
+
+    def control_reset(block):
+        block.reset_control()
+    actions = {CAUGHT_WRITE_BEAT: [control_reset]}
+    issued = CAUGHT_WRITE_BEAT // 2 - EQUALIZER_LAG_FRAMES
+    last = CAUGHT_WRITE_CHIPS // 2 - EQUALIZER_LAG_FRAMES
+    first = issued - CAUGHT_WRITE_FRAMES[0]
+    outcomes = [run_model(record, third.beats, actions)]
+    outcomes += [landing_run(record, third.beats, [(caught_address, caught_tap)], frame, actions)
+                 for frame in range(first, issued + CAUGHT_WRITE_FRAMES[1] + 1)]
+
+    # Equalizer taps before each frame from first to the design's last, for
+    # each outcome
+    seen = []
+    for block in outcomes:
+        taps = [tuple(before) for before in block.trace()["taps"]] + [tuple(block.taps[:EQ_TAPS])]
+        seen.append(taps[first:last + 1])
+    final_taps = [taps[-1] for taps in seen]
+    if len(set(final_taps)) != len(final_taps):
+        raise RuntimeError("two outcomes of the caught write end with the same equalizer taps")
+    dropped = outcomes[0].symbols()
+    for block in outcomes[1:]:
+        must_differ(block.symbols()[:-MARGIN_SYMBOLS], dropped[:-MARGIN_SYMBOLS],
+                    "equalizer tap write caught by the control reset")
+
+    # A late answer of the caught write to the first read would carry the
+    # caught tap, so no value of it may be one of tap 0
+    tap0 = [pack_tap(taps[0]) for frames in seen for taps in frames]
+    caught_values = {pack_tap(taps[caught_address]) for frames in seen for taps in frames}
+    if caught_values & set(tap0):
+        raise RuntimeError("tap 0 and the caught tap share a value")
+    if record.taps[spare_address] == spare_tap:
+        raise RuntimeError("the write after the release does not change its tap")
+
+    record.beats = len(third.beats)
+    record.symbols = len(dropped)
+    record.event = CAUGHT_WRITE_BEAT
+    trace_frames = last + 1 - first
+    record.extra[0:8] = [len(outcomes), first, caught_address, pack_tap(caught_tap),
+                         spare_address, pack_tap(spare_tap), trace_frames,
+                         len(CAUGHT_WRITE_VARIANTS)]
+    record.extra[8:8 + len(CAUGHT_WRITE_VARIANTS)] = CAUGHT_WRITE_VARIANTS
+    record.extra[16:16 + len(outcomes)] = [len(block.symbols()) for block in outcomes]
+    case.add_record(record)
+    case.files[f"beats{segment_index}"] = [f"{word:016x}" for word in third.beats]
+    for outcome, block in enumerate(outcomes):
+        case.add_symbols(f"symbols{segment_index}_c{outcome:02d}", block.symbols())
+    case.files[f"final_taps{segment_index}"] = [f"{pack_tap(tap):08x}"
+                                                for taps in final_taps for tap in taps]
+    case.files[f"tap0_trace{segment_index}"] = [f"{word:08x}" for word in tap0]
 
 
 def case_first_access():
@@ -756,6 +858,31 @@ def case_reset_tap():
     return case
 
 
+def landing_run(record, beats, written, frame, actions):
+    """Runs one segment with the window writes landing after the last update
+    before frame. The model has no call for that instant, so its frame step
+    is wrapped."""
+    block = Eqic()
+    load_record(block, record)
+    run = block.run
+    original = run.run_frame
+
+    def run_frame():
+        if run.frame == frame:
+            for address, tap in written:
+                block._store_tap(address, tap)
+        original()
+    run.run_frame = run_frame
+
+    for index, word in enumerate(beats):
+        for action in actions.get(index, []):
+            action(block)
+        block.beat(word)
+    for action in actions.get(len(beats), []):
+        action(block)
+    return block
+
+
 def landing_candidates(case, segment_index, record, beats, stall, written, actions, lead=0):
     """Symbols and equalizer taps for each frame that window writes issued at
     beat stall may follow, up to the model's last frame lead beats later.
@@ -770,26 +897,7 @@ def landing_candidates(case, segment_index, record, beats, stall, written, actio
     candidate_counts = []
     candidate_symbols = []
     for frame in range(first_candidate, frames + 1):
-        block = Eqic()
-        load_record(block, record)
-
-        # The window writes land after the last update before this frame. The
-        # model has no call for that instant, so its frame step is wrapped.
-        run = block.run
-        original = run.run_frame
-
-        def run_frame(frame=frame, run=run, original=original, block=block):
-            if run.frame == frame:
-                for address, tap in written:
-                    block._store_tap(address, tap)
-            original()
-        run.run_frame = run_frame
-
-        for index, word in enumerate(beats):
-            for action in actions.get(index, []):
-                action(block)
-            block.beat(word)
-        symbols = block.symbols()
+        symbols = landing_run(record, beats, written, frame, actions).symbols()
         candidate = frame - first_candidate
         case.add_symbols(f"symbols{segment_index}_c{candidate:02d}", symbols)
         candidate_counts.append(len(symbols))
