@@ -145,7 +145,7 @@ R22    serious   Found by the test of R19: a commit that moves the neighbor  Fix
                  despreader holds two decided blocks, the next full block    block can all wait for the regeneration.
                  holds the collector, the neighbor queue fills and no frame
                  starts again.
-R23    serious   Found by a review of the unit tests: the tap service        Fixed. The tap service returns to idle when the request     ``+test=reset_ctl`` (caught tap writes, which do not reach
+R23    minor     Found by a review of the unit tests: the tap service        Fixed. The tap service returns to idle when the request     ``+test=reset_ctl`` (caught tap writes, which do not reach
                  finishes an access that a control reset has withdrawn, so   falls before the write, and the interface description       the late acknowledge)
                  a write can land after the reset and its late acknowledge   states the outcome of an access that a control reset
                  can answer the first access issued after the release.       catches.

@@ -512,6 +512,12 @@ START command's seen copy also reset by ``rst_n``           ``reset_dp``,     ``
                                                                               passes)
 tap request's seen copy reset by ``rst_n`` only, and the    ``reset_ctl``     symbol 108 of segment 0 differs
 request's write flag reset to 1                                               (``first_access`` passes)
+tap service of commit d9ec22f with its acknowledge held     ``reset_ctl``     segment 2: variants 1 to 3 read
+until a request is present                                                    0x0031ff0f (tap 21) as tap 0, and
+                                                                              variants 4 and 5 read their write back
+                                                                              as zero
+tap service of commit d9ec22f merging a caught write into   ``reset_ctl``     segment 2: in variants 1 and 4 the taps
+the other half of its memory word                                             match no outcome and symbol 60 differs
 ==========================================================  ================  ===========================================
 
 The mutant, coverage and gate-level checks of sign-off were not run with
@@ -520,19 +526,55 @@ these segments.
 4.4 Tap access caught by a control reset
 ----------------------------------------
 
-A later segment of ``+test=reset_ctl`` writes an equalizer tap while
-frames run, so the write waits for the rows after the frame's last
-update write, and asserts ``ctl_rst_n`` a set number of cycles after the
-beat that the write follows, in four variants. The write must get no
-response and either stay out or land whole before one frame, the first
-``TAP_DATA`` access after the release (a read of tap 0, or a write to
-the free neighbor bank) must get its own answer, and the symbols must
-match the model's for the outcome that the equalizer taps show. On the
-RTL of commit f118d72 the four variants saw the write dropped in the
-first and landed in the other three, and every check passed. The same
-testbench with the tap service of the commit before f118d72, which
-finished a withdrawn access, passed as well (run bench-old2): in these
-variants the release and the next access came after the caught write
-had ended, so the segment does not show the late acknowledge that
-f118d72 removes. R23 of the design review rests on reading the RTL.
+Segment 2 of ``+test=reset_ctl`` writes equalizer tap 21 after beat 99
+while frames run, so the write waits for the rows after the frame's last
+update write. ``ctl_rst_n`` falls 30 to 41 cycles after that beat and is
+held for four ``ctl_clk`` cycles. The first ``TAP_DATA`` access after
+the release, in its first cycle, is a read of tap 0 or, after a
+``TAP_ADDR`` write, a write to the free neighbor bank. The caught write
+must get no response. The read must return a value that tap 0 held, and
+the write must read back. The 64 equalizer taps at the end of the
+segment and the symbols must both be those of one outcome of the model,
+the write dropped or landed whole before one of 13 frames. The generator
+checks that tap 21 never holds a value that tap 0 holds in those frames,
+so a late answer to the read cannot pass. A first beat offered one
+``clk`` cycle after ``s_samp_ready`` rises moves the frames by one cycle
+against ``ctl_clk``, so the reset acts at rows of both parities.
 
+The eight variants are listed in the table below, with the state of the
+tap service at the edge where the reset acts and the outcome in
+sign-off. The states were printed by a simulation outside the
+testbench, which cannot see them. Run bench-tapreset used the RTL of
+commit 0c4ecd2, and run bench-tapreset-old the same tree with the tap
+service of commit d9ec22f, which finishes an access that a control reset
+has withdrawn.
+
+=======  ======  ===========  ======  ========================  ==========================  ==========================
+variant  cycles  first beat   access  state at the reset        bench-tapreset              bench-tapreset-old
+=======  ======  ===========  ======  ========================  ==========================  ==========================
+0        30      at once      read    waiting for the window    dropped                     dropped
+1        37      at once      read    waiting for read data     dropped                     landed before frame 28
+2        39      at once      read    write slot                dropped                     landed before frame 28
+3        40      one late     read    acknowledge               landed before frame 28      landed before frame 28
+4        38      one late     write   waiting for read data     dropped                     landed before frame 28
+5        40      at once      write   write slot                dropped                     landed before frame 28
+6        41      at once      write   acknowledge sent          landed before frame 28      landed before frame 28
+7        41      one late     write   acknowledge               landed before frame 28      landed before frame 28
+=======  ======  ===========  ======  ========================  ==========================  ==========================
+
+Both sign-off runs passed all twelve testbench runs, with 9.9 and 12.5
+seconds of simulation. The old tap service lands the write in variants
+1, 2, 4 and 5, which the interface description allows, because the ports
+cannot show when a write reached the tap memory. Its acknowledge came 2
+to 4 ``clk`` cycles after the reset acted in these variants, and 5 when
+the reset acted in the cycle that the service took the request, while
+the synchronized reset stays low for 8. At six lanes the row four rows
+after each row of the equalizer window is free, so a write never waits
+for its slot, and its acknowledge is lost before the next request is
+taken. The late acknowledge of R23 therefore does not reach the ports,
+and no run shows it. The segment was seen to fail on the two broken
+inputs of section 4.3, which hold the old service's acknowledge until
+the next request or merge a caught write into the wrong half of its word
+(runs bench-tapreset-bad1 and bench-tapreset-bad2, where the other
+eleven runs passed). The mutant, coverage and gate-level checks of
+sign-off were not run with this segment.

@@ -80,9 +80,9 @@ REGENERATION_SWITCHED_CHIPS = 60
 # acts
 RESET_LATE_BEATS = 3
 
-# The equalizer runs 20 frames behind the input, so after 2B beats the
-# design has made B - 20 updates, while the model runs ahead as far as the
-# regenerated chips allow
+# The equalizer runs 20 frames behind the input (section 3.4 of the
+# specification), so after 2B beats the design has made B - 20 updates,
+# while the model runs ahead as far as the regenerated chips allow
 EQUALIZER_LAG_FRAMES = 20
 
 # Equalizer tap write caught by a control reset, issued after beat 100 while
@@ -95,10 +95,13 @@ CAUGHT_WRITE_FRAMES = (6, 6)
 # Timing of that control reset in each variant: the cycles from the beat to
 # the fall of ctl_rst_n (bits 7:0), a first beat offered one clk cycle after
 # s_samp_ready rises instead of at once (bit 8), and a write instead of a
-# read as the first access after the release (bit 9). On the RTL of commit
-# d9ec22f with the tap service of the working tree, the reset then acts
-# while the write waits for the window, waits for its read data (two
-# variants), waits for its write slot (two), or is being acknowledged (three).
+# read as the first access after the release (bit 9). The offsets were
+# chosen from the tap service's state at the edge where the reset acts,
+# printed on the RTL of commit f118d72 by a simulation outside the
+# testbench. The reset acts while the write waits for the window (variant
+# 0), for its read data (1 and 4), in the cycle of its write slot (2 and 5),
+# and at its acknowledge (3, 6 and 7). The testbench cannot see these
+# states, and a change of the frame schedule moves them.
 LATE_FIRST_BEAT = 1 << 8
 WRITE_AFTER = 1 << 9
 CAUGHT_WRITE_VARIANTS = [
