@@ -520,8 +520,9 @@ tap service of commit d9ec22f merging a caught write into   ``reset_ctl``     se
 the other half of its memory word                                             match no outcome and symbol 60 differs
 ==========================================================  ================  ===========================================
 
-The mutant, coverage and gate-level checks of sign-off were not run with
-these segments.
+The mutant, coverage and gate-level checks of sign-off ran with these
+segments in the clean rebuild of commit 0c4ecd2 and passed
+(``runs/signoff-clean.rst``).
 
 4.4 Tap access caught by a control reset
 ----------------------------------------
@@ -577,4 +578,4 @@ inputs of section 4.3, which hold the old service's acknowledge until
 the next request or merge a caught write into the wrong half of its word
 (runs bench-tapreset-bad1 and bench-tapreset-bad2, where the other
 eleven runs passed). The mutant, coverage and gate-level checks of
-sign-off were not run with this segment.
+sign-off ran with it in the clean rebuild of commit 0c4ecd2 and passed.

@@ -60,3 +60,27 @@ RTL or the netlist, an update loop of 9, 10 and 11 cycles at five, six
 and seven lanes, a crossing insertion difference of 55 ps (slow) and
 32 ps (fast), no scripted register more than two rows from its slot,
 and no reset-domain crossing. Each failed on its bad input.
+
+4 Rebuild with make signoff
+===========================
+
+``make signoff`` was then run in a fresh clone of commit 0c4ecd2, which
+holds the recorded figures and the testbench segment of section 4.4 of
+the verification document. It rebuilt every stage, ran the whole
+sign-off and the project's own checks, and ended with exit code 0 after
+27.3 minutes::
+
+  PASS  bench        16 of 16 items passed, 151 s
+  PASS  coverage     3 of 3 items passed, 218 s
+  PASS  gatesim      24 of 24 items passed, 586 s
+  PASS  mutants      2 of 2 items passed, 671 s
+  PASS  drc          3 of 3 items passed, 1240 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS eqic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS no register samples an asynchronous reset change of another domain
+  PASS every own check failed on its bad input
+
+Every layout and timing figure equals that of section 2. With the new
+segment the line and branch coverage was 98.3% and 97.3%, and the mutant
+draw again caught 27 of 30 and 19 of 20, with the same four survivors.
+
