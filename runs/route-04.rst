@@ -1,6 +1,6 @@
-==========================================================
+==============================================================
 Run route-04: scan port nets mended, ECO on sign-off's corners
-==========================================================
+==============================================================
 
 1 Cause
 =======
@@ -38,15 +38,15 @@ power, routing, ir, mutants and lvs. Two checks failed::
 
 The figures of the fixes are given in the table below.
 
-================================  ===========  ===========
-item                              route-02     route-04
-================================  ===========  ===========
-setup, func, slow (ns)            -0.539       -0.085
-output hold, func, fast (ns)      -0.137       met
-gate-level tests of final netlist 0 of 11      11 of 11
-registers that differ (equiv)     2            0
-ports without a buffer            2            0
-================================  ===========  ===========
+==================================  ===========  ===========
+item                                route-02     route-04
+==================================  ===========  ===========
+setup, func, slow (ns)              -0.539       -0.085
+output hold, func, fast (ns)        -0.137       met
+gate-level tests of final netlist   0 of 11      11 of 11
+registers that differ (equiv)       2            0
+ports without a buffer              2            0
+==================================  ===========  ===========
 
 3 Diagnosis
 ===========

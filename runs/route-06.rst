@@ -1,6 +1,6 @@
-==========================================================
+================================================================
 Runs route-05 and route-06: window drive, setup margin, well gap
-==========================================================
+================================================================
 
 1 Cause
 =======
