@@ -146,7 +146,7 @@ a commit. The register map is given in the table below.
 addr     name               bits  type    function
 =======  =================  ====  ======  =========================================================================
 0x000    ``ID``             32    RO      ``0x45514943``
-0x004    ``CTRL``           2     WO      bit 0 START, bit 1 STOP (commands, read as zero)
+0x004    ``CTRL``           3     WO      bit 0 START, bit 1 STOP, bit 2 TEST (commands, read as zero)
 0x008    ``STATUS``         6     RO/W1C  see section 2.1
 0x00C    ``POSITION``       16    RO      serving position of the next beat to be accepted
 0x010    ``START_POS``      16    RW      serving position of chip 0, even, 0 to 38398
@@ -164,6 +164,8 @@ addr     name               bits  type    function
 0x048    ``NB_BANK``        1     S       neighbor tap bank to use
 0x080    ``TAP_ADDR``       7     RW      tap window address, see section 2.2
 0x084    ``TAP_DATA``       32    RW      tap window data, I in bits 31:16 and Q in bits 15:0
+0x088    ``TEST_STATUS``    15    RO      memory self-test state and result, see section 2.3
+0x08C    ``TEST_FAIL``      32    RO      first failing read and failing read count, see section 2.3
 =======  =================  ====  ======  =========================================================================
 
 Shadow registers and ``START_POS`` reset to zero. Bit 0 of ``START_POS``
@@ -210,6 +212,41 @@ access to an equalizer tap is served after the last update write of a
 frame, so a write is the value that the next frame reads and a read
 returns the value after that frame's update.
 
+2.3 Memory self-test
+--------------------
+
+``CTRL`` TEST starts the memory self-test of the specification, section
+6.1. It tests the seven SRAMs at once, takes 5,192 ``clk`` cycles and
+leaves the datapath stopped, every tap reading zero and the chip buffers
+empty. The write of TEST ends OKAY once the test has started. The
+result registers are given in the two tables below, and both read zero
+after a datapath reset.
+
+=====  ================  ================================================================
+bit    name              meaning
+=====  ================  ================================================================
+0      ``BUSY``          the test runs
+1      ``DONE``          a test has completed since the last TEST or datapath reset
+2      ``FAIL``          some memory failed in that test
+14:8   ``MEMORY_FAIL``   bit ``8 + m`` set when memory ``m`` had a failing read
+=====  ================  ================================================================
+
+=====  ==================  ==============================================================
+bits   name                meaning
+=====  ==================  ==============================================================
+2:0    ``FIRST_MEMORY``    memory of the first failing read (lowest number on a tie)
+3      ``FIRST_SOLID``     0 for the checkerboard background, 1 for the solid one
+6:4    ``FIRST_ELEMENT``   March element of the first failing read, 1 to 5
+15:8   ``FIRST_ADDRESS``   address of the first failing read
+31:16  ``FAIL_COUNT``      failing reads over all memories, held at 65,535
+=====  ==================  ==============================================================
+
+The memory numbers are 0 and 1 for the raw buffers, 2 and 3 for the
+cancelled buffers and 4 to 6 for the tap memories of lane pairs 0 to 2.
+``TEST_FAIL`` is zero while ``FAIL`` is clear. A TEST that is accepted
+clears ``DONE``, ``FAIL``, ``MEMORY_FAIL`` and ``TEST_FAIL`` and sets
+``BUSY``. A control reset does not touch the test or these registers.
+
 3 Access outcomes
 =================
 
@@ -225,6 +262,11 @@ write to ``COMMIT`` while ``ARMED``, or with slot above 14     SLVERR, nothing c
 write of ``TAP_DATA`` to a neighbor bank in use while running  SLVERR, nothing changes
 ``CTRL`` START while running, STOP while stopped               OKAY, no effect
 ``CTRL`` with START and STOP both set                          STOP only
+``CTRL`` TEST with START or STOP set                           SLVERR, nothing changes
+``CTRL`` TEST while running, stopping or clearing the taps     SLVERR, nothing changes
+``CTRL`` TEST or START while the self-test runs                 SLVERR, nothing changes
+``CTRL`` STOP while the self-test runs                          OKAY, no effect
+``TAP_DATA`` access while the self-test runs                    SLVERR, nothing changes
 ``START_POS`` or ``NB_POS`` above 38399, ``COMMIT`` slot 15    SLVERR, nothing changes
 ``CTRL``, ``COMMIT`` or ``TAP_DATA`` while ``DP_IN_RESET``      SLVERR, nothing changes
 ``TAP_DATA`` access not answered when the datapath reset acts  SLVERR, nothing changes
@@ -255,7 +297,8 @@ a port slot. ``ARMED`` clears when ``COMMIT_DONE`` sets.
 CTRL START copies every shadow register into the datapath and starts it
 at chip 0 with position ``START_POS``. STOP ends acceptance, flushes the
 pipeline and the symbol FIFO, and keeps the tap memories. A later START
-begins a new run from chip 0 with the taps as they are.
+begins a new run from chip 0 with the taps as they are, except after a
+memory self-test, which leaves every tap at zero.
 
 A commit is armed by writing its slot to ``COMMIT``. Shadow registers
 cannot be written until ``COMMIT_DONE``. The commit is taken at the
@@ -286,6 +329,10 @@ sees the reset through a two-flop synchronizer. A ``CTRL`` or
 ``TAP_DATA`` request that the datapath has not answered when the reset
 acts, or that arrives during it, ends with SLVERR and changes nothing.
 
+A datapath reset during a memory self-test ends the test at once and
+clears ``TEST_STATUS`` and ``TEST_FAIL``. The tap clear that follows
+every datapath reset leaves the taps at zero.
+
 A control reset (``ctl_rst_n``) alone returns the AXI slave, the shadow
 registers, ``START_POS``, ``TAP_ADDR`` and the sticky status bits to
 zero and clears the commit arm. The datapath runs on with its active
@@ -296,4 +343,5 @@ as the done of that commit, is dropped. A ``TAP_DATA`` access that the
 control reset catches before its write has reached the tap memory is
 dropped and changes nothing, and one whose write has reached it stays
 written. Either way it gives no response, and the next access after the
-reset gets its own.
+reset gets its own. A memory self-test runs on through a control
+reset, and its result stays readable.

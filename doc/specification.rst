@@ -583,8 +583,9 @@ before START.
 ==========
 
 The block holds seven SRAMs at six lanes, as the table below lists.
-``A_DLY`` and ``B_DLY`` are tied to 1, the BIST pins are tied off and
-every bit mask is tied high, because every access writes a whole word.
+``A_DLY`` and ``B_DLY`` are tied to 1 and every bit mask, the BIST
+bit masks included, is tied high, because every access writes a whole
+word. The BIST ports serve only the memory self-test of section 6.1.
 
 ==================  ===============================  ==================  =====
 memory              macro                            size (um)           count
@@ -599,6 +600,128 @@ The macro area is 536,534 um2. The read data of every macro arrives about
 no logic in between. The slow-corner hold on data and address pins is
 1.0 to 1.4 ns, so every timed SRAM input gets delay cells next to its
 pin, and the floorplan leaves the pin edges free for them.
+
+6.1 Memory self-test
+--------------------
+
+A self-test controller on ``clk`` tests every array through the macros'
+own BIST ports at the full clock rate. Software starts it with ``CTRL``
+bit 2 (TEST) while the datapath is stopped and reads the result from
+``TEST_STATUS`` and ``TEST_FAIL`` (interface description, sections 2.3
+and 3). The seven memories are tested at once, from one address counter
+and one operation sequence. The memory numbers used by the registers are
+given in the table below.
+
+======  ==================  ==============  ============================
+number  memory              size            directions tested
+======  ==================  ==============  ============================
+0       raw buffer 0        256 x 32        write on A, read on B
+1       raw buffer 1        256 x 32        write on A, read on B
+2       cancelled buffer 0  256 x 32        write on A, read on B
+3       cancelled buffer 1  256 x 32        write on A, read on B
+4       tap memory 0        64 x 64         write and read on A
+5       tap memory 1        64 x 64         write and read on A
+6       tap memory 2        64 x 64         write and read on A
+======  ==================  ==============  ============================
+
+Only the directions that the datapath uses are tested. Port A of a
+two-port buffer is never read and port B never written in operation.
+
+**Algorithm.** Each memory runs March C- twice, first with a checkerboard
+background and then with a solid one. With ``D(a)`` the background word
+at address ``a`` and ``~D(a)`` its complement, the six elements are given
+in the table below, with the numbers that ``TEST_FAIL`` reports.
+
+=======  ======================  =========
+element  operations              addresses
+=======  ======================  =========
+0        ``w D``                 upward
+1        ``r D``, ``w ~D``       upward
+2        ``r ~D``, ``w D``       upward
+3        ``r D``, ``w ~D``       downward
+4        ``r ~D``, ``w D``       downward
+5        ``r D``                 upward
+=======  ======================  =========
+
+The solid background is ``D(a) = 0``. The macros have a column
+multiplexer of two, so address bit 0 selects one of two adjacent
+columns and bit 1 is the lowest row bit. The checkerboard background is
+therefore every bit of a word equal to ``a[0] xor a[1]``, which gives
+each cell the opposite value of its four neighbors. Every bit of a word
+carries the same value, so each port's BIST data is one net, and every
+bit mask stays high.
+
+Every operation takes one cycle. A read at address ``a`` is followed by
+the write at ``a`` in the next cycle, so no cycle writes one port of a
+two-port buffer and reads the other at the same address. The counter
+runs over 256 addresses. The tap memories take part only at addresses
+0 to 63 and stay idle above, so in the downward elements they start at
+address 63.
+
+After the solid background a last element writes zero to every tap
+memory word, so every test that completes ends with the taps cleared.
+The chip buffers are flushed as the test starts and again as it ends.
+The test length is given in the table below.
+
+===================================  ============  =========================
+part                                 cycles        at 137.5 MHz
+===================================  ============  =========================
+two backgrounds, ``10 x 256`` each   5,120         37.24 us
+tap clear                            64            0.47 us
+entry and exit, idle cycles          8             0.06 us
+whole test                           5,192         37.76 us
+===================================  ============  =========================
+
+A two-port buffer takes 5,120 operations. A tap memory takes 1,280
+operations of the march and 64 clear writes, spread over the same
+window.
+
+**Faults detected.** March C- with these two backgrounds detects in
+every array stuck-at faults, transition faults in both directions,
+address decoder faults (no cell, no address, two cells at one address,
+two addresses at one cell), and inversion, idempotent and state coupling
+faults between cells of different words. Coupling between two bits of
+one word is detected only for the value pairs that the backgrounds give
+them, because the bits of a word always hold equal values. Data
+retention, read disturb and faults of the untested port directions are
+not covered.
+
+**Compare.** The read data of a macro arrives 5.0 to 5.5 ns after the
+clock at the slow corner, so it is compared one cycle later, on the
+read register of each wrapper (the chip buffer's read register and the
+tap memory's read data register). The expected value and a compare
+enable are delayed by the controller to match. Each wrapper reduces its
+compare to one mismatch flop, and the controller counts the mismatches.
+A read of one memory that differs in one or more bits is one failing
+read.
+
+**Enable sequence.** The datasheet allows no read or write in the cycle
+before and the cycle after ``BIST_EN`` changes, with ``MEN`` and
+``BIST_MEN`` both low. ``BIST_EN`` of each port therefore comes from a
+flop in the wrapper, beside the pins, and the controller leaves an idle
+cycle on each side of every change. A datapath reset clears that flop
+one edge after the reset acts, so the cycle before the change is idle
+too. ``scan_mode`` forces ``BIST_EN`` and ``BIST_MEN`` low, as it does
+the functional enables. Each ``BIST_CLK`` pin is on the net of its
+functional clock pin. Each wrapper asserts the idle-cycle rule, and the
+two-port wrapper also asserts that no cycle writes one port and reads
+the other at one address.
+
+**Access and resets.** A test starts only while the datapath is stopped,
+not stopping and not clearing its taps. While it runs, START, TEST and
+``TAP_DATA`` accesses are refused with SLVERR. A datapath reset ends the
+test at once. Its results clear, and the reset's own tap clear and
+flush follow. A control reset leaves the test running, and its results
+stay readable after the reset. ``scan_mode`` during a test cuts the
+memories off at once, and the result of that test means nothing. The
+self-test flops are on the scan chains.
+
+**Area.** The controller is one block of logic on the datapath reset,
+placed away from the crowded channels. It keeps a fail flag for every
+memory, the first failing read and a saturating count of failing reads,
+but no bit map. Each port's BIST data is one net and its address comes
+from the shared counter, so each driven SRAM input gets its hold delay
+at the root of its net.
 
 7 Floorplan
 ===========
