@@ -22,7 +22,7 @@ include checks/checks.mk
 
 .PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths
-.PHONY: reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
+.PHONY: sums reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
 
 all: ci-flow
 
@@ -264,6 +264,17 @@ signoff: eco
 	$(MAKE) --no-print-directory check-own check-own-bad BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory equiv BUILD=$(BUILD) || status=1; \
 	exit $$status
+
+# Checksums of the release files, so that a rebuild can be compared with a
+# release file by file. The GDS holds the dates it was written, so its
+# digest is taken with them set to zero.
+SUMS := $(BUILD)/release.sha256
+
+sums: eco
+	cd $(BUILD) && sha256sum synth/eqic.v results/ihp-sg13g2/eqic/eco/6_final.v \
+		results/ihp-sg13g2/eqic/eco/6_final.def > release.sha256
+	python3 flow/gds_digest.py $(ECO_RESULTS)/6_final.gds | sed 's|$(ECO_RESULTS)/||' >> $(SUMS)
+	cat $(SUMS)
 
 # A DEF and a netlist of every stage, for tools that read no database of
 # the layout tool

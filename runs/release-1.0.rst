@@ -80,7 +80,32 @@ abstract with a pin on the wrong layer and a layer left open, a slow
 view with one setup 50 ps late, a sign-off table with one slack 5 ps
 off).
 
-4 Open at the release
+4 Release files
+===============
+
+The checksums below were taken afterwards from the build folder of the
+same clean clone of 6f6158b, so that a rebuild can be compared with the
+release file by file (``make sums`` writes them for a new build). The GDS
+holds the time of its writing in its library and structure headers, so
+its digest is that of ``flow/gds_digest.py``, which sets those dates to
+zero first. The base layout's DEF is given too, since the ECO starts
+from it.
+
+==================================  ================================================================
+file                                SHA-256
+==================================  ================================================================
+``synth/eqic.v``                    ``66ffa1f9d3ce90dccc5f8c17d89231064c10cccf5286db66df49db59e0c7dcb2``
+``eco/6_final.v``                   ``0e053699b3656bdb30f4fb4e6b1e37137fc88e15f91d95e99b1ed25c4c950e62``
+``eco/6_final.def``                 ``06bf07c0dda46906ebefed8a4e003fa440b5aca4d060e3d2eed0e9a10a14325f``
+``base/6_final.def``                ``5f8d0aacb13862cb43bf1eb1ee27ad773d6a4bffe7694f36578a76e8c5f84bfd``
+``eco/6_final.gds``, dates zeroed   ``b32d1aebc22f48c679a9f59bd12885631aae961ad3407b5da1549a83c34d3b4c``
+==================================  ================================================================
+
+The digest script was checked on two copies of the release GDS: one with
+every date changed gave the same digest, and one with a single
+coordinate byte changed gave another.
+
+5 Open at the release
 =====================
 
 - Global routing ends 52 tracks over its adjusted capacity
@@ -92,3 +117,5 @@ off).
 - Three mutants survive (verification document, section 3).
 - The SRAMs are not tested through the block (integration notes,
   section 6).
+- A clean rebuild of e47c347 failed sign-off's rtl check with 4,604
+  registers unpaired, with no cause found (``runs/route-15.rst``).
