@@ -199,12 +199,18 @@ the slow corner (run route-16). ``scan_in[0:6]`` and ``scan_out[0:6]`` are timed
 against ``clk`` and ``scan_in[7]``, ``scan_out[7]`` against ``ctl_clk``,
 with the budgets of the sample port in functional mode.
 
-The SRAMs are not tested by the block. Their BIST pins are tied off
-inside it, their bit masks are tied high, and scan does not reach their
-arrays: in ``scan_mode`` their enables are held off, so neither the
-arrays nor the paths through them are covered by the chains, and the
-block offers no other access to them. A test of the seven SRAM arrays
-needs a BIST controller or test access that this release does not have.
+The seven SRAM arrays are tested by the block's memory self-test
+(specification, section 6.1), which runs March C- on a checkerboard and a
+solid background through the macros' BIST ports at the full ``clk`` rate
+and takes 5,192 cycles (37.8 us at 137.5 MHz). The chip starts it with
+``CTRL`` TEST while the datapath is stopped and polls ``TEST_STATUS``
+until ``DONE`` is set, as the interface description, section 2.3, gives.
+``FAIL`` and ``MEMORY_FAIL`` give the verdict of each memory, and
+``TEST_FAIL`` locates the first failing read. The test leaves every tap
+at zero and the chip buffers empty, so the taps are loaded after it. Scan
+does not reach the arrays: in ``scan_mode`` the functional and BIST
+enables are held off, so the paths through the arrays are covered by the
+self-test and not by the chains. The self-test flops are on the chains.
 
 7 Pins
 ======
