@@ -22,6 +22,7 @@
     "rtl/sram_1p_64x64.sv",
     "rtl/tap_memory.sv",
     "rtl/tap_service.sv",
+    "rtl/memory_test.sv",
     "rtl/eqic.sv"
   ],
   "inc": [],

@@ -3,7 +3,10 @@
 // AXI4-Lite slave and control register file
 // ============================================================================
 
-module axi_regs (
+module axi_regs #(
+    parameter int MEMORIES = 7,
+    parameter int COUNT_WIDTH = 14
+) (
     input  logic        ctl_clk,
     input  logic        ctl_rst_n,
     input  logic        clk,
@@ -49,6 +52,7 @@ module axi_regs (
 
     // Datapath state and events
     input  logic        running,
+    input  logic        stopping,
     input  logic        dp_busy,
     input  logic [15:0] position,
     input  logic        commit_taken,
@@ -62,7 +66,15 @@ module axi_regs (
     output logic [6:0]  tap_addr,
     output logic [31:0] tap_wdata,
     input  logic        tap_ack,
-    input  logic [31:0] tap_rdata
+    input  logic [31:0] tap_rdata,
+
+    // Memory self-test
+    output logic                   test_start,
+    input  logic                   test_busy,
+    input  logic                   test_done,
+    input  logic [MEMORIES-1:0]    test_memory_fail,
+    input  logic [14:0]            test_first_fail,
+    input  logic [COUNT_WIDTH-1:0] test_fail_count
 );
 
     // ========================================================================
@@ -88,6 +100,8 @@ module axi_regs (
     localparam logic [9:0] ADDR_NB_BANK     = 10'h012;
     localparam logic [9:0] ADDR_TAP_ADDR    = 10'h020;
     localparam logic [9:0] ADDR_TAP_DATA    = 10'h021;
+    localparam logic [9:0] ADDR_TEST_STATUS = 10'h022;
+    localparam logic [9:0] ADDR_TEST_FAIL   = 10'h023;
 
     localparam logic [31:0] ID_VALUE        = 32'h4551_4943;
     localparam logic [15:0] POSITION_LIMIT  = 16'd38399;
@@ -134,7 +148,9 @@ module axi_regs (
 
     logic command_toggle_q;
     logic command_stop_q;
+    logic command_test_q;
     logic command_seen;
+    logic command_error;
     logic tap_toggle_q;
     logic tap_write_q;
     logic tap_seen;
@@ -153,9 +169,12 @@ module axi_regs (
         .scan_en         (scan_en),
         .command_toggle  (command_toggle_q),
         .command_stop    (command_stop_q),
+        .command_test    (command_test_q),
         .command_seen    (command_seen),
+        .command_error   (command_error),
         .start_cmd       (start_cmd),
         .stop_cmd        (stop_cmd),
+        .test_start      (test_start),
         .tap_toggle      (tap_toggle_q),
         .tap_write       (tap_write_q),
         .tap_addr        (tap_addr_q),
@@ -166,6 +185,8 @@ module axi_regs (
         .tap_ack         (tap_ack),
         .tap_rdata       (tap_rdata),
         .running         (running),
+        .stopping        (stopping),
+        .test_busy       (test_busy),
         .dp_busy         (dp_busy),
         .bank_in_use     (bank_in_use),
         .commit_taken    (commit_taken),
@@ -353,7 +374,9 @@ module axi_regs (
             ADDR_STATUS,
             ADDR_POSITION,
             ADDR_TAP_ADDR,
-            ADDR_TAP_DATA: begin
+            ADDR_TAP_DATA,
+            ADDR_TEST_STATUS,
+            ADDR_TEST_FAIL: begin
             end
             default: begin
                 write_mapped = 1'b0;
@@ -372,6 +395,9 @@ module axi_regs (
         if (((aw_addr_q == ADDR_CTRL) | (aw_addr_q == ADDR_COMMIT) | (aw_addr_q == ADDR_TAP_DATA)) & dp_in_reset) begin
             write_refused = 1'b1;
         end
+        if ((aw_addr_q == ADDR_CTRL) & w_data_q[2] & (w_data_q[0] | w_data_q[1])) begin
+            write_refused = 1'b1;
+        end
     end
 
     assign write_to_shadow = write_start & ~write_refused & write_shadow_address;
@@ -382,9 +408,9 @@ module axi_regs (
     assign write_command   = write_start & ~write_refused & (aw_addr_q == ADDR_CTRL);
     assign write_tap_data  = write_start & ~write_refused & (aw_addr_q == ADDR_TAP_DATA);
 
-    // STOP wins when both command bits are set. A write of neither bit ends
-    // at once.
-    assign command_request = write_command & (w_data_q[0] | w_data_q[1]);
+    // STOP wins when both START and STOP are set. A write of no command bit
+    // ends at once.
+    assign command_request = write_command & (w_data_q[0] | w_data_q[1] | w_data_q[2]);
 
     // ========================================================================
     // Read decode
@@ -395,6 +421,12 @@ module axi_regs (
     logic        commit_done_q;
     logic        boundary_missed_q;
     logic        reset_seen_q;
+
+    logic                   test_busy_q;
+    logic                   test_done_q;
+    logic [MEMORIES-1:0]    test_memory_fail_q;
+    logic [14:0]            test_first_fail_q;
+    logic [COUNT_WIDTH-1:0] test_fail_count_q;
 
     logic [3:0]  step_exp_q;
     logic [10:0] pilot_amp_q;
@@ -438,6 +470,10 @@ module axi_regs (
             ADDR_NB_BANK:     read_value = {31'd0, nb_bank_q};
             ADDR_TAP_ADDR:    read_value = {25'd0, tap_addr_q};
             ADDR_TAP_DATA:    read_value = '0;
+            ADDR_TEST_STATUS: read_value = {16'd0, 8'(test_memory_fail_q), 5'd0, |test_memory_fail_q,
+                                            test_done_q, test_busy_q};
+            ADDR_TEST_FAIL:   read_value = {16'(test_fail_count_q), test_first_fail_q[14:7], 1'b0,
+                                            test_first_fail_q[6:0]};
             default:          read_mapped = 1'b0;
         endcase
     end
@@ -492,6 +528,7 @@ module axi_regs (
             exec_read_q      <= 1'b0;
             command_toggle_q <= 1'b0;
             command_stop_q   <= 1'b0;
+            command_test_q   <= 1'b0;
             tap_toggle_q     <= 1'b0;
             tap_write_q      <= 1'b0;
             s_axi_bvalid_q   <= 1'b0;
@@ -506,6 +543,7 @@ module axi_regs (
                     exec_read_q      <= 1'b0;
                     command_toggle_q <= ~command_toggle_q;
                     command_stop_q   <= w_data_q[1];
+                    command_test_q   <= w_data_q[2];
                 end else if (write_tap_data) begin
                     exec_state_q <= EXEC_TAP;
                     exec_read_q  <= 1'b0;
@@ -529,7 +567,7 @@ module axi_regs (
             if (command_finish | command_withdraw) begin
                 exec_state_q   <= EXEC_IDLE;
                 s_axi_bvalid_q <= 1'b1;
-                s_axi_bresp_q  <= command_finish ? RESP_OKAY : RESP_SLVERR;
+                s_axi_bresp_q  <= (command_finish & ~command_error) ? RESP_OKAY : RESP_SLVERR;
             end
             if (command_withdraw) begin
                 command_toggle_q <= ~command_toggle_q;
@@ -670,6 +708,28 @@ module axi_regs (
 
     assign commit_armed = armed_q;
     assign commit_slot  = commit_slot_q;
+
+    // ========================================================================
+    // Self-test results
+    // ========================================================================
+
+    // The results live on the clk side, which a control reset leaves alone,
+    // so this copy is readable again one cycle after that reset
+    always_ff @(posedge ctl_clk) begin
+        if (!ctl_rst_n) begin
+            test_busy_q        <= 1'b0;
+            test_done_q        <= 1'b0;
+            test_memory_fail_q <= '0;
+            test_first_fail_q  <= '0;
+            test_fail_count_q  <= '0;
+        end else begin
+            test_busy_q        <= test_busy;
+            test_done_q        <= test_done;
+            test_memory_fail_q <= test_memory_fail;
+            test_first_fail_q  <= test_first_fail;
+            test_fail_count_q  <= test_fail_count;
+        end
+    end
 
     // ========================================================================
     // Register file

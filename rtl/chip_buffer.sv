@@ -12,7 +12,16 @@ module chip_buffer (
     input  logic [31:0] push_data,
     input  logic        pop,
     output logic [31:0] pop_data,
-    output logic [8:0]  count
+    output logic [8:0]  count,
+
+    input  logic        test_mode,
+    input  logic        test_write,
+    input  logic        test_read,
+    input  logic [7:0]  test_address,
+    input  logic        test_data,
+    input  logic        compare_enable,
+    input  logic        compare_expected,
+    output logic        mismatch
 );
 
     localparam logic [8:0] DEPTH = 9'd256;
@@ -59,13 +68,19 @@ module chip_buffer (
 
     sram_2p_256x32 u_sram_2p (
         .clk          (clk),
+        .rst_n        (rst_n),
         .scan_mode    (scan_mode),
         .write_enable (push_taken),
         .write_addr   (write_pointer_q),
         .write_data   (push_data),
         .read_enable  (pop_taken),
         .read_addr    (read_pointer_q),
-        .read_data    (read_data)
+        .read_data    (read_data),
+        .test_mode    (test_mode),
+        .test_write   (test_write),
+        .test_read    (test_read),
+        .test_address (test_address),
+        .test_data    (test_data)
     );
 
     // The macro output is slow, so it goes straight into a flop
@@ -96,6 +111,20 @@ module chip_buffer (
 
     assign pop_data = pop_data_q & {32{word_valid_q}};
     assign count = count_q;
+
+    // Self-test compare on the read register. Every bit of a test word
+    // holds the expected bit, so one reduction of each polarity is enough.
+    logic mismatch_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mismatch_q <= 1'b0;
+        end else begin
+            mismatch_q <= compare_enable && (compare_expected ? !(&pop_data_q) : |pop_data_q);
+        end
+    end
+
+    assign mismatch = mismatch_q;
 
     // Protocol checks
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush !== 1'b0) !(pop && count_q == 9'd0))

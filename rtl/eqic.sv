@@ -120,61 +120,86 @@ module eqic
     logic        tap_ack;
     logic [31:0] tap_rdata;
     logic        running_q;
+    logic        stopping_q;
     logic [15:0] position_q;
     logic [15:0] port_position_q;
 
-    axi_regs u_axi_regs (
-        .ctl_clk         (ctl_clk),
-        .ctl_rst_n       (ctl_reset_n),
-        .clk             (clk),
-        .rst_n           (dp_rst_n),
-        .scan_en         (scan_en),
-        .s_axi_awaddr    (s_axi_awaddr),
-        .s_axi_awvalid   (s_axi_awvalid),
-        .s_axi_awready   (s_axi_awready),
-        .s_axi_wdata     (s_axi_wdata),
-        .s_axi_wstrb     (s_axi_wstrb),
-        .s_axi_wvalid    (s_axi_wvalid),
-        .s_axi_wready    (s_axi_wready),
-        .s_axi_bresp     (s_axi_bresp),
-        .s_axi_bvalid    (s_axi_bvalid),
-        .s_axi_bready    (s_axi_bready),
-        .s_axi_araddr    (s_axi_araddr),
-        .s_axi_arvalid   (s_axi_arvalid),
-        .s_axi_arready   (s_axi_arready),
-        .s_axi_rdata     (s_axi_rdata),
-        .s_axi_rresp     (s_axi_rresp),
-        .s_axi_rvalid    (s_axi_rvalid),
-        .s_axi_rready    (s_axi_rready),
-        .start_cmd       (start_cmd),
-        .stop_cmd        (stop_cmd),
-        .start_pos       (start_pos),
-        .step_exp        (shadow_step_exp),
-        .pilot_amp       (shadow_pilot_amp),
-        .srv_x_frame     (shadow_srv_x_frame),
-        .srv_x_load      (shadow_srv_x_load),
-        .srv_y_load      (shadow_srv_y_load),
-        .nb_x_frame      (shadow_nb_x_frame),
-        .nb_x_load       (shadow_nb_x_load),
-        .nb_y_load       (shadow_nb_y_load),
-        .nb_pos          (shadow_nb_pos),
-        .nb_mask         (shadow_nb_mask),
-        .nb_bank         (shadow_nb_bank),
-        .commit_armed    (commit_armed),
-        .commit_slot     (commit_slot),
-        .running         (running_q),
-        .dp_busy         (dp_busy),
-        .position        (port_position_q),
-        .commit_taken    (commit_taken),
-        .commit_done     (commit_done),
-        .boundary_missed (boundary_missed),
-        .bank_in_use     (bank_in_use),
-        .tap_req         (tap_req),
-        .tap_write       (tap_write),
-        .tap_addr        (tap_addr),
-        .tap_wdata       (tap_wdata),
-        .tap_ack         (tap_ack),
-        .tap_rdata       (tap_rdata)
+    // The self-test reads every chip buffer word and every tap memory word
+    // five times on each of two backgrounds, so its failing read count
+    // never reaches the top of this width
+    localparam int MEMORIES = 4 + PAIRS;
+    localparam int COUNT_WIDTH = $clog2(10 * (4 * 256 + PAIRS * 64) + 1);
+
+    logic                   test_start;
+    logic                   test_flush;
+    logic                   test_busy;
+    logic                   test_done;
+    logic [MEMORIES-1:0]    test_memory_fail;
+    logic [14:0]            test_first_fail;
+    logic [COUNT_WIDTH-1:0] test_fail_count;
+
+    axi_regs #(
+        .MEMORIES    (MEMORIES),
+        .COUNT_WIDTH (COUNT_WIDTH)
+    ) u_axi_regs (
+        .ctl_clk          (ctl_clk),
+        .ctl_rst_n        (ctl_reset_n),
+        .clk              (clk),
+        .rst_n            (dp_rst_n),
+        .scan_en          (scan_en),
+        .s_axi_awaddr     (s_axi_awaddr),
+        .s_axi_awvalid    (s_axi_awvalid),
+        .s_axi_awready    (s_axi_awready),
+        .s_axi_wdata      (s_axi_wdata),
+        .s_axi_wstrb      (s_axi_wstrb),
+        .s_axi_wvalid     (s_axi_wvalid),
+        .s_axi_wready     (s_axi_wready),
+        .s_axi_bresp      (s_axi_bresp),
+        .s_axi_bvalid     (s_axi_bvalid),
+        .s_axi_bready     (s_axi_bready),
+        .s_axi_araddr     (s_axi_araddr),
+        .s_axi_arvalid    (s_axi_arvalid),
+        .s_axi_arready    (s_axi_arready),
+        .s_axi_rdata      (s_axi_rdata),
+        .s_axi_rresp      (s_axi_rresp),
+        .s_axi_rvalid     (s_axi_rvalid),
+        .s_axi_rready     (s_axi_rready),
+        .start_cmd        (start_cmd),
+        .stop_cmd         (stop_cmd),
+        .start_pos        (start_pos),
+        .step_exp         (shadow_step_exp),
+        .pilot_amp        (shadow_pilot_amp),
+        .srv_x_frame      (shadow_srv_x_frame),
+        .srv_x_load       (shadow_srv_x_load),
+        .srv_y_load       (shadow_srv_y_load),
+        .nb_x_frame       (shadow_nb_x_frame),
+        .nb_x_load        (shadow_nb_x_load),
+        .nb_y_load        (shadow_nb_y_load),
+        .nb_pos           (shadow_nb_pos),
+        .nb_mask          (shadow_nb_mask),
+        .nb_bank          (shadow_nb_bank),
+        .commit_armed     (commit_armed),
+        .commit_slot      (commit_slot),
+        .running          (running_q),
+        .stopping         (stopping_q),
+        .dp_busy          (dp_busy),
+        .position         (port_position_q),
+        .commit_taken     (commit_taken),
+        .commit_done      (commit_done),
+        .boundary_missed  (boundary_missed),
+        .bank_in_use      (bank_in_use),
+        .tap_req          (tap_req),
+        .tap_write        (tap_write),
+        .tap_addr         (tap_addr),
+        .tap_wdata        (tap_wdata),
+        .tap_ack          (tap_ack),
+        .tap_rdata        (tap_rdata),
+        .test_start       (test_start),
+        .test_busy        (test_busy),
+        .test_done        (test_done),
+        .test_memory_fail (test_memory_fail),
+        .test_first_fail  (test_first_fail),
+        .test_fail_count  (test_fail_count)
     );
 
     // ========================================================================
@@ -183,7 +208,6 @@ module eqic
 
     logic       clearing_q;
     logic [5:0] clear_address_q;
-    logic       stopping_q;
     logic       start_pending_q;
     logic [4:0] drain_q;
     logic       flush_q;
@@ -218,8 +242,9 @@ module eqic
     assign dp_busy = busy_q;
 
     // STOP lets the running frame finish its tap writes before the flush.
-    // The run control resets synchronously, because the control side reads
-    // the run flag.
+    // The memory self-test flushes the stopped pipeline as it starts and as
+    // it ends, which empties the chip buffers. The run control resets
+    // synchronously, because the control side reads the run flag.
     assign start_run = !clearing_q && !running_q && !stopping_q && (start_cmd || start_pending_q);
 
     always_ff @(posedge clk) begin
@@ -251,8 +276,55 @@ module eqic
                     flush_q <= 1'b1;
                 end
             end
+            if (test_flush) begin
+                flush_q <= 1'b1;
+            end
         end
     end
+
+    // ========================================================================
+    // Memory self-test
+    // ========================================================================
+
+    logic                test_mode;
+    logic [7:0]          test_address;
+    logic                test_data;
+    logic                buffer_test_write;
+    logic                buffer_test_read;
+    logic                tap_test_enable;
+    logic                tap_test_write;
+    logic                tap_test_read;
+    logic                compare_expected;
+    logic                buffer_compare;
+    logic                tap_compare;
+    logic [MEMORIES-1:0] mismatch;
+
+    memory_test #(
+        .TAPS        (PAIRS),
+        .COUNT_WIDTH (COUNT_WIDTH)
+    ) u_memory_test (
+        .clk              (clk),
+        .rst_n            (dp_rst_n),
+        .start            (test_start),
+        .flush            (test_flush),
+        .busy             (test_busy),
+        .done             (test_done),
+        .memory_fail      (test_memory_fail),
+        .first_fail       (test_first_fail),
+        .fail_count       (test_fail_count),
+        .test_mode        (test_mode),
+        .test_address     (test_address),
+        .test_data        (test_data),
+        .buffer_write     (buffer_test_write),
+        .buffer_read      (buffer_test_read),
+        .tap_enable       (tap_test_enable),
+        .tap_write        (tap_test_write),
+        .tap_read         (tap_test_read),
+        .compare_expected (compare_expected),
+        .buffer_compare   (buffer_compare),
+        .tap_compare      (tap_compare),
+        .mismatch         (mismatch)
+    );
 
     // ========================================================================
     // Sample port and raw chip buffers
@@ -289,27 +361,43 @@ module eqic
     assign raw_room = raw_count_0 < 9'd255 && raw_count_1 < 9'd255;
 
     chip_buffer u_raw_buffer_0 (
-        .clk       (clk),
-        .rst_n     (dp_rst_n),
-        .scan_mode (scan_mode),
-        .flush     (flush_q),
-        .push      (raw_push),
-        .push_data (raw_data[63:32]),
-        .pop       (raw_pop),
-        .pop_data  (raw_pop_data_0),
-        .count     (raw_count_0)
+        .clk              (clk),
+        .rst_n            (dp_rst_n),
+        .scan_mode        (scan_mode),
+        .flush            (flush_q),
+        .push             (raw_push),
+        .push_data        (raw_data[63:32]),
+        .pop              (raw_pop),
+        .pop_data         (raw_pop_data_0),
+        .count            (raw_count_0),
+        .test_mode        (test_mode),
+        .test_write       (buffer_test_write),
+        .test_read        (buffer_test_read),
+        .test_address     (test_address),
+        .test_data        (test_data),
+        .compare_enable   (buffer_compare),
+        .compare_expected (compare_expected),
+        .mismatch         (mismatch[0])
     );
 
     chip_buffer u_raw_buffer_1 (
-        .clk       (clk),
-        .rst_n     (dp_rst_n),
-        .scan_mode (scan_mode),
-        .flush     (flush_q),
-        .push      (raw_push),
-        .push_data (raw_data[31:0]),
-        .pop       (raw_pop),
-        .pop_data  (raw_pop_data_1),
-        .count     (raw_count_1)
+        .clk              (clk),
+        .rst_n            (dp_rst_n),
+        .scan_mode        (scan_mode),
+        .flush            (flush_q),
+        .push             (raw_push),
+        .push_data        (raw_data[31:0]),
+        .pop              (raw_pop),
+        .pop_data         (raw_pop_data_1),
+        .count            (raw_count_1),
+        .test_mode        (test_mode),
+        .test_write       (buffer_test_write),
+        .test_read        (buffer_test_read),
+        .test_address     (test_address),
+        .test_data        (test_data),
+        .compare_enable   (buffer_compare),
+        .compare_expected (compare_expected),
+        .mismatch         (mismatch[1])
     );
 
     // ========================================================================
@@ -870,27 +958,43 @@ module eqic
     logic        cancel_take;
 
     chip_buffer u_cancel_buffer_0 (
-        .clk       (clk),
-        .rst_n     (dp_rst_n),
-        .scan_mode (scan_mode),
-        .flush     (flush_q),
-        .push      (cancel_out_valid),
-        .push_data (cancel_data_0),
-        .pop       (cancel_pop),
-        .pop_data  (cancel_pop_data_0),
-        .count     (cancel_count_0)
+        .clk              (clk),
+        .rst_n            (dp_rst_n),
+        .scan_mode        (scan_mode),
+        .flush            (flush_q),
+        .push             (cancel_out_valid),
+        .push_data        (cancel_data_0),
+        .pop              (cancel_pop),
+        .pop_data         (cancel_pop_data_0),
+        .count            (cancel_count_0),
+        .test_mode        (test_mode),
+        .test_write       (buffer_test_write),
+        .test_read        (buffer_test_read),
+        .test_address     (test_address),
+        .test_data        (test_data),
+        .compare_enable   (buffer_compare),
+        .compare_expected (compare_expected),
+        .mismatch         (mismatch[2])
     );
 
     chip_buffer u_cancel_buffer_1 (
-        .clk       (clk),
-        .rst_n     (dp_rst_n),
-        .scan_mode (scan_mode),
-        .flush     (flush_q),
-        .push      (cancel_out_valid),
-        .push_data (cancel_data_1),
-        .pop       (cancel_pop),
-        .pop_data  (cancel_pop_data_1),
-        .count     (cancel_count_1)
+        .clk              (clk),
+        .rst_n            (dp_rst_n),
+        .scan_mode        (scan_mode),
+        .flush            (flush_q),
+        .push             (cancel_out_valid),
+        .push_data        (cancel_data_1),
+        .pop              (cancel_pop),
+        .pop_data         (cancel_pop_data_1),
+        .count            (cancel_count_1),
+        .test_mode        (test_mode),
+        .test_write       (buffer_test_write),
+        .test_read        (buffer_test_read),
+        .test_address     (test_address),
+        .test_data        (test_data),
+        .compare_enable   (buffer_compare),
+        .compare_expected (compare_expected),
+        .mismatch         (mismatch[3])
     );
 
     // Pop data arrives two cycles after the pop
@@ -1114,7 +1218,16 @@ module eqic
             .service_write      (service_write[pair]),
             .service_address    (service_address),
             .service_write_data (service_write_data),
-            .read_data          (tap_read_data[64 * pair +: 64])
+            .read_data          (tap_read_data[64 * pair +: 64]),
+            .test_mode          (test_mode),
+            .test_enable        (tap_test_enable),
+            .test_write         (tap_test_write),
+            .test_read          (tap_test_read),
+            .test_address       (test_address[5:0]),
+            .test_data          (test_data),
+            .compare_enable     (tap_compare),
+            .compare_expected   (compare_expected),
+            .mismatch           (mismatch[4 + pair])
         );
     end
 

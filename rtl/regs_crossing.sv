@@ -11,9 +11,12 @@ module regs_crossing (
 
     input  logic        command_toggle,
     input  logic        command_stop,
+    input  logic        command_test,
     output logic        command_seen,
+    output logic        command_error,
     output logic        start_cmd,
     output logic        stop_cmd,
+    output logic        test_start,
 
     input  logic        tap_toggle,
     input  logic        tap_write,
@@ -26,6 +29,8 @@ module regs_crossing (
     input  logic [31:0] tap_rdata,
 
     input  logic        running,
+    input  logic        stopping,
+    input  logic        test_busy,
     input  logic        dp_busy,
     input  logic [1:0]  bank_in_use,
 
@@ -45,12 +50,14 @@ module regs_crossing (
     // accepted while the control reset is low.
 
     // ========================================================================
-    // START and STOP
+    // START, STOP and TEST
     // ========================================================================
 
     logic command_seen_q;
+    logic command_error_q;
     logic command_pending;
     logic command_accept;
+    logic command_refuse;
     logic start_cmd_q;
     logic stop_cmd_q;
 
@@ -59,11 +66,19 @@ module regs_crossing (
     assign command_pending = command_toggle ^ command_seen_q;
     assign command_accept  = command_pending & ~dp_busy & rst_n & ctl_rst_n;
 
+    // TEST needs a stopped datapath and no test running, and START waits for
+    // the test to end. The control side refuses TEST together with START or
+    // STOP, so command_test comes alone.
+    assign command_refuse = command_test ? (running | stopping | test_busy)
+                                         : (~command_stop & test_busy);
+
     always_ff @(posedge clk) begin
         if (!ctl_rst_n) begin
-            command_seen_q <= 1'b0;
+            command_seen_q  <= 1'b0;
+            command_error_q <= 1'b0;
         end else if (command_accept) begin
-            command_seen_q <= command_toggle;
+            command_seen_q  <= command_toggle;
+            command_error_q <= command_refuse;
         end
     end
 
@@ -72,14 +87,19 @@ module regs_crossing (
             start_cmd_q <= 1'b0;
             stop_cmd_q  <= 1'b0;
         end else begin
-            start_cmd_q <= command_accept & ~command_stop & ~running;
+            start_cmd_q <= command_accept & ~command_stop & ~command_test & ~running & ~test_busy;
             stop_cmd_q  <= command_accept & command_stop & running;
         end
     end
 
-    assign command_seen = command_seen_q;
-    assign start_cmd    = start_cmd_q;
-    assign stop_cmd     = stop_cmd_q;
+    // The test sets its busy flag at the edge that answers the command, so a
+    // read after the response sees it
+    assign test_start = command_accept & command_test & ~command_refuse;
+
+    assign command_seen  = command_seen_q;
+    assign command_error = command_error_q;
+    assign start_cmd     = start_cmd_q;
+    assign stop_cmd      = stop_cmd_q;
 
     // ========================================================================
     // Tap window
@@ -96,11 +116,12 @@ module regs_crossing (
     logic        tap_done;
     logic        tap_data_clk;
 
-    // The neighbor bank is checked once, in the first cycle that the request
-    // is seen here outside a reset. A write that passes is served even if its
-    // bank comes into use later, because the slot logic may already hold it.
+    // The neighbor bank and the self-test are checked once, in the first cycle
+    // that the request is seen here outside a reset. A write that passes is
+    // served even if its bank comes into use later, because the slot logic
+    // may already hold it. No test can start while a tap access waits.
     assign tap_pending = tap_toggle ^ tap_seen_q;
-    assign tap_blocked = tap_write & tap_addr[6] & bank_in_use[tap_addr[5]] & running;
+    assign tap_blocked = (tap_write & tap_addr[6] & bank_in_use[tap_addr[5]] & running) | test_busy;
     assign tap_check   = tap_pending & ~tap_checked_q & ~dp_busy & rst_n & ctl_rst_n;
     assign tap_refuse  = tap_check & tap_blocked;
     assign tap_req     = tap_pending & tap_checked_q & ~dp_busy & rst_n & ctl_rst_n;

@@ -18,7 +18,17 @@ module tap_memory (
     input  logic [5:0]  service_address,
     input  logic [63:0] service_write_data,
 
-    output logic [63:0] read_data
+    output logic [63:0] read_data,
+
+    input  logic        test_mode,
+    input  logic        test_enable,
+    input  logic        test_write,
+    input  logic        test_read,
+    input  logic [5:0]  test_address,
+    input  logic        test_data,
+    input  logic        compare_enable,
+    input  logic        compare_expected,
+    output logic        mismatch
 );
 
     logic        enable;
@@ -35,13 +45,20 @@ module tap_memory (
     assign write_data = lane_enable ? lane_write_data : service_write_data;
 
     sram_1p_64x64 u_sram_1p (
-        .clk        (clk),
-        .scan_mode  (scan_mode),
-        .enable     (enable),
-        .write      (write),
-        .addr       (address),
-        .write_data (write_data),
-        .read_data  (macro_data)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_mode    (scan_mode),
+        .enable       (enable),
+        .write        (write),
+        .addr         (address),
+        .write_data   (write_data),
+        .read_data    (macro_data),
+        .test_mode    (test_mode),
+        .test_enable  (test_enable),
+        .test_write   (test_write),
+        .test_read    (test_read),
+        .test_address (test_address),
+        .test_data    (test_data)
     );
 
     // The macro output goes straight into the read data register, which
@@ -55,6 +72,19 @@ module tap_memory (
     end
 
     assign read_data = read_data_q;
+
+    // Self-test compare on the read data register
+    logic mismatch_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mismatch_q <= 1'b0;
+        end else begin
+            mismatch_q <= compare_enable && (compare_expected ? !(&read_data_q) : |read_data_q);
+        end
+    end
+
+    assign mismatch = mismatch_q;
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lane_enable && service_enable))
         else $error("two accesses to one tap memory in a cycle");

@@ -73,7 +73,16 @@ module core_assert_tb;
         .service_write      (1'b0),
         .service_address    (6'd4),
         .service_write_data (64'd0),
-        .read_data          ()
+        .read_data          (),
+        .test_mode          (1'b0),
+        .test_enable        (1'b0),
+        .test_write         (1'b0),
+        .test_read          (1'b0),
+        .test_address       (6'd0),
+        .test_data          (1'b0),
+        .compare_enable     (1'b0),
+        .compare_expected   (1'b0),
+        .mismatch           ()
     );
 
     initial begin

@@ -38,7 +38,7 @@ SOURCES = ["frame_schedule_pkg", "reset_sync", "clock_gate", "sram_1p_64x64", "s
            "tap_memory", "chip_buffer", "sample_port", "cancel_unit", "code_generator",
            "despreader", "symbol_fifo", "regs_synchronizer", "regs_crossing", "axi_regs",
            "lane", "frame_sequencer", "lane_reduce", "lms_error", "sample_window",
-           "tap_service", "eqic"]
+           "tap_service", "memory_test", "eqic"]
 
 VERILATOR_OPTIONS = ["--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                      "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps",

@@ -17,15 +17,23 @@ module stream_chip_buffer_tb;
     logic [8:0]  count;
 
     chip_buffer u_chip_buffer (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_mode (1'b0),
-        .flush     (flush),
-        .push      (push),
-        .push_data (push_data),
-        .pop       (pop),
-        .pop_data  (pop_data),
-        .count     (count)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_mode        (1'b0),
+        .flush            (flush),
+        .push             (push),
+        .push_data        (push_data),
+        .pop              (pop),
+        .pop_data         (pop_data),
+        .count            (count),
+        .test_mode        (1'b0),
+        .test_write       (1'b0),
+        .test_read        (1'b0),
+        .test_address     (8'd0),
+        .test_data        (1'b0),
+        .compare_enable   (1'b0),
+        .compare_expected (1'b0),
+        .mismatch         ()
     );
 
     always #3.635 clk = ~clk;
