@@ -412,6 +412,53 @@ def run_assertions(arguments):
     return 1 if failures else 0
 
 
+# ============================================================================
+# Memory self-test
+# ============================================================================
+
+MEMORY_TEST_CASES = {
+    # name: (defines, message that must appear, or None for a clean run)
+    "good":        ([], None),
+    "bad_enable":  (["BAD_ENABLE"], "access beside a BIST_EN change"),
+    "wrong_model": (["WRONG_MODEL"], "CHECK FAILED"),
+}
+
+
+def run_memory_test(arguments):
+    failures = 0
+    for name, (defines, message) in MEMORY_TEST_CASES.items():
+        folder = (arguments.build / f"memory_test_{name}").resolve()
+        folder.mkdir(parents=True, exist_ok=True)
+        sources = [TESTS / "core_memory_test_tb.sv"] + [RTL / f"{module}.sv" for module in SOURCES]
+        plusargs = [f"+seed={arguments.seed}"]
+        if arguments.simulator == "four-state":
+            code, output = four_state(folder, "core_memory_test_tb", sources, MODELS,
+                                      defines=["FUNCTIONAL", *defines], plusargs=plusargs,
+                                      seed=arguments.seed)
+        else:
+            command = ["verilator", "--binary", "-j", str(arguments.threads), *VERILATOR_OPTIONS,
+                       *(f"+define+{define}" for define in defines),
+                       "--top-module", "core_memory_test_tb", "--Mdir", str(folder / "obj"),
+                       *map(str, sources + MODELS)]
+            code, output = run(command, folder)
+            if code != 0:
+                print(output[-3000:])
+                print(f"FAIL build memory_test {name}")
+                failures += 1
+                continue
+            code, output = run([str(folder / "obj" / "Vcore_memory_test_tb"), *plusargs], folder)
+        if message is None:
+            passed = (code == 0 and "%Error" not in output
+                      and re.search(r"memory_test: [1-9][0-9]* checks, 0 failures", output) is not None)
+        else:
+            passed = message in output
+        print(f"{'PASS' if passed else 'FAIL'} memory_test {name}")
+        if not passed or message is None:
+            print(output.strip()[-1500:])
+        failures += not passed
+    return 1 if failures else 0
+
+
 def run_top(arguments):
     folder = (arguments.build / f"eqic_{arguments.lanes}_{arguments.case}").resolve()
     folder.mkdir(parents=True, exist_ok=True)
@@ -481,7 +528,7 @@ def main():
     parser.add_argument("bench", nargs="?", default="eqic")
     arguments = parser.parse_args()
     if arguments.bench == "all":
-        failures = run_lane(arguments) + run_assertions(arguments)
+        failures = run_lane(arguments) + run_assertions(arguments) + run_memory_test(arguments)
         for lanes, case, start_pos in ALL_RUNS:
             print(f"== eqic, {lanes} lanes, {case}, start {start_pos}")
             arguments.lanes = lanes
@@ -496,6 +543,8 @@ def main():
         return run_lane(arguments)
     if arguments.bench == "assert":
         return run_assertions(arguments)
+    if arguments.bench == "memory_test":
+        return run_memory_test(arguments)
     print(f"FAIL unknown bench {arguments.bench}")
     return 1
 
