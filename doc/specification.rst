@@ -507,6 +507,7 @@ unit                   function
 ``lane``               complex multiply-accumulate and tap update (``LANES``)
 ``tap_memory``         one 1P 64x64 SRAM for a lane pair, read data registered
 ``tap_service``        tap window accesses and the tap clear after reset
+``memory_test``        March C- self-test of the seven SRAMs and its results
 ``frame_sequencer``    per-frame schedule of lanes, tap memories and windows
 ``lane_reduce``        sum of the lane partial results, one rounding per output
 ``lms_error``          pilot reference, error, window power and step shift

@@ -628,7 +628,10 @@ runner              benches                                             runs tha
                     buffer, sample port, symbol FIFO, reset and clock   assertion)
                     gate wrappers
 ``core_run.py``     lane vectors, sequencer and tap memory assertions,  update loop limit of 8 cycles, two
-                    top level in six model scenarios                    accesses to one tap memory
+                    top level in six model scenarios, memory self-test  accesses to one tap memory, a BIST_EN
+                    against a March C- model with stuck-at faults       flop dropped in mid-test (RTL
+                                                                        assertion), a wrong count in the
+                                                                        March C- model (bench check)
 ==================  ==================================================  =======================================
 
 5.1 Simulators
