@@ -164,8 +164,8 @@ addr     name               bits  type    function
 0x048    ``NB_BANK``        1     S       neighbor tap bank to use
 0x080    ``TAP_ADDR``       7     RW      tap window address, see section 2.2
 0x084    ``TAP_DATA``       32    RW      tap window data, I in bits 31:16 and Q in bits 15:0
-0x088    ``TEST_STATUS``    15    RO      memory self-test state and result, see section 2.3
-0x08C    ``TEST_FAIL``      32    RO      first failing read and failing read count, see section 2.3
+0x090    ``TEST_STATUS``    15    RO      memory self-test state and result, see section 2.3
+0x094    ``TEST_FAIL``      32    RO      first failing read and failing read count, see section 2.3
 =======  =================  ====  ======  =========================================================================
 
 Shadow registers and ``START_POS`` reset to zero. Bit 0 of ``START_POS``
@@ -238,7 +238,7 @@ bits   name                meaning
 3      ``FIRST_SOLID``     0 for the checkerboard background, 1 for the solid one
 6:4    ``FIRST_ELEMENT``   March element of the first failing read, 1 to 5
 15:8   ``FIRST_ADDRESS``   address of the first failing read
-31:16  ``FAIL_COUNT``      failing reads over all memories, held at 65,535
+31:16  ``FAIL_COUNT``      failing reads over all memories, 12,160 at most
 =====  ==================  ==============================================================
 
 The memory numbers are 0 and 1 for the raw buffers, 2 and 3 for the

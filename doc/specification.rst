@@ -719,8 +719,9 @@ self-test flops are on the scan chains.
 
 **Area.** The controller is one block of logic on the datapath reset,
 placed away from the crowded channels. It keeps a fail flag for every
-memory, the first failing read and a saturating count of failing reads,
-but no bit map. Each port's BIST data is one net and its address comes
+memory, the first failing read and a count of failing reads, but no bit
+map. A test has at most 12,160 reads that can fail, so a 14-bit count
+never overflows. Each port's BIST data is one net and its address comes
 from the shared counter, so each driven SRAM input gets its hold delay
 at the root of its net.
 

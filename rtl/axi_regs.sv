@@ -100,8 +100,8 @@ module axi_regs #(
     localparam logic [9:0] ADDR_NB_BANK     = 10'h012;
     localparam logic [9:0] ADDR_TAP_ADDR    = 10'h020;
     localparam logic [9:0] ADDR_TAP_DATA    = 10'h021;
-    localparam logic [9:0] ADDR_TEST_STATUS = 10'h022;
-    localparam logic [9:0] ADDR_TEST_FAIL   = 10'h023;
+    localparam logic [9:0] ADDR_TEST_STATUS = 10'h024;
+    localparam logic [9:0] ADDR_TEST_FAIL   = 10'h025;
 
     localparam logic [31:0] ID_VALUE        = 32'h4551_4943;
     localparam logic [15:0] POSITION_LIMIT  = 16'd38399;

@@ -67,5 +67,8 @@ module sram_1p_64x64 (
                      $changed(test_mode_active) |-> !(access || test_access)
                                                 && !$past(access || test_access))
         else $error("sram_1p_64x64: access beside a BIST_EN change");
+    assert property (@(posedge clk) disable iff (scan_mode !== 1'b0)
+                     $changed(test_mode_active) |=> !(access || test_access))
+        else $error("sram_1p_64x64: access after a BIST_EN change");
 
 endmodule

@@ -102,6 +102,12 @@ module sram_2p_256x32 (
                      $changed(read_test_mode) |-> !(read_active || test_read_active)
                                               && !$past(read_active || test_read_active))
         else $error("sram_2p_256x32: port B access beside a BIST_EN change");
+    assert property (@(posedge clk) disable iff (scan_mode !== 1'b0)
+                     $changed(write_test_mode) |=> !(write_active || test_write_active))
+        else $error("sram_2p_256x32: port A access after a BIST_EN change");
+    assert property (@(posedge clk) disable iff (scan_mode !== 1'b0)
+                     $changed(read_test_mode) |=> !(read_active || test_read_active))
+        else $error("sram_2p_256x32: port B access after a BIST_EN change");
 
     // The macro has no conflict handling, so no cycle writes one port and
     // reads the other at one address

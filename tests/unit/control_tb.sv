@@ -885,7 +885,7 @@ module control_tb;
         // Unmapped addresses
         write_expect(12'h018, 32'h1, SLVERR, "unmapped write 0x018");
         write_expect(12'h04C, 32'h1, SLVERR, "unmapped write 0x04C");
-        write_expect(12'h090, 32'h1, SLVERR, "unmapped write 0x090");
+        write_expect(12'h088, 32'h1, SLVERR, "unmapped write 0x088");
         write_expect(12'hFFC, 32'h1, SLVERR, "unmapped write 0xFFC");
         read_expect(12'h018, 32'h0, SLVERR, "unmapped read 0x018");
         read_expect(12'h07C, 32'h0, SLVERR, "unmapped read 0x07C");

@@ -16,8 +16,8 @@ module core_memory_test_tb;
     localparam logic [11:0] ADDR_STATUS      = 12'h008;
     localparam logic [11:0] ADDR_TAP_ADDR    = 12'h080;
     localparam logic [11:0] ADDR_TAP_DATA    = 12'h084;
-    localparam logic [11:0] ADDR_TEST_STATUS = 12'h088;
-    localparam logic [11:0] ADDR_TEST_FAIL   = 12'h08C;
+    localparam logic [11:0] ADDR_TEST_STATUS = 12'h090;
+    localparam logic [11:0] ADDR_TEST_FAIL   = 12'h094;
 
     localparam logic [31:0] CTRL_START = 32'h1;
     localparam logic [31:0] CTRL_STOP  = 32'h2;
