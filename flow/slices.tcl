@@ -296,6 +296,28 @@ puts [format "slice spine: %d flops in %d columns, at most %.0f um from the mean
           [llength $keyed] $columns $drift]
 
 #------------------------------------------------------------------------------
+# Memory self-test controller
+#------------------------------------------------------------------------------
+# The controller drives the BIST pins of all seven SRAMs and takes one
+# mismatch from each. Left to the placer it spread over the middle of the
+# spine and its mouths (trial of the 1.1 netlist: 197 tracks of overflow,
+# against 52 in release 1.0), so its flops get a block of their own west
+# of tap memory 2 and north of the spine, beside the control registers
+# that start it, and away from the channel between the buffer columns.
+set keyed {}
+foreach inst [$block getInsts] {
+    if {[is_flop $inst] && [string match {u_memory_test.*} [plain_name $inst]]} {
+        lappend keyed [list [plain_name $inst] $inst]
+    }
+}
+set test_flops [lmap entry [lsort -dictionary -index 0 $keyed] { lindex $entry 1 }]
+set test_x1 [expr {$tap_2_x0 - 20.0}]
+set test_x0 [expr {$test_x1 - 280.0}]
+set test_y0 [expr {$spine_y1 + 20.0}]
+set test_y1 $tap_2_y1
+place_columns "self-test controller" $test_flops $test_x0 $test_y0 $test_x1 $test_y1 north
+
+#------------------------------------------------------------------------------
 # Slot record
 #------------------------------------------------------------------------------
 set record [open $::env(RESULTS_DIR)/slices.tsv w]
