@@ -8,3 +8,4 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] buffer_trees.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] spares.tcl]

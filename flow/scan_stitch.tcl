@@ -37,9 +37,11 @@ proc clock_source {iterm} {
     return ""
 }
 
+# Spare flops stay off the chains, as the synchronizers do
 set domain_flops [dict create clk {} ctl_clk {}]
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
+    if {[string match {spare_*} [$inst getName]]} continue
     set source [clock_source [$inst findITerm CLK]]
     if {![dict exists $domain_flops $source]} {
         utl::error FLW 120 "scan flop [$inst getName] is clocked from '$source', not from clk or ctl_clk"

@@ -28,14 +28,21 @@ if {$scan_en_net eq "NULL"} {
 # Synchronizers (reset_sync, and the u_sync_ instances of the control port)
 # stay plain flops. A chain through a first stage would load it with a
 # second reader, and scan_mode bypasses the reset synchronizers anyway.
+# Spare flops (spare_*) stay plain too: their inputs are tied until an ECO
+# uses them.
 set swapped 0
 set kept    0
+set spares  0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_twin $master_name]} continue
     set name [$inst getName]
     if {[string match {*u_reset_sync_*} $name] || [string match {*.u_sync_*} $name]} {
         incr kept
+        continue
+    }
+    if {[string match {spare_*} $name]} {
+        incr spares
         continue
     }
 
@@ -63,4 +70,4 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-puts "scan swap: $swapped flops swapped, $kept synchronizer flops kept plain"
+puts "scan swap: $swapped flops swapped, $kept synchronizer flops and $spares spare flops kept plain"

@@ -46,8 +46,11 @@ proc constant_walk {net value repeaters_name sinks_name} {
     }
 }
 
+# The spare groups keep their tie cells. Their spare buffers and inverters
+# would otherwise be taken for a repeater tree behind the tie and removed.
 set ties {}
 foreach inst [$block getInsts] {
+    if {[string match {spare_*} [$inst getName]]} continue
     if {[tie_value $inst] ne ""} { lappend ties $inst }
 }
 
