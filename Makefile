@@ -23,6 +23,7 @@ include checks/checks.mk
 .PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths
 .PHONY: reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
+.PHONY: check-spares check-spares-bad
 
 all: ci-flow
 
@@ -319,10 +320,33 @@ check-floorplan-bad: defs $(SYNTH_DIR)/cell_count.txt
 check-slices: defs
 	python3 flow/check_slices.py $(RESULTS)/slices.tsv $(PLACED).def
 
+# Spare cells against the record of the spare script, on the placed DEF
+# unless SPARES_DEF names the DEF of a later stage
+SPARES_DEF ?= $(PLACED).def
+
+check-spares: defs
+	python3 flow/check_spares.py --def $(SPARES_DEF) --record $(RESULTS)/spares.tsv --slices $(RESULTS)/slices.tsv
+
+# The spare check must fail on a copy with one spare on a slice column, one
+# loose, one removed and one driving a net
+check-spares-bad: defs
+	mkdir -p $(CHECKS)
+	python3 flow/bad_spares.py $(PLACED).def $(RESULTS)/slices.tsv $(CHECKS)/bad_spares.def
+	if python3 flow/check_spares.py --def $(CHECKS)/bad_spares.def --record $(RESULTS)/spares.tsv \
+		--slices $(RESULTS)/slices.tsv > $(CHECKS)/bad_spares.log; then \
+		echo "the spare check passed broken spares"; exit 1; fi
+	grep -q "FAIL  spare cells in the layout" $(CHECKS)/bad_spares.log
+	grep -q "FAIL  spare cells of the same cell at their recorded place" $(CHECKS)/bad_spares.log
+	grep -q "FAIL  spare cells held in place" $(CHECKS)/bad_spares.log
+	grep -q "FAIL  spare cells .* clear of the slice columns" $(CHECKS)/bad_spares.log
+	grep -q "FAIL  spare outputs open" $(CHECKS)/bad_spares.log
+	echo "the spare check caught all four faults"
+
 early: defs
 	signoff run signoff/eqic.toml --early $(PLACED).def
 
-ci-flow: synth timing reset-crossings check-floorplan check-floorplan-bad check-slices congestion early equiv
+ci-flow: synth timing reset-crossings check-floorplan check-floorplan-bad check-slices check-spares check-spares-bad \
+         congestion early equiv
 
 # Reset-domain crossings of the synthesized netlist
 reset-crossings: synth

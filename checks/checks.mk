@@ -30,11 +30,11 @@ CLOCK_SPEF    ?=
 
 CHECK_SIM = $(if $(SIM_RUN),"$(SIM_RUN)",$(error SIM_RUN, the simulator command, is not set))
 
-.PHONY: check-own check-scan check-reset-x check-update-loop check-skew check-slices-final \
+.PHONY: check-own check-scan check-reset-x check-update-loop check-skew check-slices-final check-spares-final \
         check-reset-crossings check-own-bad check-own-bad-scan check-own-bad-reset-x \
         check-own-bad-update-loop check-own-bad-skew check-own-bad-reset-crossings
 
-check-own: check-scan check-reset-x check-update-loop check-skew check-slices-final check-reset-crossings
+check-own: check-scan check-reset-x check-update-loop check-skew check-slices-final check-spares-final check-reset-crossings
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -81,6 +81,11 @@ check-skew:
 check-slices-final:
 	test -f $(FINAL_DEF) || { echo "FAIL no final DEF $(FINAL_DEF)"; exit 1; }
 	python3 flow/check_slices.py $(RESULTS)/slices.tsv $(FINAL_DEF)
+
+# Spare cells of the final layout: none moved, removed or connected
+check-spares-final:
+	test -f $(FINAL_DEF) || { echo "FAIL no final DEF $(FINAL_DEF)"; exit 1; }
+	python3 flow/check_spares.py --def $(FINAL_DEF) --record $(RESULTS)/spares.tsv --slices $(RESULTS)/slices.tsv
 
 #------------------------------------------------------------------------------
 # Reset-domain crossings in functional mode

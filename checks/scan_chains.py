@@ -24,8 +24,10 @@ INVERTER   = re.compile(r"^sg13g2_inv_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 
 # Synchronizer flops stay plain: a chain through a first stage would give it
-# a second reader
+# a second reader. Spare flops are plain and wait, off the chains, for an
+# ECO.
 SYNCHRONIZER = re.compile(r"u_reset_sync_|\.u_sync_")
+SPARE = re.compile(r"^spare_")
 
 
 class ChainError(Exception):
@@ -314,8 +316,8 @@ def main():
         parities[index] = parity
         print(f"{index:5d} {expected:>8s} {len(flops):6d} {lockups:8d} {'yes' if parity else 'no':>9s}")
 
-    # Every flop outside the synchronizers is on a chain
-    scan_flops = plain = 0
+    # Every flop outside the synchronizers and spares is on a chain
+    scan_flops = plain = spares = 0
     unchained = []
     unscanned = []
     for name, (cell, _) in netlist.instances.items():
@@ -323,6 +325,8 @@ def main():
             scan_flops += 1
             if name not in on_chain:
                 unchained.append(name)
+        elif PLAIN_FLOP.match(cell) and SPARE.match(name):
+            spares += 1
         elif PLAIN_FLOP.match(cell):
             plain += 1
             if not SYNCHRONIZER.search(name):
@@ -333,7 +337,7 @@ def main():
         faults.append(f"{len(unscanned)} flops outside the synchronizers are not scan flops, "
                       f"{unscanned[0]} among them")
     print(f"{scan_flops} scan flops, {len(on_chain)} elements on chains, "
-          f"{plain} plain synchronizer flops")
+          f"{plain} plain synchronizer flops, {spares} spare flops")
 
     if lengths:
         cycles = write_vectors(arguments.build, lengths, parities, arguments.seed)

@@ -112,12 +112,16 @@ def main():
     width, height = core[2] - core[0], core[3] - core[1]
     with open(args.cells) as handle:
         counts = dict(line.split() for line in handle if line.strip())
-    used = float(counts["cell_area_um2"]) + float(counts["macro_area_um2"])
+    # The spare cells join the netlist in the layout, so their area is taken
+    # from the placed design
+    spare_area = sum(library[c["master"]]["width"] * library[c["master"]]["height"]
+                     for name, c in layout.components.items() if name.startswith("spare_"))
+    used = float(counts["cell_area_um2"]) + float(counts["macro_area_um2"]) + spare_area
     utilization = 100.0 * used / (width * height)
     report.check(abs(width - CORE[0]) < 0.01 and abs(height - CORE[1]) < 0.01,
                  f"core {width:.1f} x {height:.1f} um (frozen {CORE[0]} x {CORE[1]} um)")
     report.check(UTILIZATION - UTILIZATION_TOLERANCE <= utilization <= UTILIZATION + UTILIZATION_GROWTH,
-                 f"utilization at synthesis {utilization:.2f}% (sized for {UTILIZATION}%, "
+                 f"utilization at synthesis with {spare_area:.0f} um2 of spare cells {utilization:.2f}% (sized for {UTILIZATION}%, "
                  f"{UTILIZATION + UTILIZATION_GROWTH}% at most)")
     report.check(width > height and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
                  f"outline {width / height:.3f}:1 with the long side north (target {ASPECT}:1)")

@@ -128,6 +128,25 @@ foreach net {VDD VSS} {
 }
 
 #------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+# Every spare but the flop keeps dont_touch, so that no repair removes or
+# sizes it. A dont_touch flop would stop the tree builder.
+set spare_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    incr spare_cells
+    set is_flop [string match *_flop $name]
+    if {[$inst isDoNotTouch] == $is_flop} {
+        lappend failures "spare $name [expr {$is_flop ? "has" : "lacks"}] dont_touch"
+    }
+}
+if {!$spare_cells} {
+    lappend failures "no spare cells found"
+}
+
+#------------------------------------------------------------------------------
 # Timing
 #------------------------------------------------------------------------------
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
