@@ -33,6 +33,7 @@ UNITS = [
     ("code_generator",  "code generators",    "#f5c400", r"u_code_generator\w*\."),
     ("tap_service",     "tap service",        "#7fd46a", r"u_tap_service\."),
     ("clock",           "clock tree",         "#000000", r"clk(buf|load)"),
+    ("spares",          "spare cells",        "#ff00ff", r"spare_\d+_"),
     ("other",           "other",              "#b8b8b8", None),
 ]
 
@@ -50,6 +51,10 @@ MACRO_FRAME  = "#303030"
 STRAP_TOP    = "#c8974a"
 STRAP_MACRO  = "#a4a4cc"
 TEXT         = "#000000"
+
+# A spare group is about 20 um wide, a dozen pixels in the picture, so its
+# cells are drawn grown by this much, framed and above the SRAMs
+SPARE_GROW   = 4.0
 
 # A net with more pins than this is a reset, scan enable or select tree and
 # says little about which unit a cell belongs to.
@@ -268,7 +273,8 @@ def draw_floorplan(canvas, design, masters, units, def_path, cell_tint=1.0, stra
             regions[units[name]].insert(placed_box(entry, master).to_itype(dbu))
 
     for key, _, color, _ in UNITS:
-        canvas.layer(tint(color, cell_tint)).insert(regions[key].merged())
+        if key != "spares":
+            canvas.layer(tint(color, cell_tint)).insert(regions[key].merged())
 
     macro_shapes = canvas.layer(MACRO_FILL, MACRO_FRAME)
     for _, box in macros:
@@ -277,6 +283,10 @@ def draw_floorplan(canvas, design, masters, units, def_path, cell_tint=1.0, stra
         shapes = canvas.layer(color, thin=True)
         for box in boxes.get(layer, []):
             shapes.insert(box)
+
+    spare_color = tint(next(color for key, _, color, _ in UNITS if key == "spares"), cell_tint)
+    grow = round(SPARE_GROW / dbu)
+    canvas.layer(spare_color, OUTLINE, above=True).insert(regions["spares"].sized(grow).merged())
 
     labels = canvas.layer(TEXT, above=True)
     for name, box in macros:
