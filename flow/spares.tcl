@@ -34,9 +34,12 @@ set tie_loads {
 #------------------------------------------------------------------------------
 # Units and group counts
 #------------------------------------------------------------------------------
-# Units that a fix is likely to touch, by the names of their flops. Each
-# gets one group for every 200 flops and at least one. The memory test
-# controller gets its groups once its flops are in the netlist.
+# Units that a fix is likely to touch, by the names of their flops. A
+# group reaches the cells within 150 um, where 200 flops lie at the block's
+# mean density, so each unit gets one group for every 200 flops and at
+# least one. The memory test controller gets its groups once its flops are
+# in the netlist.
+set reach_um        150.0
 set flops_per_group 200
 set spare_units {
     control          {^(u_axi_regs\.|[^.]+$)}
@@ -271,6 +274,7 @@ puts $record "instance\tgroup\tkind\tcell\tunit\tclock\tx_um\ty_um\torient"
 set group 0
 set spare_area 0.0
 set farthest 0.0
+set unit_centres [dict create]
 dict for {unit flops} $unit_flops {
     if {![llength $flops]} {
         puts "spares: unit $unit has no flops in this netlist and gets no group"
@@ -305,6 +309,7 @@ dict for {unit flops} $unit_flops {
         keep_out [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
                  [expr {$x0 + $spare_w + $spacing}] [expr {$y0 + $spare_h + $spacing}]
         set farthest [expr {max($farthest, $distance / double($dbu))}]
+        dict lappend unit_centres $unit [list [expr {$x0 + $spare_w / 2}] [expr {$y0 + $spare_h / 2}]]
 
         # Cells, row by row in the orientation of their row
         set cells [dict create]
@@ -350,6 +355,30 @@ dict for {unit flops} $unit_flops {
 }
 close $record
 global_connect
+
+# Flops of each unit within reach of one of its own groups
+set reach [to_dbu $reach_um]
+set near_all 0
+set flops_all 0
+dict for {unit centres} $unit_centres {
+    set flops [dict get $unit_flops $unit]
+    set near 0
+    foreach item $flops {
+        lassign $item x y
+        foreach centre $centres {
+            if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $reach} {
+                incr near
+                break
+            }
+        }
+    }
+    incr near_all $near
+    incr flops_all [llength $flops]
+    puts [format "spares: %-16s %2d groups, %4d of %4d flops within %.0f um" \
+              $unit [llength $centres] $near [llength $flops] $reach_um]
+}
+puts [format "spares: %d of %d flops of these units within %.0f um of a group of their unit" \
+          $near_all $flops_all $reach_um]
 
 puts [format "spares: %d groups, %.0f um2, at most %.1f um from their targets, in %s" \
           $group $spare_area $farthest $::env(RESULTS_DIR)/spares.tsv]
