@@ -37,8 +37,9 @@ set tie_loads {
 # Units that a fix is likely to touch, by the names of their flops. A
 # group reaches the cells within 150 um, where 200 flops lie at the block's
 # mean density, so each unit gets one group for every 200 flops and at
-# least one. The memory test controller gets its groups once its flops are
-# in the netlist.
+# least one. The flops of an SRAM wrapper line the pin edge, so a wrapper
+# gets at least one group for every 300 um of its SRAM's width. The memory
+# test controller gets its groups once its flops are in the netlist.
 set reach_um        150.0
 set flops_per_group 200
 set spare_units {
@@ -251,7 +252,19 @@ proc median {values} {
 }
 
 set unit_flops [dict create]
-foreach unit [dict keys $spare_units] { dict set unit_flops $unit {} }
+set unit_width [dict create]
+foreach unit [dict keys $spare_units] {
+    dict set unit_flops $unit {}
+    dict set unit_width $unit 0
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    dict for {unit pattern} $spare_units {
+        if {[regexp $pattern [plain_name $inst]]} {
+            dict set unit_width $unit [expr {[dict get $unit_width $unit] + [[$inst getBBox] getDX]}]
+        }
+    }
+}
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
     set name [plain_name $inst]
@@ -280,7 +293,8 @@ dict for {unit flops} $unit_flops {
         puts "spares: unit $unit has no flops in this netlist and gets no group"
         continue
     }
-    set count [expr {max(1, int(ceil([llength $flops] / double($flops_per_group))))}]
+    set count [expr {max(1, int(ceil([llength $flops] / double($flops_per_group))),
+                         int(ceil([dict get $unit_width $unit] / double([to_dbu [expr {2 * $reach_um}]]))))}]
     foreach cluster [split_clusters $flops $count] {
         set name [format "spare_%02d" $group]
         set target_x [median [lmap item $cluster { lindex $item 0 }]]
