@@ -35,8 +35,10 @@ class Report:
                 print(f"      {example}")
 
 
-def overlap(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+# Boxes that only touch do not overlap. The DEF's coordinates are whole
+# nanometres, so a millionth of a um only absorbs rounding.
+def overlap(a, b, eps=1e-6):
+    return a[0] < b[2] - eps and b[0] < a[2] - eps and a[1] < b[3] - eps and b[1] < a[3] - eps
 
 
 def grow(box, margin):
