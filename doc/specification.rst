@@ -899,9 +899,141 @@ registers.
 Full scan uses eight chains, seven on ``clk`` and one on ``ctl_clk``.
 Flops are swapped to scan flops after the floorplan and stitched by
 location after the first global placement. No chain ends on the first
-stage of a synchronizer, and the synchronizers stay out of the chains.
+stage of a synchronizer, and the synchronizers stay out of the chains, as
+do the spare flops of section 10.
 
-10 Budgets
+10 Spare cells
+==============
+
+The block carries groups of spare cells, so that a fault found after
+tape-out can be mended by a change of the metal layers alone. Each group
+holds the cells listed in the table below, in two rows of 20.64 um by
+3.78 um.
+
+==================  =====  ========
+cell                count  um2
+==================  =====  ========
+``sg13g2_inv_1``    2      10.89
+``sg13g2_nand2_1``  2      14.52
+``sg13g2_nor2_1``   2      14.52
+``sg13g2_mux2_1``   1      18.14
+``sg13g2_buf_2``    1      9.07
+``sg13g2_dfrbp_1``  1      52.62
+``sg13g2_tielo``    2      14.52
+group               11     134.27
+==================  =====  ========
+
+Every input is tied low, eight to each tie cell, which is the kit's
+fanout limit, and every output is open. The flop is held in reset by its
+tied ``RESET_B``. Its clock pin is on the clock of the unit that the
+group serves, so the clock tree balances it like any other register and
+an ECO finds it already clocked. A cell is named ``spare_NN_KIND`` for
+group ``NN`` (``spare_07_nand2_0``), with the kinds ``inv_0``,
+``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``mux2``,
+``buf``, ``flop``, ``tie_0`` and ``tie_1``, and the tie nets are
+``spare_NN_tie_0`` and ``spare_NN_tie_1``.
+
+10.1 Number of groups
+---------------------
+
+A spare must reach the cells of its fix with short wires. The weakest
+spare output, a rising ``sg13g2_nor2_1``, reaches the 0.64 ns transition
+limit of section 11 at 49 fF at the slow corner, for an input edge of
+0.174 ns. Three loads of 3 to 5 fF leave about 37 fF for the wire, which
+is about 190 um of routed signal wire at 0.191 fF/um (the slow corner's
+layer RC of the flow). The reach of a group is set at 150 um of Manhattan
+distance, which leaves a fifth of that wire for detours.
+
+The 8,741 flops of the block stand on 1,960,262 um2 of core outside the
+SRAMs, 4.46 to every 1,000 um2. The points within 150 um of Manhattan
+distance of a group cover 45,000 um2 (twice 150 um by 150 um), which
+hold 200 flops at that density. A unit
+therefore gets one group for every 200 of its flops, and at least one.
+The flops of an SRAM wrapper line the pin edge instead of lying in a
+cluster, so a wrapper gets at least one group for every 300 um of the
+width of its SRAM, which is three for each of the seven.
+
+The units are those that a fix is likely to touch: the control port with
+its register file (``u_axi_regs``) and the commit crossing and parameter
+sets of the top level, the sequencing of the frame, the despreader's
+decisions and queues, the tap accesses, and the SRAM wrappers, through
+which the memory self-test of section 6.1 reaches every array. The lanes
+and the lane reduction hold the tap update and the rounding besides their
+arithmetic, and get groups by the same rule. The sample windows are left
+out. Their 1,854 flops are
+shift registers in the slice columns of the spine, whose enables and
+selects come from the frame sequencer, and the spine leaves no room for a
+group between its columns. The units, their flops at the first global
+placement and their groups are given in the table below (run spares-01).
+
+================================  ========  ====================
+unit                              flops     groups
+================================  ========  ====================
+control port and commit crossing  1,381     7 (2 on ``ctl_clk``)
+frame sequencer                   367       2
+despreader                        1,725     9
+tap service                       220       2
+LMS error                         114       1
+lane reduction                    264       2
+symbol FIFO                       397       2
+sample port                       260       2
+code generators                   104       1
+cancel unit                       65        1
+lanes 0 to 5                      258 each  2 each, 12
+chip buffer wrappers              60 each   3 each, 12
+tap memory wrappers               64 each   3 each, 9
+memory self-test controller       none yet  by the same rule
+all                               6,877     62
+================================  ========  ====================
+
+The groups of the memory self-test controller follow from the rule
+once its flops are in the netlist, under the instance name
+``u_memory_test``.
+
+10.2 Placement
+--------------
+
+The groups are made after the first global placement, where each unit's
+flops have their places. The flops of a unit are split into as many
+clusters of nearly equal size as the unit has groups, by halving the
+longer side of their box each time, and each group goes to the nearest
+free spot to the median position of its cluster. A spot lies on the
+rows, on a grid of ten sites by one row, and clears the keep-outs that
+the table below lists.
+
+=============================  ==============================================
+keep-out                       extent
+=============================  ==============================================
+SRAM pin edge                  25 um strip, where the hold delay cells and
+                               read registers stand (in the release layout
+                               nine in ten of the delay cells in front of the
+                               tap memories and raw buffers lie within 23 um)
+other SRAM edges               10 um
+slice columns                  2.4 um around each column of a register
+blockages                      every blockage of the floorplan, the hard
+                               keep-outs and the soft channel mouths alike
+other groups                   10 um
+=============================  ==============================================
+
+Every spare cell is FIRM, so no later stage moves it, and every cell of a
+group except the flop is dont_touch, so no repair removes or resizes it.
+The flop stays free of dont_touch, because the clock tree builder stops
+on a dont_touch sink (ODB-0370). The groups of run spares-01 lie at most
+114 um from the medians of their clusters, and 4,959 of the 6,877 flops
+of the units (72%) lie within 150 um of a group of their own unit. The
+rest lie scattered away from their units, and reaching them would take
+more groups than the area budget holds.
+
+10.3 Area
+---------
+
+The 62 groups take 8,324 um2, 1.0% of the 829,359 um2 of cells at
+synthesis and 0.33% of the core. The floorplan check counts them into the
+utilization at synthesis, which becomes 55.04% against its limit of 56%.
+Of the 32,313 um2 that the limit left after release 1.0, 23,989 um2
+remain for the memory self-test, which is planned at about 15,000 um2.
+
+11 Budgets
 ==========
 
 The main budgets are given in the table below.
@@ -920,6 +1052,8 @@ symbol latency              ``168 + k`` cycles from beat ``n + 40`` for code
                             ``k`` of a block ending at chip ``n``, sink ready
                             (interface description, section 1.1)
 IR drop                     3% per rail (0.08% measured, route-16)
+utilization at synthesis    56% at most (55.04% with the spare cells)
+spare cells                 62 groups, 8,324 um2 (section 10)
 data transition             0.64 ns at most (SDC, every corner)
 clock transition            0.33 ns at most (SDC, every corner)
 ==========================  =============================================
