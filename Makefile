@@ -23,7 +23,7 @@ include checks/checks.mk
 .PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths
 .PHONY: reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad spare-table
 
 all: ci-flow
 
@@ -319,6 +319,13 @@ check-floorplan-bad: defs $(SYNTH_DIR)/cell_count.txt
 
 check-slices: defs
 	python3 flow/check_slices.py $(RESULTS)/slices.tsv $(PLACED).def
+
+# Spare group table of the integration notes, from the final DEF. RUN names
+# the run that made it.
+spare-table:
+	test -f $(FINAL_DEF) || { echo "no final DEF $(FINAL_DEF)"; exit 1; }
+	python3 flow/spare_table.py --def $(FINAL_DEF) --record $(RESULTS)/spares.tsv --doc doc/integration.rst \
+		--run $(if $(RUN),$(RUN),$(error name the run with RUN=))
 
 # Spare cells against the record of the spare script, on the placed DEF
 # unless SPARES_DEF names the DEF of a later stage
