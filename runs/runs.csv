@@ -43,3 +43,7 @@ route-15x,f0b680d,signoff-rtl,,,,,0,
 route-15y,f0b680d,signoff-rtl,,,,,0,
 route-16,4530414,signoff,0.150,0.000,0.108,52,0,1128462
 release-1.0,6f6158b,signoff,0.150,0.000,0.108,52,0,1128462
+spares-01-none,eb9c559,grt,,,,52,,
+spares-01-48,5bf61be,eco,0.070,0.000,0.103,84,0,
+spares-01-unclocked,ca373f0,grt,,,,74,,
+spares-01,ca373f0,signoff-slack,0.080,0.000,0.091,86,0,
