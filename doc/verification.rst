@@ -23,13 +23,16 @@ make target                 runs                                  input         
 ``check-skew``              timer session at slow and fast        database with clock trees (``CLOCK_DB``)        150 ps between the trees at the crossings,
                                                                                                                   port registers within 300 ps of the mean
 ``check-slices-final``      slice distance check                  final routed DEF                                2 rows
+``check-spares-final``      spare cell check                      final routed DEF                                every spare at its place, tied and open
 ``check-reset-crossings``   structural search                     final netlist, in CI the synthesized one        no register samples an asynchronous
                                                                                                                   clear of another reset
 ==========================  ====================================  ==============================================  ==========================================
 
-``make check-own`` runs all six, and ``make check-own-bad`` runs each
-check on a broken input and passes only when every check fails with the
-fault named (section 2).
+The spare cell check is not one of the six. It holds the spare cells of
+the final layout to the record of the spare script (section 1.7).
+``make check-own`` runs all seven, and ``make check-own-bad`` runs each
+of the six on a broken input and passes only when every check fails with
+the fault named (section 2).
 
 Two more checks stand beside these. ``make equiv`` proves the
 synthesized netlist equal to the RTL with every x of the reference left
@@ -172,6 +175,21 @@ read data sampled on ``ctl_clk``, and the shadow, request and tap address
 registers of the control domain sampled on ``clk``. The netlist of the
 RTL of commit efb7864 gave none, and synchronizer first stages only.
 
+1.7 Spare cells
+---------------
+
+``flow/check_spares.py`` reads a DEF, the record that the spare script
+writes at placement and the slot record of the slice script. Every
+recorded spare cell must be in the layout, of its cell, at its place and
+orientation and FIRM, at least 2.4 um from every slice column and clear
+of the SRAMs' 25 um pin strips and 10 um edges. Its inputs must be on
+its own group's tie cells, at most eight to a tie, its outputs open and
+a flop's clock pin on its recorded clock port. No spare cell may lie
+outside the record. CI runs it on the placed DEF (``check-spares``), and
+``make check-own`` on the final one (``check-spares-final``). The placed
+check of the flow also fails a spare without dont_touch, or a spare flop
+with it. Run spares-01 passed it on the DEF of every stage.
+
 2 Bad inputs
 ============
 
@@ -188,12 +206,15 @@ check                       bad input                                           
 ``check-update-loop``       limit lowered to 8 cycles                                    worst loop 10 cycles, above 8
 ``check-skew``              three delay cells added at the ``ctl_clk`` root              insertion delays differ by more than 150 ps
 ``check-reset-crossings``   run flag of the datapath given the datapath's clear again    ``u_axi_regs.running_q`` listed as a crossing
+``check-spares``            one spare on a slice column, one loose, one removed and one  all four named
+                            driving a net (``check-spares-bad``, in CI)
 ==========================  ===========================================================  ==============================================
 
 No input exercises the lockup rule of ``check-scan``, because no chain
 of the block changes clock. The bad input of ``check-skew`` was built
 from the trial tree of section 1.4, and ``check-slices-final`` has no bad
-input of its own.
+input of its own. ``check-spares-final`` runs the script of
+``check-spares``, whose bad input CI builds from the placed DEF.
 
 3 Mutants
 =========
