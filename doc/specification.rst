@@ -907,8 +907,8 @@ do the spare flops of section 10.
 
 The block carries groups of spare cells, so that a fault found after
 tape-out can be mended by a change of the metal layers alone. Each group
-holds the cells listed in the table below, in two rows of 20.64 um by
-3.78 um.
+holds the cells listed in the table below, in two rows that take 20.64
+um by 7.56 um.
 
 ==================  =====  ========
 cell                count  um2
