@@ -23,6 +23,7 @@ include checks/checks.mk
 .PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths
 .PHONY: sums reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
+.PHONY: check-spares check-spares-bad spare-table
 
 all: ci-flow
 
@@ -65,7 +66,8 @@ $(RULES_DIR)/rcx_%.rules: flow/scale_rules.py
 LAYOUT_SCRIPTS = flow/config.mk flow/tracks.tcl flow/post_floorplan.tcl flow/scan_swap.tcl \
                  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/fastroute.tcl flow/slices.tcl \
                  flow/post_global_place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl \
-                 flow/rc_corners.tcl flow/post_cts.tcl flow/final_corners.tcl flow/tie_sinks.tcl flow/port_hold.tcl flow/post_grt.tcl flow/port_buffers.tcl
+                 flow/rc_corners.tcl flow/post_cts.tcl flow/final_corners.tcl flow/tie_sinks.tcl flow/port_hold.tcl flow/post_grt.tcl flow/port_buffers.tcl \
+                 flow/spares.tcl
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/eqic.v $(wildcard constraints/*.sdc) $(LAYOUT_SCRIPTS) $(RULES)
 	mkdir -p $(RESULTS)
@@ -329,10 +331,40 @@ check-floorplan-bad: defs $(SYNTH_DIR)/cell_count.txt
 check-slices: defs
 	python3 flow/check_slices.py $(RESULTS)/slices.tsv $(PLACED).def
 
+# Spare group table of the integration notes, from the final DEF. RUN names
+# the run that made it.
+spare-table:
+	test -f $(FINAL_DEF) || { echo "no final DEF $(FINAL_DEF)"; exit 1; }
+	python3 flow/spare_table.py --def $(FINAL_DEF) --record $(RESULTS)/spares.tsv --doc doc/integration.rst \
+		--run $(if $(RUN),$(RUN),$(error name the run with RUN=))
+
+# Spare cells against the record of the spare script, on the placed DEF
+# unless SPARES_DEF names the DEF of a later stage
+SPARES_DEF ?= $(PLACED).def
+
+check-spares: defs
+	python3 flow/check_spares.py --def $(SPARES_DEF) --record $(RESULTS)/spares.tsv --slices $(RESULTS)/slices.tsv
+
+# The spare check must fail on a copy with one spare on a slice column, one
+# loose, one removed and one driving a net
+check-spares-bad: defs
+	mkdir -p $(CHECKS)
+	python3 flow/bad_spares.py $(PLACED).def $(RESULTS)/slices.tsv $(CHECKS)/bad_spares.def
+	if python3 flow/check_spares.py --def $(CHECKS)/bad_spares.def --record $(RESULTS)/spares.tsv \
+		--slices $(RESULTS)/slices.tsv > $(CHECKS)/bad_spares.log; then \
+		echo "the spare check passed broken spares"; exit 1; fi
+	grep -q "FAIL  spare cells in the layout" $(CHECKS)/bad_spares.log
+	grep -q "FAIL  spare cells of the same cell at their recorded place" $(CHECKS)/bad_spares.log
+	grep -q "FAIL  spare cells held in place" $(CHECKS)/bad_spares.log
+	grep -q "FAIL  spare cells .* clear of the slice columns" $(CHECKS)/bad_spares.log
+	grep -q "FAIL  spare outputs open" $(CHECKS)/bad_spares.log
+	echo "the spare check caught all four faults"
+
 early: defs
 	signoff run signoff/eqic.toml --early $(PLACED).def
 
-ci-flow: synth timing reset-crossings check-floorplan check-floorplan-bad check-slices congestion early equiv
+ci-flow: synth timing reset-crossings check-floorplan check-floorplan-bad check-slices check-spares check-spares-bad \
+         congestion early equiv
 
 # Reset-domain crossings of the synthesized netlist
 reset-crossings: synth
