@@ -112,6 +112,26 @@ foreach inst [$block getInsts] {
              [expr {[$box yMax] + ($pins_north ? $strip : $margin)}]
 }
 
+# The channel between the buffer columns and the band under the cancelled
+# buffers carry the nets of the raw buffers and the self-test to the south
+# half. They overflowed first in the global routes of the 1.1 netlist,
+# with groups in them, so no group goes there.
+proc macro_of {owner} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string first "$owner." [plain_name $inst]] == 0} {
+            return [$inst getBBox]
+        }
+    }
+    utl::error FLW 142 "no SRAM under $owner"
+}
+set raw_0_box    [macro_of u_raw_buffer_0]
+set raw_1_box    [macro_of u_raw_buffer_1]
+set cancel_0_box [macro_of u_cancel_buffer_0]
+set tap_2_box    [macro_of {g_tap[2].u_tap_memory}]
+set core_box     [$block getCoreArea]
+keep_out [$raw_0_box xMax] [$tap_2_box yMax] [$raw_1_box xMin] [$core_box yMax]
+keep_out [$cancel_0_box xMin] [$tap_2_box yMax] [expr {[$raw_1_box xMin] + [to_dbu 100.0]}] [$cancel_0_box yMin]
+
 # Slice columns, from the slot record of the slice script: one box for each
 # column of a register, as wide as its widest flop
 set slice_file $::env(RESULTS_DIR)/slices.tsv
