@@ -230,8 +230,8 @@ section 10.
 A cell is named ``spare_NN_KIND`` for group ``NN``, with the kinds
 ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``,
 ``mux2``, ``buf``, ``flop``, ``tie_0`` and ``tie_1``. The tie nets are
-``spare_NN_tie_0`` (the inverters, NAND2 gates, buffer and flop ``D``)
-and ``spare_NN_tie_1`` (the NOR2 gates, the mux and flop ``RESET_B``).
+``spare_NN_tie_0_net`` (the inverters, NAND2 gates, buffer and flop ``D``)
+and ``spare_NN_tie_1_net`` (the NOR2 gates, the mux and flop ``RESET_B``).
 Every spare cell is FIRM, and every one but the flop is dont_touch.
 
 8.1 Groups

@@ -933,7 +933,7 @@ an ECO finds it already clocked. A cell is named ``spare_NN_KIND`` for
 group ``NN`` (``spare_07_nand2_0``), with the kinds ``inv_0``,
 ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``mux2``,
 ``buf``, ``flop``, ``tie_0`` and ``tie_1``, and the tie nets are
-``spare_NN_tie_0`` and ``spare_NN_tie_1``.
+``spare_NN_tie_0_net`` and ``spare_NN_tie_1_net``.
 
 10.1 Number of groups
 ---------------------

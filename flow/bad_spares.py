@@ -42,7 +42,7 @@ def main():
         sys.exit("bad_spares: the input of spare_02_inv_0 not found")
 
     # Output joined to its own tie net
-    text, count = re.subn(r"(-\s+spare_03_tie_0\s+\(\s*spare_03_tie_0\s+L_LO\s*\))", r"\1 ( spare_03_buf X )", text)
+    text, count = re.subn(r"(-\s+spare_03_tie_0_net\s+\(\s*spare_03_tie_0\s+L_LO\s*\))", r"\1 ( spare_03_buf X )", text)
     if count != 1:
         sys.exit("bad_spares: the tie net of group spare_03 not found")
 

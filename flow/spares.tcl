@@ -369,7 +369,7 @@ dict for {unit flops} $unit_flops {
         # Ties and clock. Only the flop stays free of dont_touch, because
         # the tree builder stops on a dont_touch sink (ODB-0370).
         foreach {tie loads} $tie_loads {
-            set net [odb::dbNet_create $block "${name}_$tie"]
+            set net [odb::dbNet_create $block "${name}_${tie}_net"]
             [[dict get $cells $tie] findITerm L_LO] connect $net
             foreach {kind pin} $loads {
                 [[dict get $cells $kind] findITerm $pin] connect $net
