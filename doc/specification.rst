@@ -774,7 +774,7 @@ region                 contents
 north band             sample port registers under the sample pins, symbol
                        FIFO under the symbol pins in the north-east
 middle east            four 2P SRAMs in two columns 90 um apart, raw buffers
-                       above with pins up, cancelled buffers abutted below
+                       above with pins up, cancelled buffers 2 um below
                        with pins down
 north west             despreader and regeneration chips
 west                   AXI slave, register file and code generators
@@ -785,6 +785,12 @@ south                  tap memories 0 and 1 on the south edge with pins up and
 east of the lanes      lane reduction and LMS error
 under the buffers      cancel unit, along the channel above tap memory 2
 =====================  =========================================================
+
+Each raw buffer stands 2 um above its cancelled buffer, the kit's NW.b1
+spacing of 1.8 um rounded up. Abutted, the two arrays broke M2.b and
+NW.b1 along their shared edge in the deck's report (run decap-01), which
+sign-off does not count inside the SRAMs but a flat check of the chip
+would. The 2 um come out of the channel above the raw buffers.
 
 Each lane's operand, product and accumulator registers and the three
 windows are placed as columns by the slice script, one flop on every

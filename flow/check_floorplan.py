@@ -22,6 +22,7 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
 CHANNEL = 40.0
 COLUMN_CHANNEL = 90.0
+SEAM = 2.0
 KEEP_OUT = 10.0
 CLK_CHAINS = 7
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -150,9 +151,9 @@ def main():
         raw0, raw1 = boxes["u_raw_buffer_0"], boxes["u_raw_buffer_1"]
         can0, can1 = boxes["u_cancel_buffer_0"], boxes["u_cancel_buffer_1"]
         tap0, tap1, tap2 = boxes["g_tap[0].u_tap_memory"], boxes["g_tap[1].u_tap_memory"], boxes["g_tap[2].u_tap_memory"]
-        report.check(abs(can0[3] - raw0[1]) < 0.01 and abs(can1[3] - raw1[1]) < 0.01
+        report.check(abs(raw0[1] - can0[3] - SEAM) < 0.01 and abs(raw1[1] - can1[3] - SEAM) < 0.01
                      and abs(raw0[0] - can0[0]) < 0.01 and abs(raw1[0] - can1[0]) < 0.01,
-                     "cancelled buffers abut the raw buffers below them")
+                     f"cancelled buffers {SEAM} um below the raw buffers")
         report.check(core[2] - raw1[2] < 0.5 and raw1[0] - raw0[2] >= COLUMN_CHANNEL - 0.5,
                      f"buffer columns in the east, {raw1[0] - raw0[2]:.1f} um apart (at least {COLUMN_CHANNEL})")
         report.check(abs(tap0[1] - core[1]) < 0.01 and abs(tap1[1] - core[1]) < 0.01,
@@ -165,8 +166,8 @@ def main():
                 a, b = boxes[first], boxes[second]
                 gap_x = max(b[0] - a[2], a[0] - b[2])
                 gap_y = max(b[1] - a[3], a[1] - b[3])
-                abutted = abs(gap_y) < 0.01 and gap_x < 0
-                if not abutted:
+                stacked = abs(gap_y - SEAM) < 0.01 and gap_x < 0
+                if not stacked:
                     report.check(max(gap_x, gap_y) >= CHANNEL - 0.5,
                                  f"channel {max(gap_x, gap_y):.1f} um between {first} and {second}")
 

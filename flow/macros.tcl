@@ -25,6 +25,7 @@ set stack_channel  60.0
 set column_channel 90.0
 set keep_out       10.0
 set mouth_depth    20.0
+set seam            2.0
 
 # Find each SRAM by the instance that owns it. Names in the database keep
 # the escapes of the netlist, which are dropped before comparing.
@@ -92,7 +93,12 @@ set tap_h    [expr {[[$tap_0 getMaster] getHeight] / double($dbu)}]
 # west of it. Raw buffers face their pins north to the port band and the
 # cancelled buffers abut them below with pins south to the compute area.
 set column_1_x [expr {$core_x0 + $core_w - $buffer_w}]
-set raw_y      [expr {$core_y0 + $core_h - $north_band - $channel - $buffer_h}]
+# Each raw buffer stands a seam above its cancelled buffer. Abutted, the
+# two arrays broke M2.b 2,069 times and NW.b1 8 times along the shared
+# edge in the deck's report (run decap-01, the same in release 1.0), which
+# sign-off does not count inside the SRAMs. The seam is the deck's NW.b1
+# spacing of 1.8 um, rounded up.
+set raw_y      [expr {$core_y0 + $core_h - $north_band - $channel - $buffer_h + $seam}]
 place_macro $raw_1 $column_1_x $raw_y MX
 
 # The channel between the columns carries the nets between the north band
@@ -100,7 +106,7 @@ place_macro $raw_1 $column_1_x $raw_y MX
 set column_0_x [expr {[lindex [macro_box $raw_1] 0] - $column_channel - $buffer_w}]
 place_macro $raw_0 $column_0_x $raw_y MX
 
-set cancel_y [expr {[lindex [macro_box $raw_0] 1] - $buffer_h}]
+set cancel_y [expr {[lindex [macro_box $raw_0] 1] - $seam - $buffer_h}]
 place_macro $cancel_0 $column_0_x $cancel_y R0
 place_macro $cancel_1 $column_1_x $cancel_y R0
 
