@@ -108,6 +108,9 @@ set_case_analysis 0 [get_ports scan_mode]
 extract_corners
 report_corners "constant nets repaired"
 
+#------------------------------------------------------------------------------
+# Decap and fill cells, then the final route
+#------------------------------------------------------------------------------
 filler_placement $::env(FILL_CELLS)
 global_connect
 set markers [finish_route]
