@@ -21,7 +21,7 @@ include tools/tools.mk
 include checks/checks.mk
 
 .PHONY: test test-model test-units test-signoff
-.PHONY: stage-paths
+.PHONY: stage-paths decoupling
 .PHONY: reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
 
 all: ci-flow
@@ -374,6 +374,18 @@ stage-paths: $(RULES)
 			|| { tail $(PATHS_DIR)/$$label.log; exit 1; }; \
 	done
 	python3 flow/stage_table.py $(foreach s,$(PATH_STAGES),$(PATHS_DIR)/$(word 1,$(subst :, ,$(s))).txt)
+
+#------------------------------------------------------------------------------
+# Decoupling
+#------------------------------------------------------------------------------
+# Idle capacitance of every cell by the kit's device models, the decap cells
+# of the final DEF, and the charge after a clk edge from the power check of
+# a sign-off run (DECOUPLING_SIGNOFF, that of make signoff unless named)
+DECOUPLING_SIGNOFF ?= build/signoff/eqic
+
+decoupling:
+	python3 flow/decoupling.py --def $(ECO_RESULTS)/6_final.def --signoff $(DECOUPLING_SIGNOFF) \
+		--work $(BUILD)/decoupling
 
 #------------------------------------------------------------------------------
 # Pictures
