@@ -237,6 +237,7 @@ def main():
     parser.add_argument("--period", type=float, default=7.27, help="clk period in ns")
     args = parser.parse_args()
 
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     shutil.copy(os.path.join(MODELS, ".spiceinit"), args.work)
 
