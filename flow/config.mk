@@ -107,5 +107,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # the Makefile) and then each corner again with its own
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl
 
-# Decap cells break rule M1.b of the kit's deck
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells go in every gap of four sites or more and fill cells close the
+# rest. The filler takes the widest cell that fits, so the fill cells of four
+# and eight sites are left out. Placed after routing in the base flow and
+# before the final route of the ECO, the decap cells left no marker in the
+# kit's deck.
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
