@@ -167,13 +167,37 @@ when it is fed at its TopMetal1 pins. The chip's own grid drop adds to
 this figure, so the limit is shared between the two levels. Run
 route-16 measured 0.08% (1.00 mV) inside the block, fed at all its
 TopMetal1 pin shapes (31 for VDD, 27 for VSS), which leaves almost all
-of the 3% to the chip's grid. Fed from sparse bumps the drop is higher
-(run grid-01).
+of the 3% to the chip's grid. The leakage of the decap cells raises it
+to 0.10% (1.14 mV) in run decap-01. Fed from sparse bumps the drop is
+higher (run grid-01).
 
 The power on the workload (the testbench's sustained run, 488 us at
 137.5 MHz) is 72.4 mW at the typical corner: 11.1 mW in the clock trees
 and 10.6 mW in the SRAMs (run route-16). The supply current is about
 60 mA at 1.2 V.
+
+Most of a cycle's charge is drawn in the half cycle after each rising
+``clk`` edge: 330 pC, which is 110 pC more than the average current
+brings in that time. The block holds 2.98 nF between VDD and VSS to give
+that charge out, as the table below lists (specification, section 8.3).
+
+=======================================  ==========
+decoupling inside the block              capacitance
+=======================================  ==========
+decap cells (60,752)                     2.02 nF
+idle cells and wires                     0.78 nF
+SRAMs, n-well junction and grid          0.19 nF
+total                                    2.98 nF
+=======================================  ==========
+
+With the supply delivering the average current steadily at the
+TopMetal1 pins, the block's supply droops by about 37 mV (3.1%) after
+each edge, an estimate at the typical corner on the workload's
+activity. The block is signed off at 1.08 V, so the cycle average of
+the supply at its pins must stay at 1.12 V or more, which is 1.08 V plus
+this droop and the block's static drop of 1.1 mV. The chip's own droop,
+its regulation and any resonance of the package with the chip's
+capacitance near 137.5 MHz come on top and are the chip's to bound.
 
 6 Scan and the SRAMs
 ====================

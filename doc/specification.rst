@@ -893,6 +893,129 @@ window of the mean arrival. ``ctl_clk`` has its own small tree in the
 west, padded to the insertion delay of ``clk`` at the crossing
 registers.
 
+8.3 Decoupling
+--------------
+
+Most of the charge of a cycle is drawn in the half cycle after the
+rising ``clk`` edge, where the clock tree, the flops, the SRAM accesses
+and the logic switch. The chip's grid and package feed the block through
+their inductance and cannot follow that current within a cycle, so the
+supply is taken to deliver the block's average current steadily. The
+charge that the half cycle draws beyond it must come from the
+capacitance between VDD and VSS inside the block, and the supply of the
+cells droops by that charge over that capacitance. The figures of this
+section are estimates at the typical corner (1.2 V, 25 C) on the
+workload's activity, written by ``make decoupling`` from the layout of
+run decap-01 and its sign-off power check.
+
+**Charge at the edge.** At 72.4 mW the block draws 60.4 mA, which is
+438.8 pC in each cycle of 7.27 ns. The sign-off power check splits the
+power by group, and each group's charge is placed in the half cycle
+after the rising edge by the following assumptions:
+
+- The clock tree draws the charge of its nets at the rising edge where a
+  buffer drives them and half of it where an inverter does, and half of
+  its internal charge at each edge (71.5% at the rising edge).
+- A flop draws half of its internal charge at each clock edge and its
+  output charge at the rising one (52.8% at the rising edge).
+- The SRAMs and the logic draw all of their charge in the half cycle. An
+  SRAM read takes 3.1 ns at this corner, and the logic settles within
+  the half cycle.
+
+The charge of each group is given in the table below.
+
+==============  ========  ===============  ========================
+group           power     charge a cycle   in the half cycle after
+                                           the rising edge
+==============  ========  ===============  ========================
+clock tree      11.1 mW   67.5 pC          48.3 pC
+flops           31.4 mW   190.5 pC         100.6 pC
+SRAMs           10.6 mW   63.9 pC          63.9 pC
+logic           19.3 mW   116.9 pC         116.9 pC
+whole block     72.4 mW   438.8 pC         329.6 pC
+==============  ========  ===============  ========================
+
+The average current brings 219.4 pC in the half cycle of 3.64 ns, so
+110.2 pC must come from the block's own capacitance, and the quieter
+second half cycle gives it back. A rule that held the charge of a whole
+cycle to the 3% of the static limit (36 mV) would ask for 12.2 nF. The
+whole core at the density of ``sg13g2_decap_8`` (2.79 fF/um2) would hold
+7.0 nF, so that rule cannot be met and is not the one used.
+
+**Decap cells.** ``sg13g2_decap_4`` is an NMOS of 0.42 um by 1.0 um with
+its gate on VDD and a PMOS of 1.0 um by 1.0 um with its gate on VSS,
+both with source, drain and bulk on the other rail. ``sg13g2_decap_8``
+has twice that width. The oxide thickness of the kit's device models
+(2.24 nm for the NMOS, 1.97 nm for the PMOS, relative permittivity 3.9)
+gives 15.4 and 17.5 fF/um2, which is 24.0 fF for ``sg13g2_decap_4`` and
+48.0 fF for ``sg13g2_decap_8``. An AC analysis of the cell netlists with
+the same models gives less, because the channel charge lies below the
+oxide and the gate depletes, as the table below lists. The typical
+figures are used.
+
+================  ========  ========  ===========  ========  ========
+cell              width     oxide     slow         typical   fast
+                            bound     1.08 V,      1.2 V,    1.32 V,
+                                      125 C        25 C      -40 C
+================  ========  ========  ===========  ========  ========
+sg13g2_decap_4    1.92 um   24.0 fF   17.1 fF      17.9 fF   18.6 fF
+sg13g2_decap_8    3.36 um   48.0 fF   33.8 fF      35.5 fF   36.9 fF
+================  ========  ========  ===========  ========  ========
+
+``sg13g2_decap_8`` is 7 sites wide. The fill step places the widest
+cell that fits first, so the fill list holds the two decap cells and
+the fill cells of one and two sites only, and every gap of four sites
+or more gets a decap cell. The layout of run decap-01 holds 52,873
+``sg13g2_decap_8`` and 7,879 ``sg13g2_decap_4`` (2.02 nF).
+
+**Intrinsic decoupling.** The capacitance that the block has without
+decap cells is counted as follows:
+
+- Idle cells: the AC capacitance between the rails of every cell of the
+  netlist by the kit's models, with each input tied to the rail of its
+  level, taken as the mean of all inputs low and all inputs high (for
+  example 2.3 fF for ``sg13g2_inv_1`` and 30.7 fF for
+  ``sg13g2_sdfrbpq_1``). It holds the gates of conducting transistors
+  and the junctions of held nodes. The workload's switching power over
+  the wire and pin capacitance of the nets gives 0.20 transitions per
+  net and cycle, so 80% of it is counted.
+- Idle wires: half of the wire capacitance of the signal nets (678 pF),
+  because a held net faces nets and substrate at both levels, also
+  counted at 80%.
+- SRAMs: their bit cells (1.49 fF each in the 2P SRAMs, 0.87 fF in the
+  1P SRAMs) and the fill capacitors of their netlists, by the same
+  models. Their periphery is left out.
+- n-well: the wells cover 53.7% of the rows (1.04 mm2). The n-well to
+  substrate junction of the kit's models gives 39 aF/um2 at 1.2 V,
+  area only, without the sidewalls.
+- Grid: the rails lie over wells or substrate of their own net, and the
+  straps of the two nets are far apart, so only the TopMetal1 straps
+  over the Metal5 straps of the other net count (7,267 um2 at
+  42.5 aF/um2, SG13G2 Process Specification, section 2.17).
+
+The decoupling of the block is given in the table below.
+
+==========================  ==========
+item                        capacitance
+==========================  ==========
+idle cells                  506 pF
+idle wires                  270 pF
+SRAMs                       146 pF
+n-well junction             40 pF
+grid                        0.3 pF
+intrinsic total             963 pF
+decap cells                 2,017 pF
+total                       2,980 pF
+==========================  ==========
+
+**Droop.** Without decap cells the 110.2 pC at each edge would drop the
+supply of the cells by 114 mV (9.5%), nearly all of the 10% between the
+nominal supply and the slow corner at which the block is signed off.
+With the decap cells it drops by 37 mV (3.1%). This is the figure that
+the integration notes give the chip. It scales with the activity of the
+workload, and it does not cover a resonance of the package with the
+chip's capacitance, which is the chip's to check.
+
 9 Scan
 ======
 
