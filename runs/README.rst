@@ -20,8 +20,10 @@ it was committed after the run that judged it. The stage column names
 what the figures are: ``grt`` the end of global routing (overflow only),
 ``eco`` the flow's own extraction after the ECO, ``signoff-slack``
 sign-off's slack and electrical checks alone on the layout after the
-ECO, ``signoff-rtl`` its rtl and electrical checks alone, ``signoff`` a
-whole sign-off run. An empty cell was not measured.
+ECO, ``signoff-rtl`` its rtl and electrical checks alone,
+``signoff-drc`` its DRC and routing checks, ``signoff-layout`` its
+layout, deck and timing checks, ``signoff`` a whole sign-off run. An
+empty cell was not measured.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 which the sign-off command compares each later run with.

@@ -43,3 +43,6 @@ route-15x,f0b680d,signoff-rtl,,,,,0,
 route-15y,f0b680d,signoff-rtl,,,,,0,
 route-16,4530414,signoff,0.150,0.000,0.108,52,0,1128462
 release-1.0,6f6158b,signoff,0.150,0.000,0.108,52,0,1128462
+decap-01-stock,eb9c559,signoff-drc,,,,,0,
+decap-01-base,eb9c559,signoff-drc,,,,,0,
+decap-01,eb9c559,signoff-layout,0.150,0.000,0.108,,0,1128462
