@@ -47,3 +47,6 @@ spares-01-none,eb9c559,grt,,,,52,,
 spares-01-48,5bf61be,eco,0.070,0.000,0.103,84,0,
 spares-01-unclocked,ca373f0,grt,,,,74,,
 spares-01,ca373f0,signoff-slack,0.080,0.000,0.091,86,0,
+decap-01-stock,eb9c559,signoff-drc,,,,,0,
+decap-01-base,eb9c559,signoff-drc,,,,,0,
+decap-01,eb9c559,signoff-layout,0.150,0.000,0.108,,0,1128462
