@@ -153,3 +153,53 @@ R23    minor     Found by a review of the unit tests: the tap service        Fix
 
 With R18 the clock gates of the control domain take the synchronous
 reset as an enable, so the OR terms of R15 are now needed there.
+
+6 Review of release 1.1
+=======================
+
+Release 1.0 left three gaps that a chip team checks before it takes a hard
+macro, and a review of the plan that closes them found five faults in it
+before any design work. Each is given in the table below with its failing
+case, what the design now does and the test or run that covers it. Runs of
+the top-level testbench are named by their ``+test`` and ``+self_test``
+arguments (verification document, section 8).
+
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+item   severity  failing case                                                fix                                                         covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+G1     serious   The seven SRAMs are tested neither by scan nor by BIST,     A self-test controller runs March C- on two backgrounds     ``+self_test=pass`` and the seven ``+self_test=fault``
+                 and the block offers no access to them, so a production     through the BIST ports of all seven macros, started and     runs (a stuck bit, a coupling and an alias fault in each
+                 chip cannot test its memories through it.                   read through the control port (specification, section 6.1;  memory type, each reported on its memory alone at its
+                                                                             interface description, section 2.3).                        address); the unit bench of the controller
+G2     serious   The layout holds no spare cells, so a logic fix after the   62 groups of spare cells, spread by the units that a fix    ``make check-spares`` at every stage and on the final
+                 base layers are made needs a new full mask set.             is likely to touch, fixed from placement on and off the     layout, with its bad input; a trial metal-only ECO on a
+                                                                             scan chains (specification, section 10).                    spare buffer (``runs/spares-01.rst``)
+G3     moderate  The fill holds no decoupling cells, on a claim of M1.b      Decap cells fill every gap of four sites or more, before    sign-off DRC of runs decap-01-stock, decap-01-base and
+                 errors that no run recorded, and no decoupling figure is    the ECO's final route (specification, section 8.3).         decap-01 (``runs/decap-01.rst``); ``make decoupling``
+                 specified.
+R24    serious   A self-test started while frames run, or a tap access       The test starts only with the datapath stopped, and START,  wrapper assertions of the idle cycles and of one address
+                 beside the cycle where ``BIST_EN`` rises, reads or writes   TEST and ``TAP_DATA`` are refused while it runs.            on both ports; ``+self_test=refused``; the project's SRAM
+                 in a cycle that the datasheet forbids, and neither the      ``BIST_EN`` comes from a flop in the wrapper with an idle   models flag a forbidden access
+                 Liberty nor the kit's model checks it.                      cycle on each side, and ``scan_mode`` forces ``BIST_EN``
+                                                                             and ``BIST_MEN`` low.
+R25    serious   Read data arrives 5.0 to 5.5 ns after the clock at the      The compare is made a cycle later on the wrappers' read     sign-off's slack on the self-test paths at the slow corner
+                 slow corner, so a compare in the same cycle leaves about    registers, with the expected bit delayed to match, into
+                 1.3 ns for wire, XOR, OR tree and setup.                    one mismatch flop per memory.
+R26    serious   Bit maps and bit-by-bit BIST data need about 39,000 um2     One controller with fail flags, the first failing read and  floorplan check at synthesis; global route overflow before
+                 against about 32,000 um2 left under the 56% cap, and every  a count, no bit map, and one data net per port. The         and after in the run record of release 1.1
+                 driven SRAM input needs its own hold delay at crowded pin   controller's flops stand in a block west of tap memory 2,
+                 edges.                                                      away from the channels.
+R27    moderate  Decoupling sized to hold a whole cycle's charge within a    The charge of a clock edge that the grid cannot bring in    specification, section 8.3; ``make decoupling``
+                 static-drop figure asks for about 12 nF, more than the die  within its half cycle is held by the block's own
+                 holds.                                                      capacitance, against a droop given to the chip.
+R28    serious   STOP, taps loaded, self-test, START: the March test leaves  Every test ends with a write of zero to every tap word and  ``+self_test=pass`` (STOP, taps loaded, test, START with
+                 the taps at its last pattern, and the regeneration          with the chip buffers flushed. A datapath reset during a    the model's zero-tap symbols); ``+self_test=resets``
+                 subtracts a false signal.                                   test clears them by its own tap clear.
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+
+Smaller points taken into the plan: the spare flops are kept off the scan
+swap and stitch by name; a write on one port of a two-port buffer and a
+read on the other at one address in one cycle is forbidden and asserted,
+since the kit's model is ideal; GDS files hold the dates they were
+written, so release checksums cover the DEF and netlists and the GDS is
+compared by a digest with its dates zeroed.
