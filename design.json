@@ -36,6 +36,7 @@
   "bench": {
     "top": "eqic_tb",
     "files": [
+      "tb/sram_model_pkg.sv",
       "tb/axi_lite_master.sv",
       "tb/sample_source.sv",
       "tb/symbol_sink.sv",

@@ -31,11 +31,15 @@ sdc  = ["constraints/shift.sdc"]
 [decks]
 extra_rules = false
 
+# Both macros simulate on the project's own models, which add planted
+# faults and the datasheet's access rules to the kit's behaviour
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # Resets: assertion and release both sampled by reset_sync
 [[crossing]]

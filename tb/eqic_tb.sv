@@ -135,6 +135,7 @@ module eqic_tb;
       #(period_ns / 4.0);
       sample_clk = 1'b0;
       cycle = cycle + 1;
+      sram_model_pkg::cycle = cycle;
       clk = 1'b1;
       ctl_clk = ~ctl_clk;
       #(period_ns / 2.0);
@@ -175,6 +176,18 @@ module eqic_tb;
 
   logic        datapath_quiet = 1'b1;
   logic        known_check = 1'b0;
+
+  // The SRAM models judge their access rules once both resets have acted,
+  // because a gate-level run starts its flops from random values. Planted
+  // faults wait for the self-test part of a run.
+  initial begin
+    sram_model_pkg::checks_on = 1'b0;
+    sram_model_pkg::faults_armed = 1'b0;
+  end
+
+  always @(known_check) begin
+    sram_model_pkg::checks_on = known_check;
+  end
 
   eqic dut (
     .clk           (clk),
