@@ -38,6 +38,7 @@
     "top": "eqic_tb",
     "files": [
       "tb/sram_model_pkg.sv",
+      "tb/march_pkg.sv",
       "tb/axi_lite_master.sv",
       "tb/sample_source.sv",
       "tb/symbol_sink.sv",
@@ -50,17 +51,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_dp",
-      "+test=reset_ctl",
-      "+test=first_access",
-      "+test=backpressure",
-      "+test=commit",
-      "+test=commit_wrap",
-      "+test=start_pos",
-      "+test=frame_wrap",
-      "+test=reset_armed",
-      "+test=reset_tap",
-      "+test=axi_meet"
+      "+test=reset_dp +self_test=fault +sram_fault=u_raw_buffer_0,stuck,45,7,1",
+      "+test=reset_ctl +self_test=fault +sram_fault=u_raw_buffer_1,coupling,200,5,rise,17,5,0",
+      "+test=first_access +self_test=fault +sram_fault=u_cancel_buffer_0,alias,130,2",
+      "+test=backpressure +self_test=fault +sram_fault=u_cancel_buffer_1,coupling,9,30,fall,250,0,invert",
+      "+test=commit +self_test=refused +sram_fault=u_raw_buffer,stuck,128,16,1",
+      "+test=commit_wrap +self_test=fault +sram_fault=g_tap[0],stuck,63,63,0",
+      "+test=start_pos +self_test=pass",
+      "+test=frame_wrap +self_test=fault +sram_fault=g_tap[1],coupling,40,12,rise,41,12,1",
+      "+test=reset_armed +self_test=resets +sram_fault=g_tap,stuck,5,40,1",
+      "+test=reset_tap +self_test=fault +sram_fault=g_tap[2],alias,0,33",
+      "+test=axi_meet +self_test=scan"
     ]
   },
   "spec": "doc/specification.rst",

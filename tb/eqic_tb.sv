@@ -5,6 +5,8 @@
 
 module eqic_tb;
 
+  import march_pkg::*;
+
   // ==========================================================================
   // Bench constants
   // ==========================================================================
@@ -25,10 +27,13 @@ module eqic_tb;
   localparam logic [11:0] ADDR_NB_BANK     = 12'h048;
   localparam logic [11:0] ADDR_TAP_ADDR    = 12'h080;
   localparam logic [11:0] ADDR_TAP_DATA    = 12'h084;
+  localparam logic [11:0] ADDR_TEST_STATUS = 12'h090;
+  localparam logic [11:0] ADDR_TEST_FAIL   = 12'h094;
 
   localparam logic [31:0] ID_VALUE         = 32'h4551_4943;
   localparam logic [31:0] CTRL_START       = 32'h1;
   localparam logic [31:0] CTRL_STOP        = 32'h2;
+  localparam logic [31:0] CTRL_TEST        = 32'h4;
 
   localparam logic [31:0] RUNNING          = 32'h01;
   localparam logic [31:0] ARMED            = 32'h02;
@@ -83,6 +88,9 @@ module eqic_tb;
   localparam int CODES = 15;
 
   localparam longint WATCHDOG_CYCLES = 400000;
+
+  // Cycles that scan_mode stays high in the middle of a self-test
+  localparam int SCAN_HOLD_CYCLES = 100;
 
   // A reset acts at the second or third rising edge of its own clock after
   // its port falls, with the port's handshakes low from that edge, and is
@@ -176,6 +184,7 @@ module eqic_tb;
 
   logic        datapath_quiet = 1'b1;
   logic        known_check = 1'b0;
+  logic        scan_mode = 1'b0;
 
   // The SRAM models judge their access rules once both resets have acted,
   // because a gate-level run starts its flops from random values. Planted
@@ -220,7 +229,7 @@ module eqic_tb;
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (s_axi_rready),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -353,8 +362,11 @@ module eqic_tb;
     return field(record, FIELD_TAPS + address);
   endfunction
 
+  // Vector files of the run, or of its self-test case
+  string case_name = "";
+
   function automatic string case_file(input string key);
-    return {CASES, test_name, "_", key, ".hex"};
+    return {CASES, case_name, "_", key, ".hex"};
   endfunction
 
   // ==========================================================================
@@ -2039,6 +2051,363 @@ module eqic_tb;
   endtask
 
   // ==========================================================================
+  // Memory self-test
+  // ==========================================================================
+
+  // The self-test case of a run follows its other checks. It reads the
+  // vectors of tests/cases/self_test_*.hex, and a fault planted with
+  // +sram_fault acts only from the first TEST of the case.
+  string self_test_case = "";
+
+  march_pkg::march_model reference = new;
+
+  // --------------------------------------------------------------------------
+  // Running a test
+  // --------------------------------------------------------------------------
+
+  // Cycles from the TEST write to the first read without BUSY, and from the
+  // TEST response to the last read with BUSY, as the control port sees them
+  longint busy_gone_cycles = 0;
+  longint busy_seen_cycles = 0;
+
+  // Writes TEST and checks that it was accepted and cleared the results
+  task automatic start_test(input string what, output longint issue_cycle,
+                            output longint answer_cycle);
+    sram_model_pkg::bist_log.delete();
+    sram_model_pkg::bist_logging = 1'b1;
+    issue_cycle = cycle;
+    write_expect(ADDR_CTRL, CTRL_TEST, OKAY, {what, ": TEST"});
+    answer_cycle = cycle;
+    read_expect(ADDR_TEST_STATUS, TEST_BUSY, 32'hFFFF_FFFF, {what, ": TEST_STATUS once TEST is answered"});
+    read_expect(ADDR_TEST_FAIL, 32'h0, 32'hFFFF_FFFF, {what, ": TEST_FAIL once TEST is answered"});
+  endtask
+
+  // Polls TEST_STATUS until BUSY falls and checks the length of the test
+  task automatic wait_test(input string what, input longint issue_cycle,
+                           input longint answer_cycle);
+    logic [31:0] status;
+    logic [1:0]  response;
+    longint      read_cycle;
+    longint      last_busy = 0;
+
+    do begin
+      read_cycle = cycle;
+      read_register(ADDR_TEST_STATUS, status, response);
+      if (response !== OKAY) begin
+        fail($sformatf("%s: TEST_STATUS read answered %s", what, response_name(response)));
+      end
+      if ((status & TEST_BUSY) != 0) begin
+        last_busy = read_cycle;
+      end
+      if (cycle - issue_cycle > 3 * TEST_CYCLES) begin
+        fail($sformatf("%s: BUSY still set %0d cycles after TEST", what, cycle - issue_cycle));
+        finish_bench();
+      end
+    end while ((status & TEST_BUSY) != 0);
+    sram_model_pkg::bist_logging = 1'b0;
+
+    // BUSY may reach the control port up to POSITION_SETTLE_CYCLES late, and
+    // the test starts between the TEST write and its response
+    busy_gone_cycles = cycle - issue_cycle;
+    busy_seen_cycles = last_busy - answer_cycle;
+    $display("[%0t] %s: BUSY seen %0d cycles after TEST was answered, gone %0d cycles after it was written (test length %0d)",
+             $time, what, busy_seen_cycles, busy_gone_cycles, TEST_CYCLES);
+    if (busy_gone_cycles < TEST_CYCLES) begin
+      fail($sformatf("%s: BUSY gone %0d cycles after TEST was written, less than the %0d-cycle test",
+                     what, busy_gone_cycles, TEST_CYCLES));
+    end
+    if (busy_seen_cycles > TEST_CYCLES + POSITION_SETTLE_CYCLES) begin
+      fail($sformatf("%s: BUSY still seen %0d cycles after TEST was answered, more than %0d + %0d",
+                     what, busy_seen_cycles, TEST_CYCLES, POSITION_SETTLE_CYCLES));
+    end
+  endtask
+
+  task automatic check_result(input string what, input test_result_t result);
+    $display("[%0t] %s: expected %s", $time, what, describe_result(result));
+    read_expect(ADDR_TEST_STATUS, result.status, 32'hFFFF_FFFF, {what, ": TEST_STATUS"});
+    read_expect(ADDR_TEST_FAIL, result.fail_word, 32'hFFFF_FFFF, {what, ": TEST_FAIL"});
+  endtask
+
+  // The operations that the models recorded against those of the test
+  task automatic check_operations(input string what);
+    longint span;
+
+    span = reference.compare(sram_model_pkg::bist_log, sram_model_pkg::instances);
+    foreach (reference.problems[index]) begin
+      fail({what, ": ", reference.problems[index]});
+    end
+    $display("[%0t] %s: %0d operations over %0d cycles", $time, what,
+             sram_model_pkg::bist_log.size(), span);
+    if (span != MARCH_CYCLES + TAP_CLEAR_CYCLES) begin
+      fail($sformatf("%s: the operations span %0d cycles, the test gives %0d", what, span,
+                     MARCH_CYCLES + TAP_CLEAR_CYCLES));
+    end
+  endtask
+
+  // A whole test: TEST, BUSY for the test's length, the results and the
+  // operations
+  task automatic run_test(input string what, input sram_model_pkg::fault_t fault, input bit armed);
+    longint       issue_cycle;
+    longint       answer_cycle;
+    test_result_t result;
+
+    sram_model_pkg::faults_armed = armed;
+    result = reference.result(fault, armed);
+    start_test(what, issue_cycle, answer_cycle);
+    wait_test(what, issue_cycle, answer_cycle);
+    check_result(what, result);
+    check_operations(what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Self-test cases
+  // --------------------------------------------------------------------------
+
+  // The run's datapath is stopped before both resets, so that the ports
+  // must be quiet from the STOP on
+  task automatic restart_for_test();
+    stop_datapath();
+    @(negedge clk);
+    u_source.abandon();
+    power_on();
+    read_expect(ADDR_TEST_STATUS, 32'h0, 32'hFFFF_FFFF, "TEST_STATUS after power-on");
+    read_expect(ADDR_TEST_FAIL, 32'h0, 32'hFFFF_FFFF, "TEST_FAIL after power-on");
+  endtask
+
+  task automatic read_planted(output sram_model_pkg::fault_t fault);
+    string problem;
+
+    fault = sram_model_pkg::planted_fault(problem);
+    if (problem != "") begin
+      fail($sformatf("+sram_fault: %s", problem));
+      finish_bench();
+    end
+    $display("[%0t] planted fault: %s in memories matching \"%s\"", $time,
+             sram_model_pkg::fault_text(fault), fault.location);
+  endtask
+
+  // The planted fault must fail its own memory and no other
+  task automatic self_test_fault();
+    sram_model_pkg::fault_t fault;
+    int                     named;
+
+    read_planted(fault);
+    named = 0;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      named += sram_model_pkg::names_instance(fault, memory_name(memory));
+    end
+    if (named != 1) begin
+      fail($sformatf("the fault names %0d memories, where a fault run needs one", named));
+    end
+    restart_for_test();
+    run_test("planted fault", fault, 1'b1);
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      if (reference.outcomes[memory].fails > 0) begin
+        $display("[%0t] memory %0d: %0d failing reads, the first at step %0d", $time, memory,
+                 reference.outcomes[memory].fails, reference.outcomes[memory].first_step);
+      end
+    end
+    if (reference.outcomes[0].fails + reference.outcomes[1].fails + reference.outcomes[2].fails + reference.outcomes[3].fails
+        + reference.outcomes[4].fails + reference.outcomes[5].fails + reference.outcomes[6].fails == 0) begin
+      fail("the planted fault gives no failing read, so the run cannot show detection");
+    end
+  endtask
+
+  // STOP, taps written, TEST, and a START that must run as with zero taps
+  task automatic self_test_pass();
+    stop_datapath();
+    u_source.abandon();
+    case_name = "self_test";
+    $readmemh(case_file("config"), config_words);
+    load_taps(0, 0, TAP_WORDS);
+    check_taps(0, 0, 4, "taps written before the test");
+    run_test("self-test after a run", sram_model_pkg::no_fault(), 1'b0);
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS after the test");
+    check_taps(-1, 0, TAP_WORDS, "taps after the test");
+
+    write_shadows(1);
+    write_expect(ADDR_START_POS, field(1, 0), OKAY, "START_POS");
+    start_segment(1, 1, field(1, FIELD_BEATS));
+    finish_segment("run after the test");
+  endtask
+
+  // Refused commands, before and during a test
+  task automatic self_test_refused();
+    sram_model_pkg::fault_t fault;
+    longint                 issue_cycle;
+    longint                 answer_cycle;
+    test_result_t           result;
+    logic [31:0]            data;
+    logic [1:0]             response;
+
+    read_planted(fault);
+    restart_for_test();
+    case_name = "self_test";
+    $readmemh(case_file("config"), config_words);
+
+    // While frames run: TEST alone and with START or STOP
+    configure(0);
+    start_segment(0, 0, field(0, FIELD_BEATS));
+    wait_accepted(field(0, FIELD_EVENT), "before TEST while running");
+    write_expect(ADDR_CTRL, CTRL_TEST, SLVERR, "TEST while frames run");
+    write_expect(ADDR_CTRL, CTRL_TEST | CTRL_STOP, SLVERR, "TEST with STOP while frames run");
+    write_expect(ADDR_CTRL, CTRL_TEST | CTRL_START, SLVERR, "TEST with START while frames run");
+    read_expect(ADDR_STATUS, RUNNING, 32'hFFFF_FFFF, "STATUS after refused TEST writes");
+    read_expect(ADDR_TEST_STATUS, 32'h0, 32'hFFFF_FFFF, "TEST_STATUS after refused TEST writes");
+    finish_segment("run through refused TEST writes");
+    stop_datapath();
+
+    // While stopped: TEST with START or STOP
+    write_expect(ADDR_CTRL, CTRL_TEST | CTRL_START, SLVERR, "TEST with START while stopped");
+    write_expect(ADDR_CTRL, CTRL_TEST | CTRL_STOP, SLVERR, "TEST with STOP while stopped");
+    write_expect(ADDR_CTRL, CTRL_TEST | CTRL_START | CTRL_STOP, SLVERR, "TEST with START and STOP");
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS after refused TEST with START");
+    read_expect(ADDR_TEST_STATUS, 32'h0, 32'hFFFF_FFFF, "TEST_STATUS after refused TEST with START");
+
+    // While the test runs: TEST, START and TAP_DATA refused, STOP without effect
+    sram_model_pkg::faults_armed = 1'b1;
+    result = reference.result(fault, 1'b1);
+    write_expect(ADDR_TAP_ADDR, 32'd70, OKAY, "TAP_ADDR");
+    start_test("test with refused commands", issue_cycle, answer_cycle);
+    write_expect(ADDR_CTRL, CTRL_TEST, SLVERR, "second TEST while the test runs");
+    write_expect(ADDR_CTRL, CTRL_START, SLVERR, "START while the test runs");
+    write_expect(ADDR_TAP_DATA, 32'h1234_4321, SLVERR, "TAP_DATA write while the test runs");
+    read_register(ADDR_TAP_DATA, data, response);
+    if (response !== SLVERR) begin
+      fail($sformatf("TAP_DATA read while the test runs answered %s", response_name(response)));
+    end
+    read_expect(ADDR_TAP_ADDR, 32'd70, 32'hFFFF_FFFF, "TAP_ADDR after refused TAP_DATA accesses");
+    write_expect(ADDR_CTRL, CTRL_STOP, OKAY, "STOP while the test runs");
+    read_expect(ADDR_TEST_STATUS, TEST_BUSY, TEST_BUSY | TEST_DONE, "TEST_STATUS after the refused commands");
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS while the test runs");
+    wait_test("test with refused commands", issue_cycle, answer_cycle);
+    check_result("test with refused commands", result);
+    check_operations("test with refused commands");
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS after the test with refused commands");
+    check_taps(-1, 0, TAP_WORDS, "taps after the test with refused commands");
+
+    // A second test clears the results as it is accepted, and passes
+    run_test("second test, fault taken out", fault, 1'b0);
+  endtask
+
+  // A datapath reset ends a test, a control reset does not
+  task automatic self_test_resets();
+    sram_model_pkg::fault_t fault;
+    longint                 issue_cycle;
+    longint                 answer_cycle;
+    longint                 fall_cycle;
+    longint                 last_operation;
+    test_result_t           result;
+
+    read_planted(fault);
+    restart_for_test();
+
+    // Datapath reset in the middle of the test
+    sram_model_pkg::faults_armed = 1'b0;
+    start_test("test ended by a datapath reset", issue_cycle, answer_cycle);
+    repeat (TEST_CYCLES / 2) @(posedge clk);
+    @(negedge clk);
+    fall_cycle = cycle;
+    assert_datapath_reset(5);
+    repeat (8) @(posedge clk);
+    last_operation = sram_model_pkg::bist_log.size() > 0
+                     ? sram_model_pkg::bist_log[sram_model_pkg::bist_log.size() - 1].cycle : 0;
+    $display("[%0t] last test operation at clk edge %0d, rst_n fell before edge %0d", $time,
+             last_operation, fall_cycle + 1);
+    if (last_operation >= fall_cycle + RESET_ACT_EDGE + 1) begin
+      fail($sformatf("test operation at clk edge %0d, after the datapath reset acted (edge %0d at the latest)",
+                     last_operation, fall_cycle + RESET_ACT_EDGE));
+    end
+    if (last_operation < fall_cycle - 4) begin
+      fail($sformatf("the last test operation came %0d cycles before the datapath reset",
+                     fall_cycle - last_operation));
+    end
+    wait_clear("datapath reset during the test");
+    sram_model_pkg::bist_logging = 1'b0;
+    read_expect(ADDR_TEST_STATUS, 32'h0, 32'hFFFF_FFFF, "TEST_STATUS after a datapath reset in the test");
+    read_expect(ADDR_TEST_FAIL, 32'h0, 32'hFFFF_FFFF, "TEST_FAIL after a datapath reset in the test");
+    read_expect(ADDR_STATUS, DP_RESET_SEEN, 32'hFFFF_FFFF, "STATUS after a datapath reset in the test");
+    check_taps(-1, 0, TAP_WORDS, "taps after a datapath reset in the test");
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+
+    // Control reset in the middle of a test with the planted fault
+    sram_model_pkg::faults_armed = 1'b1;
+    result = reference.result(fault, 1'b1);
+    start_test("test through a control reset", issue_cycle, answer_cycle);
+    repeat (TEST_CYCLES / 3) @(posedge clk);
+    control_reset(RESET_LOW_CYCLES);
+    read_expect(ADDR_TEST_STATUS, TEST_BUSY, TEST_BUSY | TEST_DONE, "TEST_STATUS after the control reset");
+    wait_test("test through a control reset", issue_cycle, answer_cycle);
+    check_result("test through a control reset", result);
+    check_operations("test through a control reset");
+
+    // The result stays readable through a later control reset
+    control_reset(RESET_LOW_CYCLES);
+    check_result("result after a second control reset", result);
+  endtask
+
+  // scan_mode cuts the arrays off at once. The result of that test is not
+  // given, so only the absence of accesses is checked, and a datapath reset
+  // in scan mode then ends the test.
+  task automatic self_test_scan();
+    longint issue_cycle;
+    longint answer_cycle;
+    longint accesses_at_start;
+    longint accesses_before;
+
+    restart_for_test();
+    sram_model_pkg::faults_armed = 1'b0;
+    start_test("test cut off by scan_mode", issue_cycle, answer_cycle);
+    accesses_at_start = sram_model_pkg::accesses;
+    repeat (TEST_CYCLES / 4) @(posedge clk);
+    @(negedge clk);
+    accesses_before = sram_model_pkg::accesses;
+    scan_mode = 1'b1;
+    sram_model_pkg::scan_mode = 1'b1;
+    repeat (SCAN_HOLD_CYCLES) @(posedge clk);
+    $display("[%0t] %0d memory accesses of the test before scan_mode rose, %0d while it was high",
+             $time, accesses_before - accesses_at_start, sram_model_pkg::accesses - accesses_before);
+    if (accesses_before == accesses_at_start) begin
+      fail("no memory access before scan_mode rose, so the test had not run");
+    end
+    if (sram_model_pkg::accesses != accesses_before) begin
+      fail($sformatf("%0d memory accesses while scan_mode was high",
+                     sram_model_pkg::accesses - accesses_before));
+    end
+
+    // scan_mode bypasses the reset synchronizers, so rst_n acts at once
+    @(negedge clk);
+    u_sink.drop_allowed = 1;
+    rst_n = 1'b0;
+    repeat (RESET_LOW_CYCLES) @(negedge clk);
+    scan_mode = 1'b0;
+    sram_model_pkg::scan_mode = 1'b0;
+    repeat (RESET_LOW_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    wait_clear("datapath reset after scan_mode");
+    sram_model_pkg::bist_logging = 1'b0;
+    read_expect(ADDR_TEST_STATUS, 32'h0, 32'hFFFF_FFFF, "TEST_STATUS after scan_mode and a datapath reset");
+    write_expect(ADDR_STATUS, STICKY, OKAY, "STATUS clear");
+
+    run_test("test after scan_mode", sram_model_pkg::no_fault(), 1'b0);
+  endtask
+
+  task automatic run_self_test();
+    string name;
+
+    name = self_test_case;
+    test_name = {test_name, " self_test=", name};
+    case (name)
+      "fault":   self_test_fault();
+      "pass":    self_test_pass();
+      "refused": self_test_refused();
+      "resets":  self_test_resets();
+      "scan":    self_test_scan();
+      default:   fail($sformatf("no self-test case named %s", name));
+    endcase
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2047,6 +2416,7 @@ module eqic_tb;
       test_name = "workload";
     end
     $display("[%0t] %s at %0.3f ns", $time, test_name, period_ns);
+    case_name = test_name;
     $readmemh(case_file("config"), config_words);
 
     case (test_name)
@@ -2066,6 +2436,9 @@ module eqic_tb;
         fail($sformatf("no run named %s", test_name));
       end
     endcase
+    if ($value$plusargs("self_test=%s", self_test_case)) begin
+      run_self_test();
+    end
     finish_bench();
   end
 

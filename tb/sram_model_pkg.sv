@@ -28,10 +28,18 @@ package sram_model_pkg;
   // Every read and write of every model, functional ports included
   longint accesses     = 0;
 
-  // Operations on the BIST ports, in order
+  // Paths of the model instances, in the order in which they start
+  string instances [$];
+
+  function automatic int add_instance(input string path);
+    instances.push_back(path);
+    return instances.size() - 1;
+  endfunction
+
+  // Operations on the BIST ports, in order, by instance number
   typedef struct {
     longint      cycle;
-    string       path;
+    int          instance_number;
     bit          port_b;
     bit          write;
     int          address;

@@ -59,6 +59,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     // ------------------------------------------------------------------------
 
     string                  path;
+    int                     number;
     sram_model_pkg::fault_t fault;
     bit                     faulty = 1'b0;
 
@@ -66,6 +67,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         string problem;
 
         path = $sformatf("%m");
+        number = sram_model_pkg::add_instance(path);
         fault = sram_model_pkg::planted_fault(problem);
         if (problem != "") begin
             $error("%s: sram_fault: %s", path, problem);
@@ -158,7 +160,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
                     a_read_q <= stored[WIDTH-1:0];
                 end
                 if (A_BIST_EN == 1'b1 && sram_model_pkg::bist_logging) begin
-                    sram_model_pkg::bist_log.push_back('{sram_model_pkg::cycle, path, 1'b0,
+                    sram_model_pkg::bist_log.push_back('{sram_model_pkg::cycle, number, 1'b0,
                                                          a_write == 1'b1, int'(a_address),
                                                          a_write == 1'b1 ? 64'(a_data) : stored});
                 end
@@ -198,7 +200,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
                     b_read_q <= stored[WIDTH-1:0];
                 end
                 if (B_BIST_EN == 1'b1 && sram_model_pkg::bist_logging) begin
-                    sram_model_pkg::bist_log.push_back('{sram_model_pkg::cycle, path, 1'b1,
+                    sram_model_pkg::bist_log.push_back('{sram_model_pkg::cycle, number, 1'b1,
                                                          b_write == 1'b1, int'(b_address),
                                                          b_write == 1'b1 ? 64'(b_data) : stored});
                 end
@@ -306,6 +308,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     // ------------------------------------------------------------------------
 
     string                  path;
+    int                     number;
     sram_model_pkg::fault_t fault;
     bit                     faulty = 1'b0;
 
@@ -313,6 +316,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
         string problem;
 
         path = $sformatf("%m");
+        number = sram_model_pkg::add_instance(path);
         fault = sram_model_pkg::planted_fault(problem);
         if (problem != "") begin
             $error("%s: sram_fault: %s", path, problem);
@@ -385,7 +389,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
                     read_q <= stored;
                 end
                 if (A_BIST_EN == 1'b1 && sram_model_pkg::bist_logging) begin
-                    sram_model_pkg::bist_log.push_back('{sram_model_pkg::cycle, path, 1'b0,
+                    sram_model_pkg::bist_log.push_back('{sram_model_pkg::cycle, number, 1'b0,
                                                          write == 1'b1, int'(address),
                                                          write == 1'b1 ? data : stored});
                 end

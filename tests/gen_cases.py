@@ -969,6 +969,25 @@ def case_axi_meet():
     return case
 
 
+def case_self_test():
+    case = Case("self_test")
+    sc = scenario.make(131, 400, start_pos=17000, serving_code=96, neighbor_code=112,
+                       neighbor_offset=7)
+
+    # Segment 0 runs with the scenario's taps, while a TEST is refused
+    record0 = record_of(sc)
+    record0.event = 120
+    case.add_record(record0)
+    symbols = segment(case, 0, record0, sc.beats).symbols()
+
+    # Segment 1 starts after a memory self-test, which leaves every tap at zero
+    record1 = Record(sc.start_pos, sc.registers, [(0, 0)] * TAP_WORDS)
+    case.add_record(record1)
+    zero = segment(case, 1, record1, sc.beats).symbols()
+    must_differ(zero, symbols, "taps cleared by the self-test")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "reset_dp": case_reset_dp,
@@ -982,6 +1001,7 @@ CASES = {
     "reset_armed": case_reset_armed,
     "reset_tap": case_reset_tap,
     "axi_meet": case_axi_meet,
+    "self_test": case_self_test,
 }
 
 
