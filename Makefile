@@ -334,11 +334,13 @@ test-model:
 	python3 -m pytest tests/model -q
 	python3 scripts/frame_schedule.py --check
 
-# Unit testbenches of the RTL in the four-state simulator
+# Unit testbenches of the RTL in the four-state simulator, and the SRAM
+# models against the kit's in Verilator
 test-units:
 	python3 tests/unit/control_run.py --build build/unit/control --threads 4 --simulator four-state
 	python3 tests/unit/stream_run.py --build build/unit/stream --threads 4 --simulator four-state
 	python3 tests/unit/core_run.py --build build/unit/core --threads 4 --simulator four-state all
+	python3 tests/unit/sram_run.py --build build/unit/sram --threads 4
 
 # Sign-off checks that need only the sources
 SIGNOFF_CI_OUT := build/signoff-ci

@@ -62,10 +62,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     int                     number;
     sram_model_pkg::fault_t fault;
     bit                     faulty = 1'b0;
+    string                  problem;
 
     initial begin
-        string problem;
-
         path = $sformatf("%m");
         number = sram_model_pkg::add_instance(path);
         fault = sram_model_pkg::planted_fault(problem);
@@ -311,10 +310,9 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     int                     number;
     sram_model_pkg::fault_t fault;
     bit                     faulty = 1'b0;
+    string                  problem;
 
     initial begin
-        string problem;
-
         path = $sformatf("%m");
         number = sram_model_pkg::add_instance(path);
         fault = sram_model_pkg::planted_fault(problem);

@@ -225,6 +225,13 @@ module symbol_sink #(
   // Symbol handshake
   // ==========================================================================
 
+  // +trace_symbols prints every symbol taken, to compare two builds
+  bit trace = 1'b0;
+
+  initial begin
+    trace = $test$plusargs("trace_symbols");
+  end
+
   always @(posedge sample_clk) begin
     sampled_valid = m_sym_valid && active;
     fire = m_sym_valid && m_sym_ready && active;
@@ -248,6 +255,9 @@ module symbol_sink #(
       end else begin
         received_word[received] = sampled_word;
         received_cycle[received] = cycle;
+        if (trace) begin
+          $display("symbol %0d at cycle %0d: %s", received, cycle, describe(sampled_word));
+        end
         if (checking) begin
           compare(received);
         end
