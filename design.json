@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_dp +self_test=fault +sram_fault=u_raw_buffer_0,stuck,45,7,1",
-      "+test=reset_ctl +self_test=fault +sram_fault=u_raw_buffer_1,coupling,200,5,rise,17,5,0",
+      "+test=reset_ctl +self_test=fault +sram_fault=u_raw_buffer_1,coupling,9,3,rise,12,3,1",
       "+test=first_access +self_test=fault +sram_fault=u_cancel_buffer_0,alias,130,2",
       "+test=backpressure +self_test=fault +sram_fault=u_cancel_buffer_1,coupling,9,30,fall,250,0,invert",
       "+test=commit +self_test=refused +sram_fault=u_raw_buffer,stuck,128,16,1",

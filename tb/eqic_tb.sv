@@ -89,7 +89,14 @@ module eqic_tb;
 
   localparam longint WATCHDOG_CYCLES = 400000;
 
-  // Cycles that scan_mode stays high in the middle of a self-test
+  // Cycles that the fall of BUSY may take to reach TEST_STATUS: two
+  // ctl_clk cycles of a synchronizer and two of register stages
+  localparam int BUSY_CROSSING_CYCLES = 8;
+
+  // scan_mode rises in a self-test 300 cycles after TEST is answered, in
+  // element 1 of the checkerboard, where every memory takes part, and stays
+  // high for 100 cycles
+  localparam int SCAN_START_CYCLES = 300;
   localparam int SCAN_HOLD_CYCLES = 100;
 
   // A reset acts at the second or third rising edge of its own clock after
@@ -2106,8 +2113,8 @@ module eqic_tb;
     end while ((status & TEST_BUSY) != 0);
     sram_model_pkg::bist_logging = 1'b0;
 
-    // BUSY may reach the control port up to POSITION_SETTLE_CYCLES late, and
-    // the test starts between the TEST write and its response
+    // The test starts between the TEST write and its response, and BUSY
+    // reaches TEST_STATUS up to BUSY_CROSSING_CYCLES late
     busy_gone_cycles = cycle - issue_cycle;
     busy_seen_cycles = last_busy - answer_cycle;
     $display("[%0t] %s: BUSY seen %0d cycles after TEST was answered, gone %0d cycles after it was written (test length %0d)",
@@ -2116,9 +2123,9 @@ module eqic_tb;
       fail($sformatf("%s: BUSY gone %0d cycles after TEST was written, less than the %0d-cycle test",
                      what, busy_gone_cycles, TEST_CYCLES));
     end
-    if (busy_seen_cycles > TEST_CYCLES + POSITION_SETTLE_CYCLES) begin
+    if (busy_seen_cycles > TEST_CYCLES + BUSY_CROSSING_CYCLES) begin
       fail($sformatf("%s: BUSY still seen %0d cycles after TEST was answered, more than %0d + %0d",
-                     what, busy_seen_cycles, TEST_CYCLES, POSITION_SETTLE_CYCLES));
+                     what, busy_seen_cycles, TEST_CYCLES, BUSY_CROSSING_CYCLES));
     end
   endtask
 
@@ -2359,7 +2366,9 @@ module eqic_tb;
     sram_model_pkg::faults_armed = 1'b0;
     start_test("test cut off by scan_mode", issue_cycle, answer_cycle);
     accesses_at_start = sram_model_pkg::accesses;
-    repeat (TEST_CYCLES / 4) @(posedge clk);
+    while (cycle < answer_cycle + SCAN_START_CYCLES) begin
+      @(posedge clk);
+    end
     @(negedge clk);
     accesses_before = sram_model_pkg::accesses;
     scan_mode = 1'b1;
