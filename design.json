@@ -47,7 +47,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

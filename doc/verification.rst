@@ -613,10 +613,11 @@ sign-off ran with it in the clean rebuild of commit 0c4ecd2 and passed.
 
 The unit testbenches check the RTL below the top level against the model
 and against the rules of the specification. ``make test-units``, which CI
-runs, starts three runners in ``tests/unit/``, and each runs its benches
-in the four-state simulator. A runner fails when a bench fails or ends
-without its summary line, or when a run that must fail passes. The
-runners are listed in the table below.
+runs, starts four runners in ``tests/unit/``. The first three run their
+benches in the four-state simulator, and ``sram_run.py`` holds the SRAM
+models of the testbench to the kit's in Verilator (section 8.1). A runner
+fails when a bench fails or ends without its summary line, or when a run
+that must fail passes. The runners are listed in the table below.
 
 ==================  ==================================================  =======================================
 runner              benches                                             runs that must fail
@@ -632,6 +633,10 @@ runner              benches                                             runs tha
                     against a March C- model with stuck-at faults       flop dropped in mid-test (RTL
                                                                         assertion), a wrong count in the
                                                                         March C- model (bench check)
+``sram_run.py``     SRAM models against the kit's under random          an access beside a ``BIST_EN`` change,
+                    traffic, planted faults                             a same-address write and read, an
+                                                                        enable in scan mode, ``DLY`` low (model
+                                                                        checks)
 ==================  ==================================================  =======================================
 
 5.1 Simulators
@@ -895,3 +900,288 @@ of the table above, and ``workload``, ``backpressure`` and
 
 The gate-level runs of sign-off have not run with this check. They
 repeat these runs on the netlists, which must give the same cycles.
+
+8 Memory self-test
+==================
+
+The top-level testbench checks the memory self-test of section 6.1 of the
+specification through the register port and through its own models of
+the two SRAM macros. Sign-off allows twelve runs, so every run except
+``+test=workload`` carries one self-test case after its own checks,
+chosen with ``+self_test``. The checks of the runs before the case are
+unchanged, and ``+test=workload`` stays alone because its activity gives
+the power figure. The expected results come from ``tb/march_pkg.sv``,
+which runs March C- on both backgrounds, as the specification gives it,
+on a model of the planted fault.
+
+8.1 SRAM models
+---------------
+
+``tb/sram_models.sv`` models both macros from the operation tables of
+their datasheets. Read data is registered at the clock edge and held
+between reads, a write-through puts the stored word on ``DOUT``, the bit
+masks act on every write, and ``BIST_EN`` selects the pins of the BIST
+port, clock included. The array starts uninitialized, as in the kit's
+model. Sign-off names the file as the model of both macros, so the bench
+and the gate-level runs use it. A model reports with ``$error`` an access
+in the cycle before or after its ``BIST_EN`` changes (with ``MEN`` or
+``BIST_MEN`` high), a write on one port of the two-port macro and a read
+on the other at one address in one cycle, an enable while ``scan_mode``
+is high, and a ``DLY`` pin that is not high. The bench holds these checks
+off until both resets have acted, because a gate-level run starts its
+flops from random values.
+
+A fault is planted with ``+sram_fault`` in every macro whose instance
+path holds the name given, as the table below lists. The name is matched
+as text, so ``u_raw_buffer_0`` or ``g_tap[2]`` finds the macro in the RTL
+and in a flat netlist, where Verilator prints the escaped instance name
+in the same form (seen on a two-macro netlist built for the purpose). A
+coupling fault needs two different words, and the bench arms a fault only
+when its self-test case starts.
+
+========  ==============================================  ======================================================
+form      plusarg                                         effect
+========  ==============================================  ======================================================
+stuck     ``NAME,stuck,A,B,V``                            cell ``A.B`` reads ``V`` whatever is written
+coupling  ``NAME,coupling,A,B,rise|fall,C,D,0|1|invert``  a write that moves cell ``A.B`` in that direction sets,
+                                                          clears or inverts cell ``C.D``
+alias     ``NAME,alias,A,C``                              reads and writes of address ``A`` reach word ``C``
+========  ==============================================  ======================================================
+
+The models were compared with the kit's in two ways. The twelve runs
+without their self-test cases were built once on the kit's models and
+once on the own ones, with ``+trace_symbols``, which prints every symbol
+with its cycle. Every log was the same line for line, 18,855 symbols in
+all, and every run passed on both. ``tests/unit/sram_run.py`` drives both
+macros with random reads, writes, write-throughs and bit masks on both
+pin sets, with ``BIST_EN`` moved between idle cycles, and compares
+``DOUT`` of all three ports after every edge. The two builds agreed in
+all 4,000 cycles of each of three seeds. A copy of the own model that
+writes port A without its bit mask differed in 3,585 to 3,724 of them,
+and each of the four rule breaches of the runner ended with the model's
+message.
+
+8.2 Cases
+---------
+
+The self-test cases are listed in the table below. Every test that runs
+to its end is also held to the operations that the models record. Each
+memory must take every operation of the March test on its BIST port, the
+two-port buffers writing on A and reading on B, at the address and with
+the background word that the test gives, one operation a cycle from a
+step common to all seven memories. The tap memories must then take 64
+writes of zero, one to every word in any order, in the 64 cycles after
+the march. A test therefore shows 24,512 operations over 5,184 cycles.
+
+============  ===============  ============================================================================
+run           case             checks
+============  ===============  ============================================================================
+start_pos     ``pass``         STOP, all 128 taps written, TEST. BUSY for the test's length, ``DONE``,
+                               ``FAIL`` and ``MEMORY_FAIL`` clear, ``TEST_FAIL`` zero, the datapath stopped,
+                               every tap zero. START with new shadow values must then give the model's
+                               symbols of a run with zero taps (``tests/cases/self_test_*``), which differ
+                               from those with the written taps.
+commit        ``refused``      While frames run, TEST alone and with START or STOP is refused and changes
+                               nothing, and the model's symbols of the segment follow. While stopped, TEST
+                               with START, STOP or both is refused. During a test with a fault in both raw
+                               buffers, a second TEST, START and a ``TAP_DATA`` write and read are refused,
+                               ``TAP_ADDR`` does not move, STOP ends OKAY, and the test ends with the
+                               fault's result. A second test, without the fault, clears the results as it
+                               is accepted and passes.
+reset_armed   ``resets``       A datapath reset halfway through a test. No operation after the edge at
+                               which the reset acts, ``TEST_STATUS`` and ``TEST_FAIL`` zero, every tap zero
+                               after the reset's clear. A test with a fault in the three tap memories
+                               through a control reset. ``BUSY`` still set after the reset, then the whole
+                               test and its result, which a second control reset leaves readable.
+axi_meet      ``scan``         ``scan_mode`` raised 300 cycles into a test for 100 cycles. The test's
+                               memories had been accessed, and no access reaches any macro while
+                               ``scan_mode`` is high. A datapath reset in scan mode ends the test, and a
+                               later test passes.
+seven others  ``fault``        One fault, in one memory. Only that memory fails, with the derived result
+                               (section 8.3).
+============  ===============  ============================================================================
+
+BUSY is timed from the control port. The test starts between the TEST
+write and its response, and the fall of BUSY may reach ``TEST_STATUS`` up
+to 8 cycles late (two ``ctl_clk`` cycles of a synchronizer and two of
+registers). The first read without BUSY must therefore come at least
+5,192 cycles after the TEST write, and the last read with BUSY must start
+no more than 5,200 cycles after the TEST response.
+
+8.3 Planted faults
+------------------
+
+Every fault was worked through March C- by hand, element by element, and
+the bench computes the same result from ``tb/march_pkg.sv`` and prints it.
+The fault of each run, the reads that fail on each background and the
+registers that follow are given in the table below. Elements are those of
+the specification, cb is the checkerboard, and addresses are decimal. The
+RTL gave exactly these values in every run.
+
+=============  ======  ============================  =========================  =========================  ===============  =====
+run            memory  fault                         failing reads, cb          failing reads, solid       first failing    count
+=============  ======  ============================  =========================  =========================  ===============  =====
+reset_dp       0       cell 45.7 stuck at 1          2, 4 at 45                 1, 3, 5 at 45              cb, 2, 45        5
+reset_ctl      1       9.3 rising sets 12.3          5 at 12                    1 at 12                    cb, 5, 12        2
+first_access   2       address 130 reaches word 2    1, 2 at 130, 3, 4 at 2     1, 2 at 130, 3, 4 at 2     cb, 1, 130       8
+backpressure   3       9.30 falling inverts 250.0    1, 4 at 250                2, 5 at 250                cb, 1, 250       4
+commit_wrap    4       cell 63.63 stuck at 0         2, 4 at 63                 2, 4 at 63                 cb, 2, 63        4
+frame_wrap     5       40.12 rising sets 41.12       4 at 41                    1 at 41                    cb, 4, 41        2
+reset_tap      6       address 0 reaches word 33     1, 2 at 0, 4, 5 at 33      1, 2 at 33, 3, 4 at 0      cb, 1, 0         8
+commit         0, 1    cell 128.16 stuck at 1        1, 3, 5 at 128 (each)      1, 3, 5 at 128 (each)      memory 0, cb,    12
+                                                                                                           1, 128
+reset_armed    4 to 6  cell 5.40 stuck at 1          2, 4 at 5 (each)           1, 3, 5 at 5 (each)        memory 4, cb,    15
+                                                                                                           2, 5
+=============  ======  ============================  =========================  =========================  ===============  =====
+
+Two of the derivations show how the order of the elements matters. In
+raw buffer 1 the aggressor (address 9) lies below the victim (12). On the
+checkerboard, address 9 rises only in its element-2 write, when word 12
+already holds a one, and in its element-4 write, which comes after the
+downward element 4 has read word 12. Element 5 is therefore the first to
+read the corrupted word. In tap memory 2 the aliased address 0 and its
+target word 33 carry different checkerboard values, so the element-1 read
+of address 0 already returns the ``D(33) = 1`` written in element 0. Each
+coupling fault was chosen so that no write of element 0, whose old value
+depends on what the memory held before, can start its transition and
+leave a victim that a later element-0 write does not overwrite.
+
+The two ties check the rule that the lowest memory number is reported
+when several memories fail at one read. Both faults of the ``commit`` run
+fail at the same step, and so do the three of ``reset_armed``.
+
+8.4 Results
+-----------
+
+Run bench-bist is ``signoff run signoff/eqic.toml --only
+design,bench,coverage,mutants`` on the RTL of the self-test branch merged
+at commit 27edd10, with the testbench of commit 8f92b7f. All twelve runs
+passed, and the figures of the self-test cases are given in the table
+below.
+
+============================================  ==============================================
+figure                                        value
+============================================  ==============================================
+BUSY seen after the TEST response             5,180 to 5,186 cycles (bound 5,200)
+BUSY gone after the TEST write                5,202 to 5,210 cycles (bound 5,192)
+operations of a whole test                    24,512 over 5,184 cycles in each of 11 tests
+last operation after a datapath reset         at the second ``clk`` edge after ``rst_n`` fell
+accesses while ``scan_mode`` was high         0, after 1,426 in the 300 cycles before
+============================================  ==============================================
+
+The twelve runs took 20.1 s of simulation in run bench-bist, against
+10.2 s for the twelve runs without their cases on the kit's models (run
+bench-kit, commit eb9c559) and 11.8 s on the own models (commit 3a99739).
+Coverage reached 98.5% of the lines and 97.9% of the branches, and the
+mutant check caught 28 of 30 and 19 of 20. One run hung on a mutant,
+which counts as caught. The processor time of each run is given in the
+table below.
+
+================  ================  ======
+run               case              time
+================  ================  ======
+``workload``      none              1.60 s
+``reset_dp``      ``fault``         0.80 s
+``reset_ctl``     ``fault``         2.52 s
+``first_access``  ``fault``         0.78 s
+``backpressure``  ``fault``         2.77 s
+``commit``        ``refused``       1.65 s
+``commit_wrap``   ``fault``         2.94 s
+``start_pos``     ``pass``          0.96 s
+``frame_wrap``    ``fault``         2.23 s
+``reset_armed``   ``resets``        1.58 s
+``reset_tap``     ``fault``         0.98 s
+``axi_meet``      ``scan``          1.25 s
+================  ================  ======
+
+The machine was shared with other jobs (load average 12 to 18 on 15
+cores), so these times are higher than on an idle machine.
+
+The three survivors are given in the table below. Two are those of
+sections 3.2 and 3.6. The third is new and has no effect at any port.
+The compare flop of cancelled buffer 1 loads on every ``clk`` edge, and
+its compare enable comes from the self-test controller, whose flops the
+same synchronized reset clears. Without its own reset the flop therefore
+holds an old value only until the first edge after the reset acts. The
+result registers that read it are reset synchronously, so they stay
+clear at that edge and take the zero that the flop loads there. No run
+can show the change, and none was added.
+
+======  =================  ========================================  ==================================
+number  unit               change                                    reason none is caught
+======  =================  ========================================  ==================================
+10      ``chip_buffer`` of ``mismatch_q`` never reset                no effect at any port (above)
+        cancelled buffer 1
+11      ``sample_window``  ``regen_window_q`` never reset            no effect at any port (3.2)
+95      ``lane`` 3         ``!rst_n`` stuck at 1 in the clock gate   no effect at any port (3.6)
+                           enable
+======  =================  ========================================  ==================================
+
+8.5 Bad inputs
+--------------
+
+Each check was seen to fail on a copy of the RTL changed at one place,
+built and run in Verilator as sign-off builds the bench, as the table
+below gives.
+
+==========================================  ================  ==========================================================
+change                                      run, case         failure seen
+==========================================  ================  ==========================================================
+checkerboard taken from address bit 0       ``start_pos``,    ``memory 0 operation 2 is A write 2 (0x0) at step 2,
+alone                                       ``pass``          expected A write 2 (0xffffffff)``, 3,040 operations wrong
+                                                              (the controller's own compare passes)
+first operation in the cycle after          ``start_pos``,    the model's ``accessed in the cycle before or after
+``BIST_EN`` changes, the wrappers'          ``pass``          A_BIST_EN changed to 1``
+assertions taken out
+``BIST_MEN`` of the tap memories not        ``axi_meet``,     the model's ``memory enable high while scan_mode is
+gated by ``scan_mode``                      ``scan``          high``
+``BIST_EN`` and ``BIST_MEN`` of the tap     ``axi_meet``,     ``255 memory accesses while scan_mode was high``
+memories not gated, and the model's         ``scan``
+scan check taken out
+tie given to the highest memory number      ``commit``,       ``TEST_FAIL`` reads ``0x000c8011``, expected
+                                            ``refused``       ``0x000c8010``
+exit 36 cycles longer                       ``start_pos``,    ``BUSY still seen 5218 cycles after TEST was answered,
+                                            ``pass``          more than 5192 + 8``
+first failing read recorded one stage       ``reset_ctl``,    ``TEST_FAIL`` reads ``0x00020d51``, expected
+early                                       ``fault``         ``0x00020c51``
+tap clear without its writes                ``start_pos``,    memories 4 to 6 took 1,280 operations, the test gives
+                                            ``pass``          1,344, and the span is 5,120 cycles
+==========================================  ================  ==========================================================
+
+Three of these copies first passed, and the bench was changed for each.
+With ``scan_mode`` raised a quarter into the test, the tap memories were
+idle in the window, so the ungated ``BIST_MEN`` of a tap memory went
+unseen. It now rises in element 1, where every memory works. With BUSY
+allowed 40 cycles past the test, an exit 36 cycles longer passed, and
+the bound is now the 8 cycles of the crossing. The early record of the
+first failing read named the write that follows the read, which in
+elements 1 to 4 has the same address, so the stuck cell of
+``+test=reset_dp`` could not show it. The coupling fault of raw buffer 1
+now fails first in element 5, where the next operation is at the next
+address.
+
+8.6 Not checked
+---------------
+
+The following parts of the self-test are not checked, or only in part.
+
+* The length of 5,192 cycles is resolved only as far as the control port
+  allows, within the bounds of section 8.2, and the 8 idle cycles of entry
+  and exit are not measured one by one. The span of the operations is
+  checked exactly.
+* ``FAIL_COUNT`` reaches at most 15 in these runs. Its width and its upper
+  value of 12,160 failing reads are not exercised.
+* The result of a test cut by ``scan_mode`` is not judged, as the
+  specification gives it no meaning. What happens when ``scan_mode``
+  falls again during a test is not checked, because every case ends the
+  test with a datapath reset first.
+* Faults that the specification leaves out (coupling inside one word for
+  other value pairs, data retention, read disturb, the untested port
+  directions) are not planted.
+* The gate-level runs of sign-off were not made, because no netlist of
+  the merged RTL was built here. The models' name matching was seen to
+  work on escaped instance names only in a small netlist written for it.
+* The unit runners other than ``sram_run.py`` and the four-state and scan
+  checks of section 1 still use the kit's SRAM models. The self-test unit
+  bench of ``core_run.py`` plants its faults inside the kit's model, so it
+  cannot run on the own one.

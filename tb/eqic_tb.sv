@@ -2063,7 +2063,7 @@ module eqic_tb;
 
   // The self-test case of a run follows its other checks. It reads the
   // vectors of tests/cases/self_test_*.hex, and a fault planted with
-  // +sram_fault acts only from the first TEST of the case.
+  // +sram_fault acts only in the tests for which the case arms it.
   string self_test_case = "";
 
   march_pkg::march_model reference = new;

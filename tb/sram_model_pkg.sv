@@ -171,11 +171,14 @@ package sram_model_pkg;
     return parse_fault(text, problem);
   endfunction
 
+  // A coupling fault joins cells of two words, because the models write a
+  // word and its victim in one step
   function automatic bit fault_fits(input fault_t fault, input int words, input int width);
     case (fault.kind)
       FAULT_STUCK:    return fault.address < words && fault.bit_index < width;
       FAULT_COUPLING: return fault.address < words && fault.bit_index < width
-                             && fault.other_address < words && fault.other_bit < width;
+                             && fault.other_address < words && fault.other_bit < width
+                             && fault.other_address != fault.address;
       FAULT_ALIAS:    return fault.address < words && fault.other_address < words;
       default:        return 1'b1;
     endcase

@@ -73,7 +73,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         end else if (sram_model_pkg::names_instance(fault, path)) begin
             faulty = 1'b1;
             if (!sram_model_pkg::fault_fits(fault, WORDS, WIDTH)) begin
-                $error("%s: %s lies outside %0d words of %0d bits", path,
+                $error("%s: %s does not fit %0d words of %0d bits", path,
                        sram_model_pkg::fault_text(fault), WORDS, WIDTH);
             end
             $display("%s: planted %s", path, sram_model_pkg::fault_text(fault));
@@ -321,7 +321,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
         end else if (sram_model_pkg::names_instance(fault, path)) begin
             faulty = 1'b1;
             if (!sram_model_pkg::fault_fits(fault, WORDS, WIDTH)) begin
-                $error("%s: %s lies outside %0d words of %0d bits", path,
+                $error("%s: %s does not fit %0d words of %0d bits", path,
                        sram_model_pkg::fault_text(fault), WORDS, WIDTH);
             end
             $display("%s: planted %s", path, sram_model_pkg::fault_text(fault));
