@@ -1095,7 +1095,10 @@ run               case              time
 ================  ================  ======
 
 The machine was shared with other jobs (load average 12 to 18 on 15
-cores), so these times are higher than on an idle machine.
+cores), so these times are higher than on an idle machine. The bench of
+commit 57b9717, which only adds the refusal of a coupling fault inside
+one word, passed all twelve runs again in sign-off (run bench-bist2,
+design and bench only, 16.0 s of simulation at a lower load).
 
 The three survivors are given in the table below. Two are those of
 sections 3.2 and 3.6. The third is new and has no effect at any port.
@@ -1107,15 +1110,15 @@ result registers that read it are reset synchronously, so they stay
 clear at that edge and take the zero that the flop loads there. No run
 can show the change, and none was added.
 
-======  =================  ========================================  ==================================
-number  unit               change                                    reason none is caught
-======  =================  ========================================  ==================================
-10      ``chip_buffer`` of ``mismatch_q`` never reset                no effect at any port (above)
+======  ====================  ========================================  ==============================
+number  unit                  change                                    reason none is caught
+======  ====================  ========================================  ==============================
+10      ``chip_buffer`` of    ``mismatch_q`` never reset                no effect at any port (above)
         cancelled buffer 1
-11      ``sample_window``  ``regen_window_q`` never reset            no effect at any port (3.2)
-95      ``lane`` 3         ``!rst_n`` stuck at 1 in the clock gate   no effect at any port (3.6)
-                           enable
-======  =================  ========================================  ==================================
+11      ``sample_window``     ``regen_window_q`` never reset            no effect at any port (3.2)
+95      ``lane`` 3            ``!rst_n`` stuck at 1 in the clock gate   no effect at any port (3.6)
+                              enable
+======  ====================  ========================================  ==============================
 
 8.5 Bad inputs
 --------------
@@ -1127,23 +1130,23 @@ below gives.
 ==========================================  ================  ==========================================================
 change                                      run, case         failure seen
 ==========================================  ================  ==========================================================
-checkerboard taken from address bit 0       ``start_pos``,    ``memory 0 operation 2 is A write 2 (0x0) at step 2,
-alone                                       ``pass``          expected A write 2 (0xffffffff)``, 3,040 operations wrong
+checkerboard taken from address bit 0       ``start_pos``,    memory 0 wrote 0x0 at address 2 in step 2, where the test
+alone                                       ``pass``          gives 0xffffffff, and 3,040 operations were wrong in all
                                                               (the controller's own compare passes)
-first operation in the cycle after          ``start_pos``,    the model's ``accessed in the cycle before or after
-``BIST_EN`` changes, the wrappers'          ``pass``          A_BIST_EN changed to 1``
+first operation in the cycle after          ``start_pos``,    the model reported an access beside the change of
+``BIST_EN`` changes, the wrappers'          ``pass``          ``A_BIST_EN``
 assertions taken out
-``BIST_MEN`` of the tap memories not        ``axi_meet``,     the model's ``memory enable high while scan_mode is
-gated by ``scan_mode``                      ``scan``          high``
-``BIST_EN`` and ``BIST_MEN`` of the tap     ``axi_meet``,     ``255 memory accesses while scan_mode was high``
+``BIST_MEN`` of the tap memories not        ``axi_meet``,     the model reported an enable while ``scan_mode`` was high
+gated by ``scan_mode``                      ``scan``
+``BIST_EN`` and ``BIST_MEN`` of the tap     ``axi_meet``,     255 memory accesses while ``scan_mode`` was high
 memories not gated, and the model's         ``scan``
 scan check taken out
-tie given to the highest memory number      ``commit``,       ``TEST_FAIL`` reads ``0x000c8011``, expected
-                                            ``refused``       ``0x000c8010``
-exit 36 cycles longer                       ``start_pos``,    ``BUSY still seen 5218 cycles after TEST was answered,
-                                            ``pass``          more than 5192 + 8``
-first failing read recorded one stage       ``reset_ctl``,    ``TEST_FAIL`` reads ``0x00020d51``, expected
-early                                       ``fault``         ``0x00020c51``
+tie given to the highest memory number      ``commit``,       ``TEST_FAIL`` read ``0x000c8011``, expected ``0x000c8010``
+                                            ``refused``
+exit 36 cycles longer                       ``start_pos``,    BUSY still seen 5,218 cycles after the TEST response,
+                                            ``pass``          more than 5,200
+first failing read recorded one stage       ``reset_ctl``,    ``TEST_FAIL`` read ``0x00020d51``, expected ``0x00020c51``
+early                                       ``fault``
 tap clear without its writes                ``start_pos``,    memories 4 to 6 took 1,280 operations, the test gives
                                             ``pass``          1,344, and the span is 5,120 cycles
 ==========================================  ================  ==========================================================
