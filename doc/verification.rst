@@ -935,7 +935,7 @@ A fault is planted with ``+sram_fault`` in every macro whose instance
 path holds the name given, as the table below lists. The name is matched
 as text, so ``u_raw_buffer_0`` or ``g_tap[2]`` finds the macro in the RTL
 and in a flat netlist, where Verilator prints the escaped instance name
-in the same form (seen on a two-macro netlist built for the purpose). A
+in the same form (section 8.4). A
 coupling fault needs two different words, and the bench arms a fault only
 when its self-test case starts.
 
@@ -1100,6 +1100,15 @@ commit 57b9717, which only adds the refusal of a coupling fault inside
 one word, passed all twelve runs again in sign-off (run bench-bist2,
 design and bench only, 16.0 s of simulation at a lower load).
 
+The netlist synthesized from the merged RTL with the project's script
+(thread count lowered to 4, 52,025 cells) ran the twelve runs in the
+gate-level check of sign-off (run gates-bist, ``--only gatesim``), from
+three random starts and from all ones. All 48 passed, with the same
+results and BUSY figures as on the RTL, in 333 s of simulation. The
+flattening names a tap memory ``u_g_tap[0]``, which the name
+``g_tap[0]`` still finds. The check itself ended in error, because its
+half on the final netlist had no layout to read.
+
 The three survivors are given in the table below. Two are those of
 sections 3.2 and 3.6. The third is new and has no effect at any port.
 The compare flop of cancelled buffer 1 loads on every ``clk`` edge, and
@@ -1181,9 +1190,9 @@ The following parts of the self-test are not checked, or only in part.
 * Faults that the specification leaves out (coupling inside one word for
   other value pairs, data retention, read disturb, the untested port
   directions) are not planted.
-* The gate-level runs of sign-off were not made, because no netlist of
-  the merged RTL was built here. The models' name matching was seen to
-  work on escaped instance names only in a small netlist written for it.
+* The gate-level runs on the final netlist were not made, because no
+  layout of the merged RTL exists yet. Those on the synthesized netlist
+  were made (section 8.4).
 * The unit runners other than ``sram_run.py`` and the four-state and scan
   checks of section 1 still use the kit's SRAM models. The self-test unit
   bench of ``core_run.py`` plants its faults inside the kit's model, so it
