@@ -1,6 +1,6 @@
 // ============================================================================
 // sram_models.sv
-// Behavioural models of the two SRAM macros, with planted faults
+// Behavioural models of both SRAM macros with planted faults
 // ============================================================================
 
 // ============================================================================

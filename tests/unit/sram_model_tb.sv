@@ -1,6 +1,6 @@
 // ============================================================================
 // sram_model_tb.sv
-// Random traffic, rule breaches and faults on both SRAM models
+// Traffic, rule breaches and faults for the SRAM models
 // ============================================================================
 
 `timescale 1ns/1ps

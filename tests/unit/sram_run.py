@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # sram_run.py
-# SRAM models against the kit's, with faults and rule breaches
+# SRAM models against the kit's, faults and rule breaches
 # ============================================================================
 
 import argparse
