@@ -959,7 +959,11 @@ pin sets, with ``BIST_EN`` moved between idle cycles, and compares
 all 4,000 cycles of each of three seeds. A copy of the own model that
 writes port A without its bit mask differed in 3,585 to 3,724 of them,
 and each of the four rule breaches of the runner ended with the model's
-message.
+message. Run by hand in the four-state simulator, the traffic of seed 1
+(2,000 cycles) gave the same ``DOUT`` on both models as well, with no
+unknown bit, and the same-address breach ended with the model's error.
+The order in which the two simulators evaluate the bench's random calls
+differs, so their traces are not compared with each other.
 
 8.2 Cases
 ---------
