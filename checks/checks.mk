@@ -9,14 +9,13 @@ CHECK_DIR    := build/own_checks
 BAD_DIR      := $(CHECK_DIR)/bad
 FINAL_DIRS    = $(BUILD)/results/ihp-sg13g2/eqic/eco $(RESULTS)
 
+# Cells from the kit, SRAMs from the testbench's own models, which also
+# report accesses that the datasheets forbid. The scripts run in their build
+# folders, so the paths are absolute.
 KIT_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-KIT_MODELS   := $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
-                $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-                $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                $(SRAM_VERILOG)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-                $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-MODEL_ARGS    = $(foreach model,$(KIT_MODELS),--model $(model)) --define FUNCTIONAL
+SIM_MODELS   := $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+                $(CURDIR)/tb/sram_model_pkg.sv $(CURDIR)/tb/sram_models.sv
+MODEL_ARGS    = $(foreach model,$(SIM_MODELS),--model $(model)) --define FUNCTIONAL
 
 #------------------------------------------------------------------------------
 # Inputs
@@ -41,7 +40,7 @@ check-own: check-scan check-reset-x check-update-loop check-skew check-slices-fi
 #------------------------------------------------------------------------------
 check-scan:
 	python3 checks/scan_chains.py $(CHECK_NETLIST) $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
-		$(foreach model,$(KIT_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan
+		$(foreach model,$(SIM_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan
 
 #------------------------------------------------------------------------------
 # Four-state reset run, RTL and netlist
@@ -110,11 +109,11 @@ check-own-bad-scan:
 	python3 tests/checks/bad_netlist.py break-chain $(CHECK_NETLIST) $(BAD_DIR)/broken_chain.v
 	python3 tests/checks/expect_fail.py $(BAD_DIR)/broken_chain.log "FAIL chain [0-9] is broken after" -- \
 		python3 checks/scan_chains.py $(BAD_DIR)/broken_chain.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
-		$(foreach model,$(KIT_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(BAD_DIR)/broken_chain
+		$(foreach model,$(SIM_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(BAD_DIR)/broken_chain
 	python3 tests/checks/bad_netlist.py tie-gate-test $(CHECK_NETLIST) $(BAD_DIR)/gate_test_low.v
 	python3 tests/checks/expect_fail.py $(BAD_DIR)/gate_test_low.log "FAIL chain [0-9]: [0-9]+ of [0-9]+ bits wrong" -- \
 		python3 checks/scan_chains.py $(BAD_DIR)/gate_test_low.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
-		$(foreach model,$(KIT_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(BAD_DIR)/gate_test_low
+		$(foreach model,$(SIM_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(BAD_DIR)/gate_test_low
 
 check-own-bad-reset-x:
 	mkdir -p $(BAD_DIR)

@@ -51,7 +51,8 @@ The simulation then holds ``scan_mode`` and ``scan_en`` high, clocks both
 domains at 20 MHz, and shifts a random pattern of twice the longest chain
 through all chains at once. Each bit at ``scan_out`` is compared, in four
 states, with the bit shifted in one chain length earlier. The netlist
-runs with the kit's cell and SRAM models.
+runs with the kit's cell models and the testbench's SRAM models (section
+8.1), which replaced the kit's SRAM models with the memory self-test.
 
 The placed netlist that the flow wrote after commit b83944b gave the
 chains in the table below, with 26 synchronizer flops left plain, no
@@ -1197,7 +1198,16 @@ The following parts of the self-test are not checked, or only in part.
 * The gate-level runs on the final netlist were not made, because no
   layout of the merged RTL exists yet. Those on the synthesized netlist
   were made (section 8.4).
-* The unit runners other than ``sram_run.py`` and the four-state and scan
-  checks of section 1 still use the kit's SRAM models. The self-test unit
-  bench of ``core_run.py`` plants its faults inside the kit's model, so it
-  cannot run on the own one.
+* The unit runners other than ``sram_run.py`` still use the kit's SRAM
+  models. The self-test unit bench of ``core_run.py`` plants its faults
+  inside the kit's model, so it cannot run on the own one.
+* The checks of section 1 now take the own SRAM models. On the RTL,
+  ``check-reset-x`` (5,555 ``clk`` edges, 188 beats, 90 symbols, no unknown
+  value) and ``check-update-loop`` (loops of 9, 10 and 11 cycles at five,
+  six and seven lanes) gave the same results as with the kit's models. No
+  netlist with scan chains of the merged RTL exists, so ``check-scan`` and
+  the netlist half of ``check-reset-x`` were not run on it. The shift
+  simulation of ``check-scan`` was run with the own models on a placed
+  netlist of an earlier RTL found in the build cache, and all 10,630 bits
+  compared were right. That netlist fails the chain rule for 62 spare
+  flops that are on no chain, which has nothing to do with the models.
