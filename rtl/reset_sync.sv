@@ -21,7 +21,17 @@ module reset_sync (
         sync_q <= stage_q;
     end
 
-    // Scan drives the reset straight from the port so that ATPG controls it
-    assign rst_n_out = scan_mode ? rst_n_in : sync_q;
+    // Scan drives the reset straight from the port so that ATPG controls it.
+    // The bypass is a kit cell so that synthesis cannot fold the port into
+    // the logic that the synchronized reset feeds. Written as a mux, it came
+    // back as redundant terms of the port beside the synchronized reset at
+    // thousands of its users, which the crossing check reads as paths from
+    // the port around the synchronizer.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (sync_q),
+        .A1 (rst_n_in),
+        .S  (scan_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
