@@ -32,6 +32,7 @@ UNITS = [
     ("symbol_fifo",     "symbol FIFO",        "#005f5f", r"u_symbol_fifo\."),
     ("code_generator",  "code generators",    "#f5c400", r"u_code_generator\w*\."),
     ("tap_service",     "tap service",        "#7fd46a", r"u_tap_service\."),
+    ("memory_test",     "memory self-test",   "#1a1a8c", r"u_memory_test\."),
     ("clock",           "clock tree",         "#000000", r"clk(buf|load)"),
     ("spares",          "spare cells",        "#ff00ff", r"spare_\d+_"),
     ("other",           "other",              "#b8b8b8", None),
