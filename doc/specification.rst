@@ -1095,12 +1095,12 @@ out. Their 1,854 flops are
 shift registers in the slice columns of the spine, whose enables and
 selects come from the frame sequencer, and the spine leaves no room for a
 group between its columns. The units, their flops at the first global
-placement and their groups are given in the table below (run spares-01).
+placement and their groups are given in the table below (run route-17).
 
 ================================  ========  ====================
 unit                              flops     groups
 ================================  ========  ====================
-control port and commit crossing  1,381     7 (2 on ``ctl_clk``)
+control port and commit crossing  1,421     8 (2 on ``ctl_clk``)
 frame sequencer                   367       2
 despreader                        1,725     9
 tap service                       220       2
@@ -1111,15 +1111,11 @@ sample port                       260       2
 code generators                   104       1
 cancel unit                       65        1
 lanes 0 to 5                      258 each  2 each, 12
-chip buffer wrappers              60 each   3 each, 12
-tap memory wrappers               64 each   3 each, 9
-memory self-test controller       none yet  by the same rule
-all                               6,877     62
+chip buffer wrappers              63 each   3 each, 12
+tap memory wrappers               66 each   3 each, 9
+memory self-test controller       118       1
+all                               7,053     64
 ================================  ========  ====================
-
-The groups of the memory self-test controller follow from the rule
-once its flops are in the netlist, under the instance name
-``u_memory_test``.
 
 10.2 Placement
 --------------
@@ -1143,26 +1139,31 @@ other SRAM edges               10 um
 slice columns                  2.4 um around each column of a register
 blockages                      every blockage of the floorplan, the hard
                                keep-outs and the soft channel mouths alike
+buffer channels                the channel between the buffer columns and the
+                               band between the cancelled buffers and tap
+                               memory 2, which carry the nets between the
+                               north and the south halves
 other groups                   10 um
 =============================  ==============================================
 
 Every spare cell is FIRM, so no later stage moves it, and every cell of a
 group except the flop is dont_touch, so no repair removes or resizes it.
 The flop stays free of dont_touch, because the clock tree builder stops
-on a dont_touch sink (ODB-0370). The groups of run spares-01 lie at most
-114 um from the medians of their clusters, and 4,959 of the 6,877 flops
-of the units (72%) lie within 150 um of a group of their own unit. The
+on a dont_touch sink (ODB-0370). The groups of run route-17 lie at most
+239 um from the medians of their clusters, and 5,270 of the 7,053 flops
+of the units (75%) lie within 150 um of a group of their own unit. The
 rest lie scattered away from their units, and reaching them would take
 more groups than the area budget holds.
 
 10.3 Area
 ---------
 
-The 62 groups take 8,324 um2, 1.0% of the 829,359 um2 of cells at
-synthesis and 0.33% of the core. The floorplan check counts them into the
-utilization at synthesis, which becomes 55.04% against its limit of 56%.
-Of the 32,313 um2 that the limit left after release 1.0, 23,989 um2
-remain for the memory self-test, which is planned at about 15,000 um2.
+The 64 groups take 8,593 um2, 1.0% of the 838,080 um2 of cells at
+synthesis and 0.34% of the core. The floorplan check counts them into the
+utilization at synthesis. The memory self-test added 8,722 um2 of cells
+(176 flops) to the synthesis of release 1.0, so self-test and spares
+take 17,315 um2 of the 32,313 um2 that the limit of 56% left, and the
+utilization at synthesis is 55.40% (run route-17).
 
 11 Budgets
 ==========
@@ -1183,8 +1184,8 @@ symbol latency              ``168 + k`` cycles from beat ``n + 40`` for code
                             ``k`` of a block ending at chip ``n``, sink ready
                             (interface description, section 1.1)
 IR drop                     3% per rail (0.08% measured, route-16)
-utilization at synthesis    56% at most (55.04% with the spare cells)
-spare cells                 62 groups, 8,324 um2 (section 10)
+utilization at synthesis    56% at most (55.40% with the spare cells)
+spare cells                 64 groups, 8,593 um2 (section 10)
 data transition             0.64 ns at most (SDC, every corner)
 clock transition            0.33 ns at most (SDC, every corner)
 ==========================  =============================================

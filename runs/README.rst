@@ -25,5 +25,11 @@ ECO, ``signoff-rtl`` its rtl and electrical checks alone,
 layout, deck and timing checks, ``signoff`` a whole sign-off run. An
 empty cell was not measured.
 
+The trials route-17a to route-17g of release 1.1 are recorded in
+``route-17.rst``. Route-17c ran from the working tree with its change not
+yet committed, and the commit named is the one that committed it after
+the run; route-17f ran from the working tree of 3047b69 with tap memory 2
+moved, a change that was dropped and never committed.
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
 which the sign-off command compares each later run with.

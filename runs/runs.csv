@@ -50,3 +50,11 @@ spares-01,ca373f0,signoff-slack,0.080,0.000,0.091,86,0,
 decap-01-stock,eb9c559,signoff-drc,,,,,0,
 decap-01-base,eb9c559,signoff-drc,,,,,0,
 decap-01,eb9c559,signoff-layout,0.150,0.000,0.108,,0,1128462
+route-17a,70d04fa,grt,,,,609,,
+route-17b,56caa2a,grt,,,,197,,
+route-17c,042b626,grt,,,,176,,
+route-17d,aacd0c0,grt,,,,256,,
+route-17e,3047b69,grt,,,,256,,
+route-17f,3047b69,grt,,,,2089,,
+route-17g,ab16701,eco,0.057,0.000,0.112,187,0,
+route-17,3f36334,signoff,0.099,0.000,0.099,214,0,1158897
