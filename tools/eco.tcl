@@ -45,11 +45,12 @@ report_corners routed
 # Hold at the control port outputs
 #------------------------------------------------------------------------------
 # The tree stage pads these outputs already; this catches what the routed
-# wires took back.
+# wires took back. Sign-off read the padded s_axi_rdata outputs 2 ps below
+# this extraction (run route-17), so they get 10 ps more than the margin.
 remove_fillers
 global_route -start_incremental
 source $::env(EQIC_FLOW_DIR)/port_hold.tcl
-pad_port_hold $::env(HOLD_SLACK_MARGIN)
+pad_port_hold [expr {$::env(HOLD_SLACK_MARGIN) + 0.01}]
 detailed_placement
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -59,8 +60,11 @@ detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 #------------------------------------------------------------------------------
 # Each round reroutes only the nets it touched and keeps a round only if
 # it gained. The rounds extract both corners with the slow corner's rules,
-# and the result is then extracted again for each corner alone.
-set setup_margin 0.0
+# and the result is then extracted again for each corner alone. Sign-off
+# reads the worst endpoints 0.08 ns better than this extraction (runs
+# route-16 and route-17), so a margin of 0.07 ns keeps the 0.15 ns that
+# sign-off read on release 1.0.
+set setup_margin 0.07
 set rcx_args [list -ext_model_file $::env(EQIC_RULES_SLOW) -exact]
 
 # The repair weighs area against period. Cell area counts for little here
