@@ -53,6 +53,8 @@ set_clock_latency -source 0 [all_clocks]
 unset_timing_derate
 
 source flow/rc_corners.tcl
+# The RC script loops over the corners in a variable of the same name
+set corner $::env(CORNER)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
 } else {
