@@ -126,23 +126,29 @@ insertion delay of ``clk`` at the crossing registers.
 
 The mean clock arrival at the port registers, which the port budgets of
 the constraints count from, is given in the table below for the release
-layout (sign-off's figures of run route-16, with its derates; the chip's
+layout (sign-off's figures of run route-18, with its derates; the chip's
 tree must deliver the block's clock pins in step with its own registers
 by these insertion delays).
 
 ===========  ===========  ===========  ===========
 clock        slow         typical      fast
 ===========  ===========  ===========  ===========
-``clk``      2.828 ns     1.760 ns     1.173 ns
-``ctl_clk``  2.934 ns     1.850 ns     1.256 ns
+``clk``      3.234 ns     2.015 ns     1.351 ns
+``ctl_clk``  3.303 ns     2.069 ns     1.393 ns
 ===========  ===========  ===========  ===========
 
 The project's clock check of the same layout, without derates or source
-latency, gives a spread of the port registers of -0.026 to +0.043 ns
-about the mean on ``clk`` and -0.009 to +0.005 ns on ``ctl_clk`` at the
+latency, gives a spread of the port registers of -0.050 to +0.036 ns
+about the mean on ``clk`` and -0.019 to +0.002 ns on ``ctl_clk`` at the
 slow corner (window 0.300 ns), and a difference of the two trees at the
-crossing registers of 0.053 ns (limit 0.150 ns). Sign-off reads the
-port register skew at 121 ps against its limit of 300 ps.
+crossing registers of 0.021 ns (limit 0.150 ns). Sign-off reads the
+port register skew at 96 ps against its limit of 300 ps.
+
+The insertion delays are 0.41 ns longer at the slow corner than in
+release 1.0 (2.828 ns on ``clk``). The 1.1 tree also reaches the eleven
+``BIST_CLK`` pins at the SRAM pin edges and the 64 spare flops spread
+over the core; which of these lengthened it was not measured. A chip that
+balanced its tree to the 1.0 figures must take these.
 
 4 Resets
 ========
@@ -165,37 +171,37 @@ their synchronizers, with no hold check.
 The block's static IR drop stays within 3% of the supply on each rail
 when it is fed at its TopMetal1 pins. The chip's own grid drop adds to
 this figure, so the limit is shared between the two levels. Run
-route-16 measured 0.08% (1.00 mV) inside the block, fed at all its
-TopMetal1 pin shapes (31 for VDD, 27 for VSS), which leaves almost all
-of the 3% to the chip's grid. The leakage of the decap cells raises it
-to 0.10% (1.14 mV) in run decap-01. Fed from sparse bumps the drop is
-higher (run grid-01).
+route-18 (release 1.1) measured 0.10% (1.19 mV) inside the block, fed
+at all its TopMetal1 pin shapes (31 for VDD, 27 for VSS), which leaves
+almost all of the 3% to the chip's grid. Fed from sparse bumps the drop
+is higher (run grid-01).
 
 The power on the workload (the testbench's sustained run, 488 us at
-137.5 MHz) is 72.4 mW at the typical corner: 11.1 mW in the clock trees
-and 10.6 mW in the SRAMs (run route-16). The supply current is about
-60 mA at 1.2 V.
+137.5 MHz) is 75.3 mW at the typical corner: 12.5 mW in the clock trees
+and 11.0 mW in the SRAMs, with the self-test idle (run route-18). The
+supply current is about 63 mA at 1.2 V.
 
 Most of a cycle's charge is drawn in the half cycle after each rising
-``clk`` edge: 330 pC, which is 110 pC more than the average current
-brings in that time. The block holds 2.98 nF between VDD and VSS to give
-that charge out, as the table below lists (specification, section 8.3).
+``clk`` edge: 340 pC, which is 112 pC more than the average current
+brings in that time. The block holds 2.93 nF between VDD and VSS to give
+that charge out, as the table below lists (specification, section 8.3,
+run route-18).
 
 =======================================  ==========
 decoupling inside the block              capacitance
 =======================================  ==========
-decap cells (60,752)                     2.02 nF
-idle cells and wires                     0.78 nF
+decap cells (58,481)                     1.94 nF
+idle cells and wires                     0.80 nF
 SRAMs, n-well junction and grid          0.19 nF
-total                                    2.98 nF
+total                                    2.93 nF
 =======================================  ==========
 
 With the supply delivering the average current steadily at the
-TopMetal1 pins, the block's supply droops by about 37 mV (3.1%) after
+TopMetal1 pins, the block's supply droops by about 38 mV (3.2%) after
 each edge, an estimate at the typical corner on the workload's
 activity. The block is signed off at 1.08 V, so the cycle average of
 the supply at its pins must stay at 1.12 V or more, which is 1.08 V plus
-this droop and the block's static drop of 1.1 mV. The chip's own droop,
+this droop and the block's static drop of 1.2 mV. The chip's own droop,
 its regulation and any resonance of the package with the chip's
 capacitance near 137.5 MHz come on top and are the chip's to bound.
 
@@ -212,14 +218,15 @@ them in simulation with no wrong bit.
 =======  ===========  =====
 chain    clock        flops
 =======  ===========  =====
-0 to 6   ``clk``      1,200 or 1,201 each (8,404)
-7        ``ctl_clk``  311
+0 to 6   ``clk``      1,220 or 1,221 each (8,541)
+7        ``ctl_clk``  350
 =======  ===========  =====
 
-The 26 flops of the reset and event synchronizers are not on a chain.
+The 26 flops of the reset and event synchronizers and the 64 spare
+flops are not on a chain.
 The shift mode is timed at 20 MHz on both clocks (50 ns), with
-``scan_en`` and ``scan_mode`` held high; its setup slack is +6.438 ns at
-the slow corner (run route-16). ``scan_in[0:6]`` and ``scan_out[0:6]`` are timed
+``scan_en`` and ``scan_mode`` held high; its setup slack is +6.610 ns at
+the slow corner (run route-18). ``scan_in[0:6]`` and ``scan_out[0:6]`` are timed
 against ``clk`` and ``scan_in[7]``, ``scan_out[7]`` against ``ctl_clk``,
 with the budgets of the sample port in functional mode.
 
@@ -274,7 +281,7 @@ and is written again for each release.
 
 .. spare table start
 
-.. Generated by flow/spare_table.py from the DEF of run route-17 (eco/6_final.def) and the spare record; do not edit.
+.. Generated by flow/spare_table.py from the DEF of run route-18 (eco/6_final.def) and the spare record; do not edit.
 
 ============  ===============  ===========  =======  =======  =======  =======
 group         unit             clock        x0 um    y0 um    x1 um    y1 um

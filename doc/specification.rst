@@ -1024,6 +1024,23 @@ the integration notes give the chip. It scales with the activity of the
 workload, and it does not cover a resonance of the package with the
 chip's capacitance, which is the chip's to check.
 
+The release 1.1 layout (run route-18) gives the figures of the table
+below by the same steps. The self-test and the spare cells draw 0.4 mA
+more and take room from the fill, so the droop rises by 1 mV.
+
+===================================  ===========  ===========
+figure                               decap-01     route-18
+===================================  ===========  ===========
+supply current                       60.4 mA      62.7 mA
+charge from the block's capacitance  110.2 pC     112.1 pC
+intrinsic decoupling                 963 pF       991 pF
+decap cells                          60,752,      58,481,
+                                     2,017 pF     1,941 pF
+total decoupling                     2,980 pF     2,932 pF
+droop without decap cells            114 mV       113 mV
+droop                                37 mV        38 mV
+===================================  ===========  ===========
+
 9 Scan
 ======
 
@@ -1173,17 +1190,17 @@ The main budgets are given in the table below.
 ==========================  =============================================
 item                        value
 ==========================  =============================================
-cells at synthesis          51,220 (plan about 32,000, limit 96,000)
-flops                       8,741
+cells at synthesis          51,171 (plan about 32,000, limit 96,000)
+flops                       8,917
 core at 54%                 2,001.6 um x 1,247.4 um
 clock period                7.27 ns compute, 14.54 ns control, 50 ns shift
 uncertainty                 220 ps setup, 50 ps hold, 5% OCV
 frame                       54 cycles at six lanes, against 71.6
-update loop                 14 cycles at most (10 measured, route-16)
+update loop                 14 cycles at most (10 measured, route-18)
 symbol latency              ``168 + k`` cycles from beat ``n + 40`` for code
                             ``k`` of a block ending at chip ``n``, sink ready
                             (interface description, section 1.1)
-IR drop                     3% per rail (0.08% measured, route-16)
+IR drop                     3% per rail (0.10% measured, route-18)
 utilization at synthesis    56% at most (55.40% with the spare cells)
 spare cells                 64 groups, 8,593 um2 (section 10)
 data transition             0.64 ns at most (SDC, every corner)
