@@ -186,7 +186,7 @@ R25    serious   Read data arrives 5.0 to 5.5 ns after the clock at the      The
                  slow corner, so a compare in the same cycle leaves about    registers, with the expected bit delayed to match, into
                  1.3 ns for wire, XOR, OR tree and setup.                    one mismatch flop per memory.
 R26    serious   Bit maps and bit-by-bit BIST data need about 39,000 um2     One controller with fail flags, the first failing read and  floorplan check at synthesis; global route overflow before
-                 against about 32,000 um2 left under the 56% cap, and every  a count, no bit map, and one data net per port. The         and after in the run record of release 1.1
+                 against about 32,000 um2 left under the 56% cap, and every  a count, no bit map, and one data net per port. The         and after in run route-17
                  driven SRAM input needs its own hold delay at crowded pin   controller's flops stand in a block west of tap memory 2,
                  edges.                                                      away from the channels.
 R27    moderate  Decoupling sized to hold a whole cycle's charge within a    The charge of a clock edge that the grid cannot bring in    specification, section 8.3; ``make decoupling``

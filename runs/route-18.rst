@@ -64,6 +64,20 @@ global route overflow               52 tracks       214 tracks      214 tracks
 decap cells                         none            58,494          58,481
 ==================================  ==============  ==============  ==============
 
+The cells of each kind after the ECO against route-17 (count and um2,
+``make stage-paths``):
+
+===========  ================  ================
+kind         route-17 eco      route-18 eco
+===========  ================  ================
+logic        51,972 / 984,089  51,972 / 983,965
+tree         2,073 / 24,667    2,073 / 24,667
+hold_delay   3,652 / 37,025    3,656 / 37,074
+repair       14,343 / 113,014  14,344 / 113,004
+antenna      19 / 103          19 / 103
+fill         79,668 / 757,476  79,735 / 757,559
+===========  ================  ================
+
 The own checks passed: eight chains traced and shifted with no wrong
 bit (1,220 or 1,221 flops on each ``clk`` chain, 350 on ``ctl_clk``, the
 26 synchronizer flops and 64 spare flops off the chains), no X after
