@@ -305,6 +305,7 @@ module eqic
     ) u_memory_test (
         .clk              (clk),
         .rst_n            (dp_rst_n),
+        .scan_en          (scan_en),
         .start            (test_start),
         .flush            (test_flush),
         .busy             (test_busy),

@@ -10,6 +10,7 @@ module memory_test #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     input  logic                   start,
     output logic                   flush,
@@ -89,7 +90,23 @@ module memory_test #(
     assign tap_range = address_q[7:6] == 2'b00;
     assign finish = phase_q == EXIT && address_q == EXIT_LAST;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The controller's clock runs only from start to the end of the exit
+    // phase, and while the reset holds so that the results clear. Between
+    // tests the issue and compare flops keep the values of the exit phase,
+    // which the wrappers ignore with BIST_EN low.
+    logic running;
+    logic test_clk;
+
+    assign running = phase_q != IDLE || start || !rst_n;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (running),
+        .test_enable (scan_en),
+        .gated_clk   (test_clk)
+    );
+
+    always_ff @(posedge test_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_q <= IDLE;
             solid_q <= 1'b0;
@@ -175,7 +192,7 @@ module memory_test #(
     // These flops drive the macro pins across the die, with nothing after
     // them but the scan_mode gate in the wrappers. A read loads the data
     // flop with the value it expects.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge test_clk or negedge rst_n) begin
         if (!rst_n) begin
             mode_q <= 1'b0;
             test_address_q <= '0;
@@ -227,7 +244,7 @@ module memory_test #(
     logic [2:0] element_record_q [RECORD_STAGES];
     logic       solid_record_q [RECORD_STAGES];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge test_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int stage = 0; stage < 2; stage++) begin
                 expected_q[stage] <= 1'b0;
@@ -292,7 +309,7 @@ module memory_test #(
 
     // The count adds one cycle after the flags, to keep the long mismatch
     // nets out of the adder path
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge test_clk or negedge rst_n) begin
         if (!rst_n) begin
             failing_reads_q <= '0;
         end else begin
@@ -301,7 +318,7 @@ module memory_test #(
     end
 
     // Synchronous reset, because the control side reads the results
-    always_ff @(posedge clk) begin
+    always_ff @(posedge test_clk) begin
         if (!rst_n) begin
             busy_q <= 1'b0;
             done_q <= 1'b0;
