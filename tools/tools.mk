@@ -16,9 +16,10 @@ export FOUR_STATE_SIM := $(SIM_RUN) --threads 2 --build-threads 2
 PNR_RUN     := $(PNR_TOOL) -exit -no_init
 
 # Options of the layout tool's own: the skew bound of its clock tree builder
-# (150 ps, about 2% of the clk period), and the ECO script, which repairs and
+# (150 ps, about 2% of the clk period), the building of the SRAM clock pins'
+# latencies as skew (-latency_as_skew), and the ECO script, which repairs and
 # reroutes the routed design with the tool's own commands
-PNR_FLOW_VARS := CTS_TOOL_ARGS="-max_skew 0.150"
+PNR_FLOW_VARS := CTS_TOOL_ARGS="-max_skew 0.150 -latency_as_skew"
 ECO_SCRIPT    := tools/eco.tcl
 
 #------------------------------------------------------------------------------
