@@ -66,7 +66,7 @@ $(RULES_DIR)/rcx_%.rules: flow/scale_rules.py
 LAYOUT_SCRIPTS = flow/config.mk flow/tracks.tcl flow/post_floorplan.tcl flow/scan_swap.tcl \
                  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/fastroute.tcl flow/slices.tcl \
                  flow/post_global_place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl \
-                 flow/rc_corners.tcl flow/post_cts.tcl flow/final_corners.tcl flow/tie_sinks.tcl flow/port_hold.tcl flow/post_grt.tcl flow/port_buffers.tcl \
+                 flow/rc_corners.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/final_corners.tcl flow/tie_sinks.tcl flow/port_hold.tcl flow/post_grt.tcl flow/port_buffers.tcl \
                  flow/spares.tcl
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/eqic.v $(wildcard constraints/*.sdc) $(LAYOUT_SCRIPTS) $(RULES)

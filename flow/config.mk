@@ -75,14 +75,20 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/tie_sinks.tcl
 # Clock tree
 #------------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds the tree as well, so the flags of the
-# tree builder are given whole. The skew bound is an option of the layout
-# tool's own and comes in from the tool layer as CTS_TOOL_ARGS.
+# tree builder are given whole. The skew bound and the building of pin
+# latencies as skew are options of the layout tool's own and come in from
+# the tool layer as CTS_TOOL_ARGS. No distance between buffers is given:
+# at 160 um it strung up to 30 cells ahead of the clock gates and made the
+# insertion delay 3.3 ns (runs/account-01.rst).
 export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 160
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
                            -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                           -distance_between_buffers $(CTS_BUF_DISTANCE) \
                            $(CTS_TOOL_ARGS)
+
+# The SRAM clock pins are built this much earlier than the flops, derived
+# in the specification (section 8.2)
+export PRE_CTS_TCL        = $(FLOW_DIR)/pre_cts.tcl
+export SRAM_CLOCK_ADVANCE = 1.0
 
 # Port budgets follow the mean clock arrival, so timing is repaired only
 # after the constraints are read again on the built tree

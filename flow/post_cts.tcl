@@ -16,6 +16,43 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 #------------------------------------------------------------------------------
+# SRAM clock pins
+#------------------------------------------------------------------------------
+# The BIST clock of each SRAM port shares the leaf net of the port's clock,
+# so that both edges reach the macro together. A leaf left without loads
+# loses its buffer.
+set joined 0
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { lappend srams $inst }
+}
+foreach inst $srams {
+    foreach port {A B} {
+        set clock_pin [$inst findITerm ${port}_CLK]
+        set bist_pin  [$inst findITerm ${port}_BIST_CLK]
+        if {$clock_pin eq "NULL" || $bist_pin eq "NULL"} continue
+        set clock_net [$clock_pin getNet]
+        set old_net   [$bist_pin getNet]
+        if {$clock_net eq $old_net} continue
+        $bist_pin disconnect
+        $bist_pin connect $clock_net
+        incr joined
+        set loads 0
+        foreach iterm [$old_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {!$loads && ![llength [$old_net getBTerms]]} {
+            foreach iterm [$old_net getITerms] {
+                set driver [$iterm getInst]
+                foreach pin [$driver getITerms] { if {[$pin getNet] ne "NULL"} { $pin disconnect } }
+                odb::dbInst_destroy $driver
+            }
+            odb::dbNet_destroy $old_net
+        }
+    }
+}
+puts "sram clock pins: $joined BIST clocks moved to their port's clock net"
+estimate_parasitics -placement
+
+#------------------------------------------------------------------------------
 # Control clock root
 #------------------------------------------------------------------------------
 # The tree builder balances each clock alone. The ctl_clk root gets delay

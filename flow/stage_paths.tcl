@@ -87,6 +87,24 @@ foreach path $paths {
 }
 
 #------------------------------------------------------------------------------
+# Hold endpoints within 0.4 ns of failing at either corner
+#------------------------------------------------------------------------------
+# Each line: endpoint, hold slack at the fast and at the slow corner. The
+# drift of these between stages sets the flow's hold margin.
+set hold [dict create]
+foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0.4] {
+        dict set hold [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+    }
+}
+dict for {endpoint slacks} $hold {
+    set fast [expr {[dict exists $slacks fast] ? [format %.4f [dict get $slacks fast]] : "-"}]
+    set slow [expr {[dict exists $slacks slow] ? [format %.4f [dict get $slacks slow]] : "-"}]
+    puts $out "hold $endpoint $fast $slow"
+}
+
+#------------------------------------------------------------------------------
 # Cells by the step that adds them
 #------------------------------------------------------------------------------
 set kinds {logic tree hold_delay repair antenna tap fill}
