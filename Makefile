@@ -21,7 +21,7 @@ include tools/tools.mk
 include checks/checks.mk
 
 .PHONY: test test-model test-units test-signoff
-.PHONY: stage-paths decoupling
+.PHONY: stage-paths decoupling account
 .PHONY: sums reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
 .PHONY: check-spares check-spares-bad spare-table
 
@@ -419,6 +419,50 @@ stage-paths: $(RULES)
 			|| { tail $(PATHS_DIR)/$$label.log; exit 1; }; \
 	done
 	python3 flow/stage_table.py $(foreach s,$(PATH_STAGES),$(PATHS_DIR)/$(word 1,$(subst :, ,$(s))).txt)
+
+#------------------------------------------------------------------------------
+# Account of the added cells, hold, clock tree, overflow and power
+#------------------------------------------------------------------------------
+# Counts a built layout (BUILD) by cause. The tables of each stage are
+# written into ACCOUNT_DIR, never into BUILD, so that any build folder can
+# be read. ACCOUNT_BEFORE names an earlier build whose clk tree is set
+# against this one, and ACCOUNT_SIGNOFF the sign-off run folder whose power
+# check gives the activity and the figure of each instance.
+ACCOUNT_DIR     ?= build/account
+ACCOUNT_BEFORE  ?=
+ACCOUNT_SIGNOFF ?= build/signoff/eqic
+ACCOUNT_RUN     ?= $(BUILD)
+ACCOUNT_BEFORE_RUN ?= $(ACCOUNT_BEFORE)
+ACCOUNT_SOURCE   = $(abspath $(BUILD))/results/ihp-sg13g2/eqic
+ACCOUNT_STAGES   = place:base/3_place cts:base/4_cts grt:base/5_1_grt route:base/5_route \
+                   routed:base/6_final eco:eco/6_final
+ACCOUNT_LAYOUT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ACCOUNT_DIR))/work \
+                   OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=4 STAGE_SDC=$(CURDIR)/constraints/flow.sdc run \
+                   RUN_SCRIPT=$(CURDIR)/flow/account_timing.tcl
+
+account:
+	mkdir -p $(ACCOUNT_DIR)
+	for entry in $(ACCOUNT_STAGES); do \
+		set -- $$(echo $$entry | tr : ' '); \
+		LAYOUT_STAGE=$(ACCOUNT_SOURCE)/$$2 ACCOUNT_OUT=$(ACCOUNT_DIR)/$$1.tsv ACCOUNT_NETS=1 \
+			$(PNR_RUN) flow/account_cells.tcl > $(ACCOUNT_DIR)/cells_$$1.log 2>&1 \
+			|| { tail $(ACCOUNT_DIR)/cells_$$1.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+		$(ACCOUNT_LAYOUT) CORNERS=$$corner RUN_LOG_NAME_STEM=timing_$$corner \
+			LAYOUT_STAGE=$(ACCOUNT_SOURCE)/eco/6_final ACCOUNT_OUT=$(abspath $(ACCOUNT_DIR))/eco \
+			> $(ACCOUNT_DIR)/timing_$$corner.log 2>&1 || { tail $(ACCOUNT_DIR)/timing_$$corner.log; exit 1; }; \
+	done
+	$(if $(ACCOUNT_BEFORE),$(ACCOUNT_LAYOUT) CORNERS=slow RUN_LOG_NAME_STEM=before_slow ACCOUNT_HOLD=0 \
+		LAYOUT_STAGE=$(abspath $(ACCOUNT_BEFORE))/results/ihp-sg13g2/eqic/eco/6_final \
+		ACCOUNT_OUT=$(abspath $(ACCOUNT_DIR))/before > $(ACCOUNT_DIR)/before_slow.log 2>&1 \
+		|| { tail $(ACCOUNT_DIR)/before_slow.log; exit 1; })
+	python3 flow/account.py --tables $(ACCOUNT_DIR) --run "$(ACCOUNT_RUN)" \
+		--slices $(ACCOUNT_SOURCE)/base/slices.tsv \
+		--congestion $(abspath $(BUILD))/reports/ihp-sg13g2/eqic/base/congestion.rpt \
+		$(if $(ACCOUNT_BEFORE),--before $(ACCOUNT_DIR)/before --before-run "$(ACCOUNT_BEFORE_RUN)") \
+		--signoff $(ACCOUNT_SIGNOFF)
 
 #------------------------------------------------------------------------------
 # Decoupling
