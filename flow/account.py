@@ -353,7 +353,17 @@ def print_hold(stage, stages, tables, run):
     print()
 
     # Means over the endpoints of each class; skew is the capture clock
-    # less the launch clock, before the credit of the common clock path
+    # less the launch clock, before the credit of the common clock path.
+    # The tree's own skew is that of the clk tree table, without derates.
+    tree = {row["pin"].rsplit("/", 1)[0]: float(row["arrival"])
+            for row in read_rows(f"{tables}/eco_clock_sinks_slow.tsv")}
+
+    def tree_skew(entry, end):
+        capture = end.rsplit("/", 1)[0] if "/" in end else ""
+        launch = entry["start"].rsplit("/", 1)[0] if "/" in entry["start"] else ""
+        if capture in tree and launch in tree:
+            return tree[capture] - tree[launch]
+        return None
     rows = []
     for name in order:
         endpoints = {charged[cell] for cell in chosen_cells[name]}
@@ -366,12 +376,16 @@ def print_hold(stage, stages, tables, run):
             skew = [float(e["capture_clock"]) - float(e["launch_clock"]) for e in clocked]
             net = [float(e["capture_clock"]) - float(e["launch_clock"]) - abs(float(e["crpr"])) for e in clocked]
             slack = [float(entry["slack"]) for entry in found]
+            own = [tree_skew(ends[corner][end], end) for end in endpoints if end in ends[corner]]
+            own = [value for value in own if value is not None]
             rows.append([name, corner, mean("library_hold"), mean("capture_clock"),
                          mean("launch_clock", clocked), f"{statistics.mean(skew):+.3f}" if skew else "",
                          mean("crpr", clocked), f"{statistics.mean(net):+.3f}" if net else "",
+                         f"{statistics.mean(own):+.3f}" if own and corner == "slow" else "",
                          mean("hold_cells_delay"), f"{min(slack):+.3f}" if slack else ""])
     print(table(["endpoint", "corner", "library hold", "capture clock", "launch clock", "skew",
-                 "common path credit", "skew less credit", "hold-cell delay", "worst slack"], rows))
+                 "common path credit", "skew less credit", "tree skew", "hold-cell delay",
+                 "worst slack"], rows))
     print()
 
     # Flop endpoints by the unit that holds the capturing register
