@@ -21,6 +21,10 @@ PNR_RUN     := $(PNR_TOOL) -exit -no_init
 PNR_FLOW_VARS := CTS_TOOL_ARGS="-max_skew 0.150"
 ECO_SCRIPT    := tools/eco.tcl
 
+# Settings of the layout tool's own, sourced by each session that writes a
+# timing view of the hand-off
+VIEW_SETTINGS := tools/views.tcl
+
 #------------------------------------------------------------------------------
 # Synthesis
 #------------------------------------------------------------------------------
