@@ -130,7 +130,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/1_2_yosys.v
 # Each corner's SPEF is extracted with the rules of that corner (RULES_DIR),
 # by OpenROAD, whose extraction sign-off uses. Each
 # timing view is written in a session of its own corner, so that no view
-# takes the clock-to-output delays of the other.
+# takes the clock-to-output delays of the other, and with the timer
+# settings of VIEW_SETTINGS, which time every gate input alone as sign-off
+# does.
 HANDOFF := $(BUILD)/handoff
 
 handoff: eco $(RULES)
@@ -145,7 +147,7 @@ handoff: eco $(RULES)
 		openroad -no_init -no_splash -threads 4 -exit flow/handoff_parasitics.tcl > $(HANDOFF)/views_parasitics.log 2>&1 \
 		|| { tail $(HANDOFF)/views_parasitics.log; exit 1; }
 	for view in abstract slow fast; do \
-		FINAL_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$$view \
+		FINAL_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$$view VIEW_SETTINGS=$(VIEW_SETTINGS) \
 			$(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF)/views_$$view.log 2>&1 \
 			|| { tail $(HANDOFF)/views_$$view.log; exit 1; }; \
 	done

@@ -45,6 +45,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/eqic_$view.spef
 
+# Timer settings that match sign-off
+source $::env(VIEW_SETTINGS)
+
 write_timing_model -library_name eqic_$view -cell_name eqic $out/eqic_$view.lib
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
