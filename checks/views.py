@@ -216,8 +216,12 @@ def check_timing(args):
         flat = float(flat_ports[key]["value_ns"])
         handoff = float(handoff_ports[key]["value_ns"])
         view = float(view_ports[key]["value_ns"])
+        # A view that asks more setup or hold of an input, or gives an
+        # output a later latest or an earlier earliest change, is pessimistic
+        later = view_ports[key]["direction"] == "input" or key[2] == "max"
         rows.append({"port": key[0], "clock": key[1], "side": key[2], "check": view_ports[key]["check"],
                      "flat": flat, "view": view, "difference": view - flat,
+                     "pessimistic": (view - flat > 0) == later,
                      "extraction": handoff - flat, "model": view - handoff, "end": flat_ports[key]["other_end"]})
     ok &= verdict(bool(rows) and not unmatched, f"{args.corner} port checks in all three",
                   f"{len(rows)} matched" + (f"; {'; '.join(unmatched[:10])}" if unmatched else ""))
@@ -226,12 +230,15 @@ def check_timing(args):
     over = [row for row in rows if abs(row["difference"]) > tolerance]
     for row in sorted(over, key=lambda row: -abs(row["difference"])):
         print(f"      over  {row['port']:<20} {row['clock']:<8} {row['check']:<13} view {row['view']:8.4f}  "
-              f"flat {row['flat']:8.4f}  {row['difference'] * 1000:+7.1f} ps  "
+              f"flat {row['flat']:8.4f}  {row['difference'] * 1000:+7.1f} ps "
+              f"{'pessimistic' if row['pessimistic'] else 'optimistic':<11}  "
               f"(extraction {row['extraction'] * 1000:+.1f}, view {row['model'] * 1000:+.1f}; {row['end']})")
     worst = max(rows, key=lambda row: abs(row["difference"])) if rows else None
+    optimistic = sum(1 for row in over if not row["pessimistic"])
     ok &= verdict(bool(rows) and not over, f"{args.corner} view within {args.tolerance_ps:g} ps of flat",
-                  f"{len(over)} of {len(rows)} over, worst {worst['difference'] * 1000:+.1f} ps "
-                  f"at {worst['port']} {worst['check']}" if worst else "nothing compared")
+                  f"{len(over)} of {len(rows)} over, {optimistic} of them optimistic, worst "
+                  f"{worst['difference'] * 1000:+.1f} ps at {worst['port']} {worst['check']}" if worst
+                  else "nothing compared")
 
     # Worst difference of each port group, with the share of the extraction
     groups = collections.defaultdict(list)
