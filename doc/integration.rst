@@ -43,9 +43,12 @@ Each Liberty view is written in a session that loads only its own
 corner, because a session with both corners gives the fast view the
 slow clock-to-output delays. Its constraints leave out the port driver
 (``sg13g2_buf_2``), because the chip's own cells drive these ports. The
-mode files read the port budget procedures of the sign-off command
-(``/opt/signoff/sdc.tcl``), since the block's port budgets count from
-the mean clock arrival at its registers.
+session times each input of a gate alone, as sign-off does. With the
+layout tool's default, which times inputs that carry one signal as
+switching together, the early arcs of the symbol outputs came out up to
+74 ps short (run views-02). The mode files read the port budget
+procedures of the sign-off command (``/opt/signoff/sdc.tcl``), since the
+block's port budgets count from the mean clock arrival at its registers.
 
 1.2 Timing the block at the chip
 --------------------------------
@@ -69,9 +72,10 @@ clock        corner  early ns     late ns
 The setup and hold checks of a view already hold the block's 5% derates,
 but its clock-to-output delays do not. The chip's own 5% cell derate
 must therefore reach the ``eqic`` instance, and an instance derate of 1
-on it would make every clock-to-output 5% optimistic. Clock uncertainty
-and the source latency window of ``ctl_clk`` are not in the views either,
-and the chip adds its own.
+on it would make every clock-to-output 5% optimistic. The setup
+uncertainty of the constraints is held in the minimum period of each
+clock pin and in no other arc, and the source latency window of
+``ctl_clk`` is in none. The chip adds its own uncertainty and window.
 
 1.3 Read-back check
 -------------------
@@ -96,8 +100,25 @@ that the chip keeps for hold. ``make check-views-bad`` shows that the
 check fails on an abstract with a pin on the wrong layer and a layer
 left open, on a slow view with one input's setup 50 ps late, and on a
 sign-off table with one slack 5 ps off. Run views-01 and the record of
-each release give the figures and the ports over the tolerance; release
-1.1 has 47 of 828 over (``runs/release-1.1.rst``, section 3).
+each release give the figures and the ports over the tolerance. Release
+1.1 has 47 of 828 over (``runs/release-1.1.rst``, section 3). With each
+gate input timed alone, the views of the same layout have 9 over (run
+views-02).
+
+1.4 Sample inputs with long port wires
+--------------------------------------
+
+A Liberty pin holds one capacitance, and the arcs of a view start from an
+ideal edge at the pin, so a view cannot state the resistance between a
+pin and its first cell. In the release 1.1 layout 37 of the 64
+``s_samp_data`` pins have their first cell more than 300 um away. Read
+back with the constraints' driver at the pin, the views give these
+inputs up to 12.2 ps more setup than flat timing and up to 10.1 ps less
+hold at the slow corner (``s_samp_data[28]``, ``[42]`` and ``[50]``), and
+up to 8.7 ps less hold at the fast corner. A chip that times the sample
+port through the views must keep 11 ps of its hold margin on these
+inputs, or time the port flat with the hand-off netlist and SPEF, which
+agree with sign-off.
 
 2 Placement at the top
 ======================
