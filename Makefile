@@ -217,8 +217,9 @@ check-views: views-flat
 	exit $$status
 
 # The check must fail on an abstract with a pin on the wrong layer and a
-# layer left open, on a slow view with one input's setup 50 ps late, and on
-# a sign-off table with one slack 5 ps off
+# layer left open, on a slow view with one input's setup 50 ps late and
+# another with it 50 ps early, naming the first pessimistic and the second
+# optimistic, and on a sign-off table with one slack 5 ps off
 VIEWS_BAD := $(VIEWS_CHECK)/bad
 
 check-views-bad: views-flat
@@ -244,14 +245,26 @@ check-views-bad: views-flat
 		--flat-handoff $(VIEWS_CHECK)/flat_handoff_slow.tsv --view-ports $(VIEWS_BAD)/view_ports_slow.tsv \
 		> $(VIEWS_BAD)/timing.txt; then \
 		echo "the view check passed a broken Liberty"; exit 1; fi
-	grep -q "over  s_samp_data\[5\] *clk *setup" $(VIEWS_BAD)/timing.txt
+	grep -q "over  s_samp_data\[5\] *clk *setup .* pessimistic " $(VIEWS_BAD)/timing.txt
+	python3 checks/bad_views.py liberty $(HANDOFF)/eqic_slow.lib "s_samp_data[5]" -0.05 $(VIEWS_BAD)/eqic_slow_early.lib
+	VIEW_CORNER=slow VIEW_LEF=$(HANDOFF)/eqic.lef VIEW_LIB=$(VIEWS_BAD)/eqic_slow_early.lib \
+	VIEW_CHIP=$(VIEWS_CHECK)/eqic_chip.v VIEW_REPORT=$(VIEWS_BAD)/view_ports_slow_early.tsv \
+		openroad -no_init -no_splash -threads 4 -exit checks/views_liberty.tcl \
+		> $(VIEWS_BAD)/view_slow_early.log 2>&1 || { tail $(VIEWS_BAD)/view_slow_early.log; exit 1; }
+	if python3 checks/views.py timing --corner slow --tolerance-ps $(VIEWS_PS) \
+		--signoff $(call SIGNOFF_TABLE,slow_1p08V_125C) \
+		--flat-signoff $(VIEWS_CHECK)/flat_signoff_slow.tsv --flat-ports $(VIEWS_CHECK)/flat_ports_slow.tsv \
+		--flat-handoff $(VIEWS_CHECK)/flat_handoff_slow.tsv --view-ports $(VIEWS_BAD)/view_ports_slow_early.tsv \
+		> $(VIEWS_BAD)/timing_early.txt; then \
+		echo "the view check passed an optimistic Liberty"; exit 1; fi
+	grep -q "over  s_samp_data\[5\] *clk *setup .* optimistic " $(VIEWS_BAD)/timing_early.txt
 	python3 checks/bad_views.py signoff $(call SIGNOFF_TABLE,slow_1p08V_125C) m_sym_valid 0.005 $(VIEWS_BAD)/sta.tsv
 	if python3 checks/views.py timing --corner slow --tolerance-ps $(VIEWS_PS) --signoff $(VIEWS_BAD)/sta.tsv \
 		--flat-signoff $(VIEWS_CHECK)/flat_signoff_slow.tsv --flat-ports $(VIEWS_CHECK)/flat_ports_slow.tsv \
 		--flat-handoff $(VIEWS_CHECK)/flat_handoff_slow.tsv --view-ports $(VIEWS_BAD)/view_ports_slow.tsv \
 		> $(VIEWS_BAD)/anchor.txt; then echo "the view check passed a flat timing unlike sign-off"; exit 1; fi
 	grep -q "FAIL  slow flat timing equals sign-off" $(VIEWS_BAD)/anchor.txt
-	echo "the view check caught the broken abstract, the broken Liberty and the broken sign-off table"
+	echo "the view check caught the broken abstract, the late and the early Liberty and the broken sign-off table"
 
 #------------------------------------------------------------------------------
 # Sign-off
