@@ -98,7 +98,8 @@ The tolerance is 10 ps, a fifth of the 50 ps hold uncertainty of the
 constraints, so that an error of the views stays well inside the margin
 that the chip keeps for hold. ``make check-views-bad`` shows that the
 check fails on an abstract with a pin on the wrong layer and a layer
-left open, on a slow view with one input's setup 50 ps late, and on a
+left open, on a slow view with one input's setup 50 ps late and on one
+with it 50 ps early, which it names pessimistic and optimistic, and on a
 sign-off table with one slack 5 ps off. Run views-01 and the record of
 each release give the figures and the ports over the tolerance. Release
 1.1 has 47 of 828 over (``runs/release-1.1.rst``, section 3). With each

@@ -67,7 +67,15 @@ is pessimistic and the hold of ``s_samp_data[28]`` and
 sample inputs at the slow corner the difference follows the product of
 the wire's resistance and capacitance, with a correlation of 0.93 for
 setup and -0.93 for hold. Of the 64, 37 have their first cell more than
-300 um from the pin and 12 within 100 um.
+300 um from the pin and 12 within 100 um. The table below gives the
+range of the difference (view less flat, in ps) for these two sets.
+
+=======================  ==============  ==============  ==============  ==============
+first cell from the pin  setup, slow     hold, slow      setup, fast     hold, fast
+=======================  ==============  ==============  ==============  ==============
+within 100 um (12)       -3.1 to -1.6    +2.2 to +3.3    -2.9 to -1.2    +1.4 to +3.0
+over 300 um (37)         +0.8 to +12.2   -10.1 to +0.8   +1.2 to +10.1   -8.7 to -0.8
+=======================  ==============  ==============  ==============  ==============
 
 A Liberty pin has one capacitance, and the arcs of the view start from an
 ideal edge at the pin. At the chip the constraints' driver
@@ -136,7 +144,10 @@ section 2), and commit 8064e91 has each view session read them through
 ``VIEW_SETTINGS`` before the model is written. Commit f0283b1 has the
 check name each figure over the tolerance pessimistic or optimistic and
 count the optimistic ones in its verdict. What the check compares and its
-tolerance of 10 ps are unchanged.
+tolerance of 10 ps are unchanged. Commit c8d9d77 adds a bad input for the
+new labels, a slow view with the setup of ``s_samp_data[5]`` 50 ps early,
+which the check must name optimistic, as it must name the 50 ps late one
+pessimistic.
 
 The port wires of section 2.2 are not fixed. Their cause lies in the
 layout: the first cell on each of these nets is a buffer 430 to 550 um
@@ -157,6 +168,10 @@ The abstract, the flat timing against sign-off at all 53,628 endpoints
 of each corner (worst difference 0.0 ps) and the matching of the 414 port
 figures passed as before. ``make check-views-bad`` caught its broken
 abstract, its broken Liberty and its broken sign-off table (exit 0).
+Run again at commit c8d9d77, it also caught the early Liberty (exit 0)::
+
+  over  s_samp_data[5]       clk      setup         view  -1.7435  flat  -1.7919    +48.5 ps pessimistic  (extraction -0.1, view +48.5; u_sample_port.skid_head_q[5]$_DFFE_PN0P_/D)
+  over  s_samp_data[5]       clk      setup         view  -1.8435  flat  -1.7919    -51.5 ps optimistic   (extraction -0.1, view -51.5; u_sample_port.skid_head_q[5]$_DFFE_PN0P_/D)
 
 The table below sums up each corner before and after the fix.
 
