@@ -122,12 +122,12 @@ port delays without reference      none
 pins (constraints read as before
 the clock tree)
 clock uncertainty set to 0         the minimum period of each clock pin,
-                                   220 ps shorter; no other table
+                                   220 ps shorter, and no other table
 derates set to 1                   setup, hold, minimum period and pulse
                                    width tables, no delay table, as run
                                    views-01 found
 OpenROAD's ``write_timing_model``  414 of 414 figures over at the slow
-in place of the layout tool's      corner, worst +1,735 ps; not used
+in place of the layout tool's      corner, worst +1,735 ps, not used
 =================================  ==========================================
 
 The views are still written in one session for each corner, with
