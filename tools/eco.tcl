@@ -50,7 +50,7 @@ report_corners routed
 remove_fillers
 global_route -start_incremental
 source $::env(EQIC_FLOW_DIR)/port_hold.tcl
-pad_port_hold [expr {$::env(HOLD_SLACK_MARGIN) + 0.01}]
+pad_port_hold [expr {$::env(ECO_HOLD_MARGIN) + 0.01}]
 detailed_placement
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -65,6 +65,12 @@ detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 # route-16 and route-17), so a margin of 0.07 ns keeps the 0.15 ns that
 # sign-off read on release 1.0.
 set setup_margin 0.07
+
+# Hold is repaired before routing; the routed extraction reads 37 of
+# 16,416 near endpoints below the margin (run route-19). Only those get
+# cells here, aimed 40 ps past the margin for the change of extraction
+# that follows. The default repair also padded ends that met the margin,
+# 1,073 cells where 48 ends missed.
 set rcx_args [list -ext_model_file $::env(EQIC_RULES_SLOW) -exact]
 
 # The repair weighs area against period. Cell area counts for little here
@@ -72,7 +78,8 @@ set rcx_args [list -ext_model_file $::env(EQIC_RULES_SLOW) -exact]
 # area of the cells it changes.
 set_opt_config -area_per_period 20
 repair_routed_timing -rounds 3 -more_rounds \
-    -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -setup_margin $setup_margin -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -hold_args {-hold_missed_only -hold_beyond 0.04} \
     -extract_args $rcx_args \
     -route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 
@@ -83,10 +90,10 @@ repair_routed_timing -rounds 3 -more_rounds \
 # that miss hold on the fast corner's own wires get delay cells here.
 extract_corners
 report_corners repaired
-for {set round 0} {$round < 2 && [worst_slack fast min] < 0.0} {incr round} {
+for {set round 0} {$round < 2 && [worst_slack fast min] < $::env(ECO_HOLD_MARGIN)} {incr round} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -hold_beyond 0.04
     detailed_placement
     global_route -end_incremental
     detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
