@@ -97,10 +97,15 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export EQIC_FLOW_DIR          = $(FLOW_DIR)
 export EQIC_FLOW_SDC          = $(PROJECT_DIR)/constraints/flow.sdc
 
-# The SRAMs ask 1.0 to 1.4 ns of hold on data and address at the slow corner.
+# Hold is repaired to 0.1 ns after the tree and after global routing. From
+# global route to the routed extraction the fast corner's hold moved by
+# +0.003 ns at the median and 0.045 ns at the 99th percentile, and 37 of
+# 16,416 near ends fell below the margin (run route-19), so the margin has
+# no allowance for drift and the ECO repairs only the ends that miss it.
 # Sign-off read paths of weak cells on long wires up to 0.2 ns later than
 # the flow's timer, so setup is repaired with a margin.
 export HOLD_SLACK_MARGIN  = 0.1
+export ECO_HOLD_MARGIN    = 0.1
 export SETUP_SLACK_MARGIN = 0.15
 
 #------------------------------------------------------------------------------

@@ -10,9 +10,28 @@ set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
 set kept 0
 set added 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+set moved 0
+
+# The buffer stands at its pin, so that the wire between port and first
+# cell is short. The hand-off views give a port one lumped capacitance,
+# and sample inputs whose buffer lay 430 to 550 um from the pin read up to
+# 12 ps apart from flat timing (run views-02).
+proc move_to_pin {inst bterm core} {
+    set pin    [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $clock_ports} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -21,7 +40,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set inst [[lindex $iterms 0] getInst]
     if {[llength $iterms] == 1 && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
+        move_to_pin $inst $bterm $core
         incr kept
+        incr moved
         continue
     }
     # Timing-driven placement may have taken the buffer out or swapped it
@@ -29,7 +50,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     # a1de3e7 lost s_samp_valid's); such a port gets a buffer again
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
                     -buffer_name port_buffer -net_name port_buffer_net]
-    [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    move_to_pin $inst $bterm $core
     incr added
+    incr moved
 }
-puts "port buffers: $kept kept, $added added"
+puts "port buffers: $kept kept, $added added, $moved moved to their pins"
