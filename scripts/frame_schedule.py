@@ -70,6 +70,16 @@ SHARES = {
         ((6,), 4, {3: 8})],
 }
 
+# Lanes in the order that they take the equalizer taps, by index 16s + k.
+# Pair 2 is dealt second because its lanes hang above the window spine over
+# lanes 1 and 2, so a stream that two pairs share is read by two lanes that
+# stand one above the other (lanes 1 and 4, then 5 and 2, at six lanes).
+EQUALIZER_ORDER = {
+    5: (0, 1, 4, 2, 3),
+    6: (0, 1, 4, 5, 2, 3),
+    7: (0, 1, 4, 5, 2, 3, 6),
+}
+
 SEED = 7
 ATTEMPTS = 2000
 NODES = 60000
@@ -112,12 +122,14 @@ def frame_cycles(lanes):
 def build_shares(lanes):
     pairs = [Pair(lanes=entry[0], eq_count=entry[1], streams=dict(entry[2]))
              for entry in SHARES[lanes]]
+    pair_of = {lane: pair for pair in pairs for lane in pair.lanes}
+    assert sorted(EQUALIZER_ORDER[lanes]) == sorted(pair_of)
     order = [(stream, delay) for stream in range(STREAMS) for delay in range(EQ_DELAYS)]
     position = 0
-    for pair in pairs:
-        for lane in pair.lanes:
-            pair.eq_taps[lane] = order[position:position + pair.eq_count]
-            position += pair.eq_count
+    for lane in EQUALIZER_ORDER[lanes]:
+        pair = pair_of[lane]
+        pair.eq_taps[lane] = order[position:position + pair.eq_count]
+        position += pair.eq_count
     assert position == STREAMS * EQ_DELAYS
 
     # Neighbor taps: each stream's delays go in order to the lanes that take it
