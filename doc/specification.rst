@@ -293,9 +293,25 @@ lanes    pair   lanes of the pair  equalizer taps    neighbor taps per lane
 7        3      6                  4                 8 of stream 3
 =======  =====  =================  ================  ===========================
 
-Equalizer taps are dealt out in the order of their index ``16s + k``,
-lane 0 first. The neighbor taps of a stream go in delay order to the
-lanes that take that stream.
+Equalizer taps are dealt out in the order of their index ``16s + k``
+to the lanes in the order 0, 1, 4, 5, 2, 3 at six lanes (0, 1, 4, 2, 3
+at five and 0, 1, 4, 5, 2, 3, 6 at seven). Pair 2 comes second because
+its lanes stand across the window spine from lanes 1 and 2 (section 7),
+so a stream that two pairs share is read by two lanes one above the
+other. The neighbor taps of a stream go in delay order to the lanes that
+take that stream, lowest lane first. The equalizer taps of each lane at
+six lanes are given in the table below.
+
+=====  ====  ================  ====================  ====================
+lane   pair  taps ``16s + k``  first tap ``(s, k)``  last tap ``(s, k)``
+=====  ====  ================  ====================  ====================
+0      0     0 to 10           (0, 0)                (0, 10)
+1      0     11 to 21          (0, 11)               (1, 5)
+4      2     22 to 31          (1, 6)                (1, 15)
+5      2     32 to 41          (2, 0)                (2, 9)
+2      1     42 to 52          (2, 10)               (3, 4)
+3      1     53 to 63          (3, 5)                (3, 15)
+=====  ====  ================  ====================  ====================
 
 Each tap memory holds the words listed in the table below. Word ``j`` of
 a region holds tap ``j`` of the lane's share in each half.
@@ -800,14 +816,22 @@ and repair.
 
 The spine is ordered by the lanes that read each window flop. The
 candidate table of the frame schedule gives each 16-bit stream of a
-window position to one lane, or to two beside each other, and only the
-regeneration window feeds four to six lanes. Each flop's slot lies as
-near as the columns allow to the mean x of its lanes (within 342 um),
-the flops of the north lanes at the north end of each column, and the
-regeneration flops spread over 400 um about their mean. The spine is as
-tall as its flops need at 33% of its area (228 um at six lanes). A spine
-ordered by window position sent every column's nets to every lane, and
-overflowed the global route across it (runs route-08 to route-10).
+cancelled-window position to one lane, or to two lanes that stand side
+by side in a pair or one above the other across the spine (lanes 1 and
+4, lanes 5 and 2), through the lane order of section 3.1. In the raw
+window, stream 3 feeds lanes of different pairs at some positions,
+because every lane takes a share of it, and the regeneration window
+feeds three to six lanes. Each flop's slot lies as near as the columns
+allow to the mean x of its lanes (within 316 um), the flops of the north
+lanes at the north end of each column, and the regeneration flops spread
+over 400 um about their mean. The spine is as tall as its flops need at
+33% of its area (228 um at six lanes). A spine ordered by window
+position sent every column's nets to every lane, and overflowed the
+global route across it (runs route-08 to route-10). With the equalizer
+taps dealt in index order, stream 1 was read by lanes 1 and 2, 430 um
+apart in the south row, and stream 2 by lanes 2, 3 and 4, and the spine
+overflowed by 169 tracks at global route. The lane order of section 3.1
+leaves 29 tracks there (run spine-01).
 
 Pins are placed by script. The sample bus and then the symbol bus land
 on the north edge, west to east, in the receive spine's order (antenna 0
