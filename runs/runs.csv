@@ -60,3 +60,5 @@ route-17g,ab16701,eco,0.057,0.000,0.112,187,0,
 route-17,3f36334,signoff,0.099,0.000,0.099,214,0,1158897
 route-18,3c47a7e,signoff,0.154,0.000,0.110,214,0,1158814
 release-1.1,0ca4456,signoff,0.154,0.000,0.110,214,0,1158814
+spine-01-base,545c453,grt,,,,214,,
+spine-01,5d76ac9,grt,,,,43,,
