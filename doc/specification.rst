@@ -263,11 +263,14 @@ and checked by ``scripts/frame_schedule.py``, which writes the tables of
 ``rtl/frame_schedule_pkg.sv`` for 5, 6 and 7 lanes.
 
 The block is built and signed off at six lanes. At five and seven lanes
-the RTL synthesizes and every testbench run passes, except the workload
-run at five lanes, whose 64-cycle frame is longer than the 54 cycles per
-chip pair that the run allows. Some lane pairs then have no equalizer
-window, and their equalizer taps are served between frames (section
-3.5). The verification document lists these runs in section 6.
+the RTL synthesizes and the core scenario runs of the unit tests match
+the model. Some lane pairs then have no equalizer window, and their
+equalizer taps are served between frames (section 3.5). The testbench
+fails at five lanes, whose 64-cycle frame is longer than the 54 cycles
+per chip pair and the symbol latency that it allows, and at seven lanes
+in the self-test, which then covers a fourth tap memory that the
+testbench does not know. The verification document lists these runs in
+section 6.
 
 3.1 Lane shares
 ---------------

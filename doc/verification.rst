@@ -859,6 +859,35 @@ Neither the sign-off command nor the unit testbenches other than the
 two core runs were run for this change. Mutants, coverage and timing
 after layout are therefore not judged at five or seven lanes.
 
+6.3 Lane order
+--------------
+
+Commit 5d76ac9 deals the equalizer taps to the lanes in a new order
+(specification, section 3.1). The twelve runs were made again at five
+and seven lanes in the same way, in Verilator 5.046 and in the
+four-state simulator, on the RTL of 5d76ac9 (run lanes-order) and, in
+the four-state simulator only, on that of 545c453, the release 1.1 RTL
+(run lanes-1.1). Both runs gave the same verdicts and the same failure
+lines, as the table below gives.
+
+================  =========================  ==========================
+testbench run     5 lanes                    7 lanes
+================  =========================  ==========================
+``workload``      fail, rate and latency     pass, 46.00 cycles a pair
+the other eleven  fail, latency              fail, self-test
+================  =========================  ==========================
+
+At five lanes every run fails the symbol latency bound of section 7 by
+up to 36 cycles, because a frame takes 64 cycles, and the workload run
+measures 64.00 cycles a pair. At seven lanes the self-test also runs
+the fourth tap memory, which the testbench does not know, and every run
+that starts the self-test fails on it (``operation on
+eqic_tb.dut.g_tap[3]...``, which is no known memory) and on the status
+bits of that memory. No symbol or tap check failed at seven lanes.
+These checks were added to the testbench after the runs of section 6.2,
+so its verdicts no longer hold for the current testbench. At six lanes
+all twelve runs pass in sign-off.
+
 7 Symbol latency
 ================
 
