@@ -23,7 +23,7 @@ include checks/checks.mk
 .PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths decoupling account
 .PHONY: sums reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
-.PHONY: check-spares check-spares-bad spare-table
+.PHONY: check-spares check-spares-bad spare-table sram-timing
 
 all: ci-flow
 
@@ -478,6 +478,22 @@ account:
 		--congestion $(abspath $(BUILD))/reports/ihp-sg13g2/eqic/base/congestion.rpt \
 		$(if $(ACCOUNT_BEFORE),--before $(ACCOUNT_DIR)/before --before-run "$(ACCOUNT_BEFORE_RUN)") \
 		--signoff $(ACCOUNT_SIGNOFF)
+
+#------------------------------------------------------------------------------
+# SRAM clock advance
+#------------------------------------------------------------------------------
+# Mean clock arrival at the SRAM clock pins against the flops of clk, and
+# the worst slack at each kind of SRAM pin, one corner a session on the
+# ECO's extraction of that corner
+sram-timing:
+	mkdir -p $(BUILD)/sram_timing
+	for corner in slow fast; do \
+		$(ACCOUNT_LAYOUT:flow/account_timing.tcl=flow/sram_pins.tcl) CORNERS=$$corner \
+			WORK_HOME=$(abspath $(BUILD))/sram_timing/work RUN_LOG_NAME_STEM=sram_$$corner \
+			LAYOUT_STAGE=$(abspath $(ECO_RESULTS))/6_final > $(BUILD)/sram_timing/$$corner.log 2>&1 \
+			|| { tail $(BUILD)/sram_timing/$$corner.log; exit 1; }; \
+		grep '^sram ' $(BUILD)/sram_timing/$$corner.log; \
+	done
 
 #------------------------------------------------------------------------------
 # Decoupling
