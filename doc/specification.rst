@@ -617,9 +617,11 @@ tap memory          RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36      3
 
 The macro area is 536,534 um2. The read data of every macro arrives about
 5.2 ns after the clock edge at the slow corner, so it is registered with
-no logic in between. The slow-corner hold on data and address pins is
-1.0 to 1.4 ns, so every timed SRAM input gets delay cells next to its
-pin, and the floorplan leaves the pin edges free for them.
+no logic in between. The SRAMs sample address and data late: their
+views ask 0.85 to 1.20 ns of hold on these pins at the slow corner. The
+SRAM clock pins are therefore clocked 1.0 ns before the flops (section
+8.2), which meets that hold with no delay cells and gives the read data
+1.0 ns more.
 
 6.1 Memory self-test
 --------------------
@@ -921,12 +923,69 @@ joins of the rails                 via stack to TopMetal1 at every crossing
 8.2 Clock trees
 ---------------
 
-``clk`` enters on the west edge and drives the lanes, windows and SRAMs
-in the south and the port registers in the north. Its tree is balanced
-with a skew bound, and the port registers stay within the sign-off
-window of the mean arrival. ``ctl_clk`` has its own small tree in the
-west, padded to the insertion delay of ``clk`` at the crossing
-registers.
+``clk`` enters on the west edge at y = 804 um and reaches 8,624 flops and
+22 SRAM clock pins. Its tree is built to the plan in the table below,
+with a skew bound of 150 ps. No distance between tree cells is imposed:
+a limit of 160 um strung up to 30 cells ahead of the clock gates and
+made the insertion delay 3.27 ns in release 1.1 (run account-01).
+
+==================  =============================================================  =======================
+element             plan                                                           arrival, slow corner
+==================  =============================================================  =======================
+root                one large inverter at the pin
+trunk               three cells east to the first branch near (1,200, 850) um,     about 0.6 ns
+                    the middle of the sinks
+clock gates         one gate a unit (lanes, windows, despreader, symbol FIFO,
+                    control port, self-test controller), each fed from the trunk
+flop clusters       at most 8 sinks a leaf cell, the kit's fanout limit            1.8 to 2.0 ns
+SRAM branch         the 22 SRAM clock pins, built early by the SRAM clock advance  about 1.0 ns before
+                    below; ``CLK`` and ``BIST_CLK`` of each port on one leaf net    the flops
+spare flops         on leaf nets of the tree, like the flops beside them
+==================  =============================================================  =======================
+
+The insertion delay of ``clk`` is at most 2.83 ns at the slow corner,
+and the skew between any two flops at most 150 ps by the tree's own
+figures. The 64 spare flops stay on the tree, so that a metal-only
+change can use one without routing a clock to it. They cost about
+0.6 mW on the workload (run account-01).
+
+``ctl_clk`` has its own small tree in the west. Its root gets delay cells
+until its registers see the mean ``clk`` arrival of the 870 registers
+that exchange data with them, within 40 ps, so that the crossings are
+timed as section 5 gives and the two trees stay within sign-off's
+0.150 ns at the crossing registers.
+
+The SRAM clock advance is 1.0 ns at the slow corner. Its size follows
+from the kit's Liberty views of the SRAMs, at the slews that the layout
+gives their pins:
+
+* Address and data need 0.85 to 1.20 ns of hold at the slow corner and
+  0.34 to 0.41 ns at the fast corner, and allow setup of -0.74 to
+  -0.94 ns. The wrapper registers drive them with no logic between, so
+  without the advance every such pin needs delay cells (978 in release
+  1.1). With the SRAM clock 1.0 ns early, the slowest of these pins keeps
+  hold of 0.28 ns at the slow corner. The advance is built from tree
+  cells and shrinks with them to about 0.41 ns at the fast corner, which
+  still leaves 0.11 ns on the data pins there, above the 0.1 ns hold
+  margin with no delay cell.
+* The enables (``MEN``, ``WEN``, ``REN``) need setup of 0.30 to 0.97 ns,
+  the more the slower their data edge. Their paths come from the frame
+  sequencer and the self-test controller through the wrappers' selects,
+  and an advance of 1.0 ns leaves them 1.6 ns of setup slack at the slow
+  corner. The self-test drives the ``BIST`` pins from its own flops
+  and keeps 2.1 ns.
+* Read data leave the SRAMs 5.15 to 5.4 ns after their clock at the slow
+  corner. The advance moves that edge 1.0 ns earlier against the read
+  registers, so the read paths keep 1.1 ns of setup slack instead of
+  needing the whole period.
+
+A larger advance would take setup slack from the enables and delay the
+flops' own tree, since the SRAMs lie far east of the clock pin and their
+branch cannot reach them much earlier than 1 ns. The figures above are
+those of ``make sram-timing`` on run route-20, one corner a session on
+that corner's extraction. In scan shift the SRAM enables are held off
+and the clocks run at 20 MHz, and sign-off times the SRAM pins in that
+mode as well.
 
 8.3 Decoupling
 --------------
