@@ -5,7 +5,7 @@ Release 1.0: sign-off, release run and hand-off views
 1 What was run
 ==============
 
-The release commit is 6f6158b, tagged ``v1.0``. A clean clone of it,
+The release commit is 6f6158b. A clean clone of it,
 placed beside the project's own checkout so that sign-off compared the
 locked limits, ran with its build folder outside the clone:
 

@@ -5,7 +5,7 @@ Release 1.1: sign-off, release run and hand-off views
 1 What was run
 ==============
 
-The release commit is 0ca4456, tagged ``v1.1``. A clean clone of it,
+The release commit is 0ca4456. A clean clone of it,
 placed beside the project's own checkout so that sign-off compared the
 locked limits, ran with its build folder outside the clone:
 
