@@ -102,10 +102,12 @@ export EQIC_FLOW_SDC          = $(PROJECT_DIR)/constraints/flow.sdc
 # +0.003 ns at the median and 0.045 ns at the 99th percentile, and 37 of
 # 16,416 near ends fell below the margin (run route-19), so the margin has
 # no allowance for drift and the ECO repairs only the ends that miss it.
+# Sign-off read the fast corner's hold 5 ps below the ECO's own figure
+# (route-20), so the ECO aims 10 ps higher to keep 0.1 ns at sign-off.
 # Sign-off read paths of weak cells on long wires up to 0.2 ns later than
 # the flow's timer, so setup is repaired with a margin.
 export HOLD_SLACK_MARGIN  = 0.1
-export ECO_HOLD_MARGIN    = 0.1
+export ECO_HOLD_MARGIN    = 0.11
 export SETUP_SLACK_MARGIN = 0.15
 
 #------------------------------------------------------------------------------
