@@ -794,7 +794,7 @@ region                 contents
 =====================  =========================================================
 north band             sample port registers under the sample pins, symbol
                        FIFO under the symbol pins in the north-east
-middle east            four 2P SRAMs in two columns 90 um apart, raw buffers
+middle east            four 2P SRAMs in two columns 110 um apart, raw buffers
                        above with pins up, cancelled buffers 2 um below
                        with pins down
 north west             despreader and regeneration chips

@@ -22,7 +22,7 @@ set grid   0.005
 set north_band     70.0
 set channel        40.0
 set stack_channel  60.0
-set column_channel 90.0
+set column_channel 110.0
 set keep_out       10.0
 set mouth_depth    20.0
 set seam            2.0
@@ -102,7 +102,9 @@ set raw_y      [expr {$core_y0 + $core_h - $north_band - $channel - $buffer_h + 
 place_macro $raw_1 $column_1_x $raw_y MX
 
 # The channel between the columns carries the nets between the north band
-# and the lane reduction; at 60 um it overflowed (run route-10)
+# and the lane reduction; at 60 um it overflowed (run route-10), and at
+# 90 um its two ends still did (route-20: 4 tracks at the north end, 14
+# at its south mouth beside tap memory 2)
 set column_0_x [expr {[lindex [macro_box $raw_1] 0] - $column_channel - $buffer_w}]
 place_macro $raw_0 $column_0_x $raw_y MX
 
