@@ -80,9 +80,16 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/tie_sinks.tcl
 # the tool layer as CTS_TOOL_ARGS. No distance between buffers is given:
 # at 160 um it strung up to 30 cells ahead of the clock gates and made the
 # insertion delay 3.3 ns (runs/account-01.rst).
+# The root is one large inverter at the pin, as the plan of the tree
+# gives (specification, section 8.2). Left to pick, the builder took an
+# inv_4 at the pin for the layout of route-21 and reached the flops at
+# 2.75 ns instead of 1.9 ns; with the inverter the same placement reached
+# them at 2.0 ns.
 export CTS_CLUSTER_SIZE  = 8
+export CTS_ROOT_CELL     = sg13g2_inv_16
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets \
                            -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                           -root_buf $(CTS_ROOT_CELL) \
                            $(CTS_TOOL_ARGS)
 
 # The SRAM clock pins are built this much earlier than the flops, derived
