@@ -62,3 +62,5 @@ route-18,3c47a7e,signoff,0.154,0.000,0.110,214,0,1158814
 release-1.1,0ca4456,signoff,0.154,0.000,0.110,214,0,1158814
 spine-01-base,545c453,grt,,,,214,,
 spine-01,5d76ac9,grt,,,,43,,
+spine-02-base,07dd187,grt,,,,50,,
+spine-02,07dd187 trial,grt,,,,92,,
