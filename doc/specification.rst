@@ -830,7 +830,9 @@ feeds three to six lanes. Each flop's slot lies as near as the columns
 allow to the mean x of its lanes (within 316 um), the flops of the north
 lanes at the north end of each column, and the regeneration flops spread
 over 400 um about their mean. The spine is as tall as its flops need at
-33% of its area (228 um at six lanes). A spine ordered by window
+28% of its area (269 um at six lanes), so that the lane bands keep 203 um
+each. At 33% (228 um) the spine's horizontal edges overflowed where the
+columns of the shared streams stand (run route-22). A spine ordered by window
 position sent every column's nets to every lane, and overflowed the
 global route across it (runs route-08 to route-10). With the equalizer
 taps dealt in index order, stream 1 was read by lanes 1 and 2, 430 um

@@ -22,8 +22,10 @@ foreach row [$block getRows] {
     }
 }
 
-# Share of a window column region that its flops may cover
-set spine_flop_density 0.33
+# Share of a window column region that its flops may cover. At 0.33 the
+# spine's horizontal edges overflowed where the shared streams' columns
+# stand (run route-22).
+set spine_flop_density 0.28
 # Sites left free between neighbouring columns
 set column_gap_sites 4
 # Rows from one flop of a column to the next. Columns of a flop in every
