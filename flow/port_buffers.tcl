@@ -20,8 +20,16 @@ set moved 0
 # cell is short. The hand-off views give a port one lumped capacitance,
 # and sample inputs whose buffer lay 430 to 550 um from the pin read up to
 # 12 ps apart from flat timing (run views-02).
+# An output's buffer drives the chip's load from the pin. The load of the
+# constraints (0.020 pF) cost a buf_1 there 24 to 49 ps, and the layout
+# tool's delay calculation and sign-off's differed by up to 10 ps of it,
+# which the output setup arcs of the views carried (run views-03). A buf_8
+# takes the load with a fifth of that delay.
+set ::output_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+
 proc move_to_pin {inst bterm core} {
     set pin    [$bterm getBBox]
+    if {[$bterm getIoType] eq "OUTPUT"} { $inst swapMaster $::output_buffer }
     set master [$inst getMaster]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
