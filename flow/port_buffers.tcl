@@ -47,8 +47,8 @@ foreach bterm [$block getBTerms] {
     if {![llength $iterms]} continue
     set inst [[lindex $iterms 0] getInst]
     if {[llength $iterms] == 1 && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
         move_to_pin $inst $bterm $core
+        $inst setDoNotTouch 1
         incr kept
         incr moved
         continue
@@ -59,8 +59,8 @@ foreach bterm [$block getBTerms] {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
                     -buffer_name port_buffer -net_name port_buffer_net]
     set inst [$block findInst [get_full_name $buffer]]
-    $inst setDoNotTouch 1
     move_to_pin $inst $bterm $core
+    $inst setDoNotTouch 1
     incr added
     incr moved
 }
