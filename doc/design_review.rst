@@ -203,3 +203,55 @@ read on the other at one address in one cycle is forbidden and asserted,
 since the kit's model is ideal; GDS files hold the dates they were
 written, so release checksums cover the DEF and netlists and the GDS is
 compared by a digest with its dates zeroed.
+
+7 Review of release 1.2
+=======================
+
+Release 1.1 closed on buffers, a congested spine and the ECO. Its
+records left four gaps, and a review of the plan for release 1.2 added
+three findings. Each is given in the table below with its failing case,
+what the design now does and the test or run that covers it.
+
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+item   severity  failing case                                                fix                                                         covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+G4     serious   20,073 of release 1.1's 72,064 placed cells were cells      ``make account`` counts repair buffers by the net they      runs account-01, route-20 and repair-01 (three attempts at
+                 that the netlist did not ask for, with no account of their  serve against the fanout floor, hold cells by endpoint and  the repair buffers, all short, listed open)
+                 causes.                                                     stage, the tree by sink group, overflow by region and
+                                                                             power by group (run account-01). Hold cells fell to 911
+                                                                             and tree cells to 1,581; repair buffers above the floor
+                                                                             stay at 8,072 against a target of 4,526.
+G5     serious   The routed layout missed setup by 0.068 ns before the ECO,  The shorter tree and the early SRAM clock leave setup met   stage tables of ``make stage-paths`` and
+                 and the ECO added about 1,330 hold cells, so closure        before the ECO, and hold is repaired before routing with    ``flow/hold_drift.py`` in run route-20 (+0.208 ns before
+                 rested on the ECO.                                          the margin set from the measured drift; the ECO repairs     the ECO, 67 ECO hold cells)
+                                                                             only ends that miss it.
+G6     moderate  The insertion delay of ``clk`` grew by 0.41 ns with no      The cause was measured (a trunk of nine cells 160 um        run account-01 (trunk table), run route-20 (1.90 ns at the
+                 measured cause, and the self-test controller's flops had    apart), the distance limit removed and the tree built to a  slow corner); the unit bench and ``+self_test`` runs of
+                 no clock gate.                                              plan (specification, section 8.2); the controller's clock   the controller
+                                                                             is gated while idle.
+G7     moderate  ``make check-views`` failed on 47 of 828 Liberty port       The view sessions time each input of a gate alone, as       ``make check-views`` and ``make check-views-bad`` on the
+                 figures, two of them optimistic.                            sign-off does (39 figures), every port buffer stands at     release layout; runs views-02 and views-03
+                                                                             its pin (8 figures), and the output buffers are buf_8
+                                                                             against the port load's delay (run views-03). Two output
+                                                                             setup figures stay over, pessimistic, and none is
+                                                                             optimistic.
+R29    serious   Causes were named for the spine alone, while 42 of 214      The account gives each region its overflow and the nets     the account's overflow tables by region in runs route-20
+                 tracks of overflow lay elsewhere and the total moved by 30  over its worst gcell edges. The spine gets the lane order   and route-24, and run spine-02
+                 to 70 tracks with unrelated changes.                        and a taller band, the channel's two ends buffer columns
+                                                                             110 um apart. The total still moves between 50 and 73
+                                                                             tracks from layout to layout and is listed open.
+R30    serious   Splitting the window by stream changes no net, and copies   The equalizer taps are dealt to the lanes in the order 0,   ``frame_schedule.py --check``, the update loop check (9,
+                 of a shared stream would not fit under the 56% cap.         1, 4, 5, 2, 3, so that the lanes that share a stream stand  10 and 11 cycles), the locked testbench, the slice check,
+                                                                             one above the other across the spine; the frame schedule    and the spine's overflow in runs spine-01 and route-20
+                                                                             and update loop are proved again.                           (169 to 27 tracks)
+R31    moderate  A power target of 72.4 mW lay below what the kept content   The target is 74.0 mW from 1.1's 75.3 mW, each cut          sign-off's power of the release layout and the table by
+                 already draws, and the self-test controller ran ungated     estimated from the account's power by group; the            group in run route-20 (72.89 mW)
+                 through the workload.                                       controller is gated while idle.
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+
+Smaller points taken into the plan: the SRAM clock advance is sized at
+the slews that the layout gives the SRAM pins and checked at both
+corners (``make sram-timing``); the ``ctl_clk`` padding follows the new
+``clk`` tree within sign-off's 0.150 ns; and the spare flops stay on the
+``clk`` tree, at about 0.6 mW, so that a metal-only change needs no new
+clock wire.

@@ -56,17 +56,19 @@ block's port budgets count from the mean clock arrival at its registers.
 The views are meant for propagated clocks. With ideal clocks, the timer
 moves the block's clock pin earlier by the clock tree delay that the view
 gives, as if the chip's tree were already balanced to the block's
-registers. The insertion delays of the views of run views-01 (on the
-route-07 layout) at a clock slew of 0.097 ns are listed in the table
-below; section 3 gives the release layout's clock arrival.
+registers. The insertion delays of the views of the release layout (run
+route-24) at a clock slew of 0.097 ns are listed in the table below. The
+early figure of ``clk`` is that of the SRAM clock pins, which are clocked
+about 1.0 ns before the flops (section 3); section 3 gives the release
+layout's clock arrival at the port registers.
 
 ===========  ======  ===========  ==========
 clock        corner  early ns     late ns
 ===========  ======  ===========  ==========
-``clk``      slow    2.226        2.560
-``ctl_clk``  slow    2.359        2.390
-``clk``      fast    0.944        1.082
-``ctl_clk``  fast    1.017        1.047
+``clk``      slow    0.954        2.138
+``ctl_clk``  slow    2.142        2.186
+``clk``      fast    0.460        1.044
+``ctl_clk``  fast    0.937        0.980
 ===========  ======  ===========  ==========
 
 The setup and hold checks of a view already hold the block's 5% derates,
@@ -149,29 +151,28 @@ insertion delay of ``clk`` at the crossing registers.
 
 The mean clock arrival at the port registers, which the port budgets of
 the constraints count from, is given in the table below for the release
-layout (sign-off's figures of run route-18, with its derates; the chip's
+layout (sign-off's figures of run route-24, with its derates; the chip's
 tree must deliver the block's clock pins in step with its own registers
 by these insertion delays).
 
 ===========  ===========  ===========  ===========
 clock        slow         typical      fast
 ===========  ===========  ===========  ===========
-``clk``      3.234 ns     2.015 ns     1.351 ns
-``ctl_clk``  3.303 ns     2.069 ns     1.393 ns
+``clk``      2.169 ns     1.433 ns     0.997 ns
+``ctl_clk``  2.138 ns     1.370 ns     0.937 ns
 ===========  ===========  ===========  ===========
 
-The project's clock check of the same layout, without derates or source
-latency, gives a spread of the port registers of -0.050 to +0.036 ns
-about the mean on ``clk`` and -0.019 to +0.002 ns on ``ctl_clk`` at the
-slow corner (window 0.300 ns), and a difference of the two trees at the
-crossing registers of 0.021 ns (limit 0.150 ns). Sign-off reads the
-port register skew at 96 ps against its limit of 300 ps.
+Sign-off reads the port register skew at 97 ps against its limit of
+300 ps. The insertion delays are about 1.1 ns shorter at the slow corner
+than in release 1.1 (3.234 ns on ``clk``): the tree's trunk is three
+cells instead of nine (specification, section 8.2). A chip that balanced
+its tree to the 1.1 figures must take these.
 
-The insertion delays are 0.41 ns longer at the slow corner than in
-release 1.0 (2.828 ns on ``clk``). The 1.1 tree also reaches the eleven
-``BIST_CLK`` pins at the SRAM pin edges and the 64 spare flops spread
-over the core; which of these lengthened it was not measured. A chip that
-balanced its tree to the 1.0 figures must take these.
+The SRAMs are clocked about 1.0 ns before the flops at the slow corner
+and 0.42 ns at the fast corner (``make sram-timing``, run route-24). The
+views' minimum clock tree path of ``clk`` is therefore that of the SRAM
+clock pins, and their maximum that of the flops; the chip balances its
+registers against the flops' figure, which the table above gives.
 
 4 Resets
 ========
@@ -194,15 +195,15 @@ their synchronizers, with no hold check.
 The block's static IR drop stays within 3% of the supply on each rail
 when it is fed at its TopMetal1 pins. The chip's own grid drop adds to
 this figure, so the limit is shared between the two levels. Run
-route-18 (release 1.1) measured 0.10% (1.19 mV) inside the block, fed
+route-24 (release 1.2) measured 0.14% (1.73 mV) inside the block, fed
 at all its TopMetal1 pin shapes (31 for VDD, 27 for VSS), which leaves
 almost all of the 3% to the chip's grid. Fed from sparse bumps the drop
 is higher (run grid-01).
 
 The power on the workload (the testbench's sustained run, 488 us at
-137.5 MHz) is 75.3 mW at the typical corner: 12.5 mW in the clock trees
-and 11.0 mW in the SRAMs, with the self-test idle (run route-18). The
-supply current is about 63 mA at 1.2 V.
+137.5 MHz) is 73.9 mW at the typical corner: 12.1 mW in the clock trees
+and 11.0 mW in the SRAMs, with the self-test idle (run route-24). The
+supply current is about 62 mA at 1.2 V.
 
 Most of a cycle's charge is drawn in the half cycle after each rising
 ``clk`` edge: 340 pC, which is 112 pC more than the average current
@@ -304,75 +305,75 @@ and is written again for each release.
 
 .. spare table start
 
-.. Generated by flow/spare_table.py from the DEF of run route-18 (eco/6_final.def) and the spare record; do not edit.
+.. Generated by flow/spare_table.py from the DEF of run route-24 (eco/6_final.def) and the spare record; do not edit.
 
 ============  ===============  ===========  =======  =======  =======  =======
 group         unit             clock        x0 um    y0 um    x1 um    y1 um
 ============  ===============  ===========  =======  =======  =======  =======
-``spare_00``  control          ``ctl_clk``  106.08   514.08   126.72   521.64
-``spare_01``  control          ``ctl_clk``  254.88   529.20   275.52   536.76
-``spare_02``  control          ``clk``      77.28    706.86   97.92    714.42
-``spare_03``  control          ``clk``      274.08   691.74   294.72   699.30
-``spare_04``  control          ``clk``      427.68   529.20   448.32   536.76
-``spare_05``  control          ``clk``      437.28   786.24   457.92   793.80
-``spare_06``  control          ``clk``      586.08   699.30   606.72   706.86
-``spare_07``  control          ``clk``      1574.88  790.02   1595.52  797.58
-``spare_08``  frame sequencer  ``clk``      1003.68  291.06   1024.32  298.62
-``spare_09``  frame sequencer  ``clk``      1512.48  529.20   1533.12  536.76
-``spare_10``  despreader       ``clk``      101.28   907.20   121.92   914.76
-``spare_11``  despreader       ``clk``      226.08   926.10   246.72   933.66
-``spare_12``  despreader       ``clk``      149.28   1092.42  169.92   1099.98
-``spare_13``  despreader       ``clk``      240.48   1145.34  261.12   1152.90
-``spare_14``  despreader       ``clk``      365.28   960.12   385.92   967.68
-``spare_15``  despreader       ``clk``      350.88   1137.78  371.52   1145.34
-``spare_16``  despreader       ``clk``      466.08   1084.86  486.72   1092.42
-``spare_17``  despreader       ``clk``      715.68   1205.82  736.32   1213.38
-``spare_18``  despreader       ``clk``      1162.08  1217.16  1182.72  1224.72
-``spare_19``  tap service      ``clk``      619.68   529.20   640.32   536.76
-``spare_20``  tap service      ``clk``      739.68   291.06   760.32   298.62
-``spare_21``  lms error        ``clk``      1690.08  291.06   1710.72  298.62
-``spare_22``  lane reduce      ``clk``      1603.68  578.34   1624.32  585.90
-``spare_23``  lane reduce      ``clk``      1603.68  687.96   1624.32  695.52
-``spare_24``  symbol fifo      ``clk``      1531.68  1205.82  1552.32  1213.38
-``spare_25``  symbol fifo      ``clk``      1776.48  1202.04  1797.12  1209.60
-``spare_26``  sample port      ``clk``      1310.88  582.12   1331.52  589.68
-``spare_27``  sample port      ``clk``      1142.88  1179.36  1163.52  1186.92
-``spare_28``  code generators  ``clk``      216.48   529.20   237.12   536.76
-``spare_29``  cancel unit      ``clk``      1483.68  839.16   1504.32  846.72
+``spare_00``  control          ``clk``      72.48    491.40   93.12    498.96
+``spare_01``  control          ``ctl_clk``  254.88   544.32   275.52   551.88
+``spare_02``  control          ``clk``      82.08    676.62   102.72   684.18
+``spare_03``  control          ``clk``      293.28   672.84   313.92   680.40
+``spare_04``  control          ``clk``      442.08   544.32   462.72   551.88
+``spare_05``  control          ``clk``      437.28   782.46   457.92   790.02
+``spare_06``  control          ``clk``      576.48   691.74   597.12   699.30
+``spare_07``  control          ``clk``      1502.88  786.24   1523.52  793.80
+``spare_08``  frame sequencer  ``clk``      1123.68  268.38   1144.32  275.94
+``spare_09``  frame sequencer  ``clk``      1560.48  544.32   1581.12  551.88
+``spare_10``  despreader       ``clk``      149.28   816.48   169.92   824.04
+``spare_11``  despreader       ``clk``      163.68   952.56   184.32   960.12
+``spare_12``  despreader       ``clk``      178.08   1054.62  198.72   1062.18
+``spare_13``  despreader       ``clk``      211.68   1171.80  232.32   1179.36
+``spare_14``  despreader       ``clk``      346.08   963.90   366.72   971.46
+``spare_15``  despreader       ``clk``      346.08   1156.68  366.72   1164.24
+``spare_16``  despreader       ``clk``      456.48   1103.76  477.12   1111.32
+``spare_17``  despreader       ``clk``      931.68   1205.82  952.32   1213.38
+``spare_18``  despreader       ``clk``      1310.88  1179.36  1331.52  1186.92
+``spare_19``  tap service      ``clk``      658.08   544.32   678.72   551.88
+``spare_20``  tap service      ``clk``      840.48   544.32   861.12   551.88
+``spare_21``  lms error        ``clk``      1675.68  544.32   1696.32  551.88
+``spare_22``  lane reduce      ``clk``      1541.28  589.68   1561.92  597.24
+``spare_23``  lane reduce      ``clk``      1598.88  687.96   1619.52  695.52
+``spare_24``  symbol fifo      ``clk``      1526.88  1198.26  1547.52  1205.82
+``spare_25``  symbol fifo      ``clk``      1766.88  1205.82  1787.52  1213.38
+``spare_26``  sample port      ``clk``      691.68   1179.36  712.32   1186.92
+``spare_27``  sample port      ``clk``      1104.48  544.32   1125.12  551.88
+``spare_28``  code generators  ``clk``      187.68   412.02   208.32   419.58
+``spare_29``  cancel unit      ``clk``      1445.28  839.16   1465.92  846.72
 ``spare_30``  lane 0           ``clk``      350.88   158.76   371.52   166.32
-``spare_31``  lane 0           ``clk``      552.48   238.14   573.12   245.70
-``spare_32``  lane 1           ``clk``      739.68   162.54   760.32   170.10
-``spare_33``  lane 1           ``clk``      984.48   166.32   1005.12  173.88
-``spare_34``  lane 2           ``clk``      1152.48  200.34   1173.12  207.90
-``spare_35``  lane 2           ``clk``      1315.68  238.14   1336.32  245.70
-``spare_36``  lane 3           ``clk``      1507.68  166.32   1528.32  173.88
-``spare_37``  lane 3           ``clk``      1704.48  238.14   1725.12  245.70
-``spare_38``  lane 4           ``clk``      739.68   612.36   760.32   619.92
-``spare_39``  lane 4           ``clk``      902.88   582.12   923.52   589.68
-``spare_40``  lane 5           ``clk``      1152.48  635.04   1173.12  642.60
-``spare_41``  lane 5           ``clk``      1310.88  563.22   1331.52  570.78
-``spare_42``  memory test      ``clk``      389.28   691.74   409.92   699.30
-``spare_43``  raw buffer 0     ``clk``      691.68   1179.36  712.32   1186.92
-``spare_44``  raw buffer 0     ``clk``      902.88   1179.36  923.52   1186.92
-``spare_45``  raw buffer 0     ``clk``      1195.68  1179.36  1216.32  1186.92
-``spare_46``  raw buffer 1     ``clk``      1440.48  839.16   1461.12  846.72
-``spare_47``  raw buffer 1     ``clk``      1594.08  1179.36  1614.72  1186.92
-``spare_48``  raw buffer 1     ``clk``      1810.08  839.16   1830.72  846.72
-``spare_49``  cancel buffer 0  ``clk``      677.28   718.20   697.92   725.76
-``spare_50``  cancel buffer 0  ``clk``      1061.28  718.20   1081.92  725.76
-``spare_51``  cancel buffer 0  ``clk``      1152.48  718.20   1173.12  725.76
-``spare_52``  cancel buffer 1  ``clk``      1435.68  771.12   1456.32  778.68
-``spare_53``  cancel buffer 1  ``clk``      1618.08  831.60   1638.72  839.16
-``spare_54``  cancel buffer 1  ``clk``      1810.08  820.26   1830.72  827.82
-``spare_55``  tap memory 0     ``clk``      427.68   177.66   448.32   185.22
-``spare_56``  tap memory 0     ``clk``      590.88   102.06   611.52   109.62
-``spare_57``  tap memory 0     ``clk``      821.28   177.66   841.92   185.22
-``spare_58``  tap memory 1     ``clk``      1104.48  102.06   1125.12  109.62
+``spare_31``  lane 0           ``clk``      590.88   196.56   611.52   204.12
+``spare_32``  lane 1           ``clk``      821.28   200.34   841.92   207.90
+``spare_33``  lane 1           ``clk``      802.08   226.80   822.72   234.36
+``spare_34``  lane 2           ``clk``      1171.68  120.96   1192.32  128.52
+``spare_35``  lane 2           ``clk``      1219.68  223.02   1240.32  230.58
+``spare_36``  lane 3           ``clk``      1565.28  128.52   1585.92  136.08
+``spare_37``  lane 3           ``clk``      1565.28  234.36   1585.92  241.92
+``spare_38``  lane 4           ``clk``      758.88   635.04   779.52   642.60
+``spare_39``  lane 4           ``clk``      902.88   567.00   923.52   574.56
+``spare_40``  lane 5           ``clk``      1094.88  657.72   1115.52  665.28
+``spare_41``  lane 5           ``clk``      1234.08  627.48   1254.72  635.04
+``spare_42``  memory test      ``clk``      389.28   699.30   409.92   706.86
+``spare_43``  raw buffer 0     ``clk``      701.28   1198.26  721.92   1205.82
+``spare_44``  raw buffer 0     ``clk``      917.28   1179.36  937.92   1186.92
+``spare_45``  raw buffer 0     ``clk``      1176.48  1179.36  1197.12  1186.92
+``spare_46``  raw buffer 1     ``clk``      1493.28  839.16   1513.92  846.72
+``spare_47``  raw buffer 1     ``clk``      1613.28  839.16   1633.92  846.72
+``spare_48``  raw buffer 1     ``clk``      1829.28  839.16   1849.92  846.72
+``spare_49``  cancel buffer 0  ``clk``      586.08   805.14   606.72   812.70
+``spare_50``  cancel buffer 0  ``clk``      1003.68  718.20   1024.32  725.76
+``spare_51``  cancel buffer 0  ``clk``      1094.88  718.20   1115.52  725.76
+``spare_52``  cancel buffer 1  ``clk``      1474.08  767.34   1494.72  774.90
+``spare_53``  cancel buffer 1  ``clk``      1627.68  820.26   1648.32  827.82
+``spare_54``  cancel buffer 1  ``clk``      1752.48  839.16   1773.12  846.72
+``spare_55``  tap memory 0     ``clk``      350.88   113.40   371.52   120.96
+``spare_56``  tap memory 0     ``clk``      590.88   226.80   611.52   234.36
+``spare_57``  tap memory 0     ``clk``      739.68   102.06   760.32   109.62
+``spare_58``  tap memory 1     ``clk``      1080.48  102.06   1101.12  109.62
 ``spare_59``  tap memory 1     ``clk``      1426.08  102.06   1446.72  109.62
-``spare_60``  tap memory 1     ``clk``      1642.08  177.66   1662.72  185.22
-``spare_61``  tap memory 2     ``clk``      744.48   593.46   765.12   601.02
-``spare_62``  tap memory 2     ``clk``      1003.68  718.20   1024.32  725.76
-``spare_63``  tap memory 2     ``clk``      1234.08  642.60   1254.72  650.16
+``spare_60``  tap memory 1     ``clk``      1810.08  102.06   1830.72  109.62
+``spare_61``  tap memory 2     ``clk``      749.28   718.20   769.92   725.76
+``spare_62``  tap memory 2     ``clk``      1003.68  699.30   1024.32  706.86
+``spare_63``  tap memory 2     ``clk``      1397.28  718.20   1417.92  725.76
 ============  ===============  ===========  =======  =======  =======  =======
 
 .. spare table end

@@ -935,11 +935,11 @@ made the insertion delay 3.27 ns in release 1.1 (run account-01).
 element             plan                                                           arrival, slow corner
 ==================  =============================================================  =======================
 root                one large inverter at the pin
-trunk               three cells east to the first branch near (1,200, 850) um,     about 0.6 ns
-                    the middle of the sinks
+trunk               three large inverters east to the first branch near            about 0.5 ns
+                    (1,170, 520) um, the middle of the sinks
 clock gates         one gate a unit (lanes, windows, despreader, symbol FIFO,
                     control port, self-test controller), each fed from the trunk
-flop clusters       at most 8 sinks a leaf cell, the kit's fanout limit            1.8 to 2.0 ns
+flop clusters       at most 8 sinks a leaf cell, the kit's fanout limit            2.1 to 2.3 ns
 SRAM branch         the 22 SRAM clock pins, built early by the SRAM clock advance  about 1.0 ns before
                     below; ``CLK`` and ``BIST_CLK`` of each port on one leaf net    the flops
 spare flops         on leaf nets of the tree, like the flops beside them
@@ -967,24 +967,24 @@ gives their pins:
   without the advance every such pin needs delay cells (978 in release
   1.1). With the SRAM clock 1.0 ns early, the slowest of these pins keeps
   hold of 0.28 ns at the slow corner. The advance is built from tree
-  cells and shrinks with them to about 0.41 ns at the fast corner, which
-  still leaves 0.11 ns on the data pins there, above the 0.1 ns hold
-  margin with no delay cell.
+  cells and shrinks with them to about 0.42 ns at the fast corner, which
+  still leaves 0.11 ns on the address and data pins there, above the
+  0.1 ns hold margin with no delay cell.
 * The enables (``MEN``, ``WEN``, ``REN``) need setup of 0.30 to 0.97 ns,
   the more the slower their data edge. Their paths come from the frame
   sequencer and the self-test controller through the wrappers' selects,
-  and an advance of 1.0 ns leaves them 1.6 ns of setup slack at the slow
+  and an advance of 1.0 ns leaves them 1.8 ns of setup slack at the slow
   corner. The self-test drives the ``BIST`` pins from its own flops
-  and keeps 2.1 ns.
+  and keeps 1.8 ns.
 * Read data leave the SRAMs 5.15 to 5.4 ns after their clock at the slow
   corner. The advance moves that edge 1.0 ns earlier against the read
-  registers, so the read paths keep 1.1 ns of setup slack instead of
+  registers, so the read paths keep 1.3 ns of setup slack instead of
   needing the whole period.
 
 A larger advance would take setup slack from the enables and delay the
 flops' own tree, since the SRAMs lie far east of the clock pin and their
 branch cannot reach them much earlier than 1 ns. The figures above are
-those of ``make sram-timing`` on run route-20, one corner a session on
+those of ``make sram-timing`` on run route-24, one corner a session on
 that corner's extraction. In scan shift the SRAM enables are held off
 and the clocks run at 20 MHz, and sign-off times the SRAM pins in that
 mode as well.

@@ -64,3 +64,12 @@ spine-01-base,545c453,grt,,,,214,,
 spine-01,5d76ac9,grt,,,,43,,
 spine-02-base,07dd187,grt,,,,50,,
 spine-02,07dd187 trial,grt,,,,92,,
+route-19,7f108d0,signoff,0.229,0.000,0.087,88,0,
+route-20,7345af1,signoff,0.274,0.000,0.096,50,0,
+repair-01-a1,7345af1 trial,eco,0.085,,0.100,405,0,
+repair-01-a2,7345af1 trial,eco,0.253,,0.101,95,0,
+repair-01-a3,7345af1 trial,eco,0.093,,0.102,683,0,
+route-21,3311403,eco,0.202,,0.111,57,0,
+route-22,3ebd72d,eco,0.159,,0.110,73,0,
+route-23,66439ee,signoff,0.373,0.000,0.105,51,0,1122800
+route-24,3ca3492,signoff,0.389,0.000,0.105,71,0,1130854
