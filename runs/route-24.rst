@@ -88,6 +88,39 @@ cell area, routed                   1,158,814 um2   1,130,854 um2
 wire length                         4,192,700 um    4,123,080 um
 ==================================  ==============  ==============
 
+``make account`` on route-24 gives the power on the workload by group
+in the table below, against route-18 (run account-01) and route-20.
+
+=======================  ========  ========  ========
+group                    route-18  route-20  route-24
+=======================  ========  ========  ========
+clock tree and gates     12.49 mW  11.16 mW  12.14 mW
+flops                    32.63 mW  32.13 mW  32.09 mW
+SRAMs                    11.00 mW  10.99 mW  11.00 mW
+other logic              11.96 mW  12.11 mW  12.06 mW
+repair buffers           6.40 mW   6.41 mW   6.49 mW
+hold-delay cells         0.75 mW   0.04 mW   0.11 mW
+total                    75.28 mW  72.89 mW  73.95 mW
+=======================  ========  ========  ========
+
+The clock tree of route-24 has 1,650 cells and a trunk of four large
+inverters, against 1,581 cells and three smaller cells in route-20, and
+draws 1.0 mW more. Its repair buffers by class are given in the table
+below, against route-18.
+
+=============================  ======================  ======================
+class                          route-18 buffers/above  route-24 buffers/above
+=============================  ======================  ======================
+window sample nets             743 / 743               631 / 631
+tap read data                  323 / 323               289 / 289
+selects and enables            3,697 / 1,518           3,448 / 1,319
+resets                         1,679 / 501             1,823 / 644
+port nets                      2,044 / 578             2,097 / 620
+long wires cut for transition  4,811 / 4,811           4,846 / 4,846
+other                          1,047 / 579             1,001 / 570
+total                          14,344 / 9,053          14,135 / 8,919
+=============================  ======================  ======================
+
 4 Sign-off's rtl check
 ======================
 
