@@ -72,4 +72,7 @@ Sign-off's rtl check (above). Global route overflow is 71 tracks and
 repair buffers above the fanout floor 8,919, against targets of 0 and
 4,526 (runs route-24 and repair-01). Two figures of the slow Liberty
 view lie 10.8 and 12.5 ps above flat timing, both pessimistic (run
-views-03). Power on the workload is 73.9 mW, 0.05 mW under its target.
+views-03). Power on the workload is 73.9 mW, 0.05 mW under its target. These stay open in the README and in ``signoff/pending``,
+whose rows of the project's own (``route:overflow``,
+``route:repair_buffers``, ``views:read_back``) were added after the
+release run, which read only the two ``tool:`` rows of the rtl check.
