@@ -3,6 +3,13 @@
 include = "signoff/eqic.limits.toml"
 design = "design.json"
 
+# Every tool's time-out, three times the default. With the default, the rtl
+# check's proof on the RTL as written had not ended after about twelve
+# minutes of a whole sign-off run, and the check fell back to an optimised
+# read of the RTL whose register names do not pair with the netlist's; given
+# the time, it ends on the RTL as written (run rtl-01).
+patience = 3
+
 # ctl_clk is clk divided by two outside the block, rising with every other clk edge
 related_clocks = [["clk", "ctl_clk"]]
 
