@@ -74,3 +74,5 @@ route-22,3ebd72d,eco,0.159,,0.110,73,0,
 route-23,66439ee,signoff,0.373,0.000,0.105,51,0,1122800
 route-24,3ca3492,signoff,0.389,0.000,0.105,71,0,1130854
 release-1.2,afdc422,signoff,0.389,0.000,0.105,71,0,1130850
+rtl-01,4ce1560,signoff-rtl,,,,,,
+release-1.2b,1b14e71,signoff,0.389,0.000,0.105,71,0,1130850
