@@ -1184,6 +1184,12 @@ number  unit                  change                                    reason n
                               enable
 ======  ====================  ========================================  ==============================
 
+The release run of release 1.2 (run release-1.2b, on the RTL of
+commit 1b14e71) drew again and left two survivors: number 10, the
+regeneration window that is never reset (section 3.2), and number 95,
+the lane 3 clock gate enable above (section 3.6). The compare flop of
+cancelled buffer 1 was not drawn there.
+
 8.5 Bad inputs
 --------------
 
