@@ -17,8 +17,14 @@ SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 comma := ,
 SLOW_LIBS_YAML = $(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
+# Patched copy of the sources for the metal-only change of release 1.3
+ECO_SRC     := $(BUILD)/eco-src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/design.patch)
+ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
 include tools/tools.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths decoupling account
