@@ -123,6 +123,19 @@ port through the views must keep 11 ps of its hold margin on these
 inputs, or time the port flat with the hand-off netlist and SPEF, which
 agree with sign-off.
 
+1.5 Release 1.3
+---------------
+
+Release 1.3 adds one bit to the register map, ``STATUS`` bit 6
+(``INPUT_STALLED``), which the interface description specifies in
+section 2.1. The bit is carried by release 1.3 and later, and release
+1.2 reads it as zero. Release 1.3 changes only the metal layers of
+release 1.2. The outline, the pins and the pin file are unchanged, so
+the block keeps its place and its connections at the top. The GDS,
+netlist, parasitics and timing views change with the metal layers, and
+the chip must take them from release 1.3. The figures of this document
+are those of the runs that it names.
+
 2 Placement at the top
 ======================
 

@@ -147,7 +147,7 @@ addr     name               bits  type    function
 =======  =================  ====  ======  =========================================================================
 0x000    ``ID``             32    RO      ``0x45514943``
 0x004    ``CTRL``           3     WO      bit 0 START, bit 1 STOP, bit 2 TEST (commands, read as zero)
-0x008    ``STATUS``         6     RO/W1C  see section 2.1
+0x008    ``STATUS``         7     RO/W1C  see section 2.1
 0x00C    ``POSITION``       16    RO      serving position of the next beat to be accepted
 0x010    ``START_POS``      16    RW      serving position of chip 0, even, 0 to 38398
 0x014    ``COMMIT``         4     RW      write arms a commit at slot 0 to 14, read gives the arm (bit 31) and slot
@@ -190,7 +190,46 @@ bit    name                  type    set when
 3      ``BOUNDARY_MISSED``   sticky  a slot boundary passed the input without a commit
 4      ``DP_RESET_SEEN``     sticky  the datapath reset was asserted
 5      ``DP_IN_RESET``       live    the datapath is in reset or clearing its taps
+6      ``INPUT_STALLED``     sticky  the sample port refused a beat while the datapath ran
 =====  ====================  ======  =====================================================
+
+Bit 6 is carried by release 1.3 and later. In release 1.2 it reads as
+zero.
+
+``INPUT_STALLED`` is set by a stall event, which is defined at a rising
+edge of ``clk`` at the sample port. An edge is a stall event when
+``s_samp_valid`` is high and the beat is refused because both places of
+the skid register are taken, while the port accepts beats. The port
+accepts beats while the datapath runs, that is after START and until a
+STOP ends acceptance, and while it is not flushing, not clearing its
+taps and not in datapath reset. At such an edge ``s_samp_ready`` is low
+for no other reason. A beat that is refused outside a run, after a STOP,
+during the flush or the tap clear, or while the datapath is in reset
+is not an event.
+
+The bit is set at the first rising edge of ``ctl_clk`` after the ``clk``
+edge of the event. An event at a ``clk`` edge that is also a ``ctl_clk``
+edge therefore sets it one ``ctl_clk`` cycle later. A read of ``STATUS``
+whose address is taken (``s_axi_arvalid`` and ``s_axi_arready`` high) at
+or after that ``ctl_clk`` edge returns bit 6 set, unless the bit has
+been cleared in between. An earlier read may return either value.
+
+A write to ``STATUS`` with bit 6 set clears the bit at the ``ctl_clk``
+edge ``W`` at which the write acts, which is the edge at which its
+``s_axi_bvalid`` rises. A write with bit 6 clear leaves it as it is.
+When the bit is set before ``W``, an event at the ``clk`` edge just
+before ``W`` wins over the clear and leaves the bit set, and an event at
+``W`` itself sets the bit again at the next ``ctl_clk`` edge, as the
+rule above gives. Earlier events are cleared with the bit. A write that
+finds the bit clear does not change it, and an event at the ``ctl_clk``
+edge before ``W`` then sets the bit at ``W``.
+
+A control reset clears the bit. Events at ``clk`` edges before the
+``ctl_clk`` edge at which the control reset ends are dropped, so the bit
+reads zero after the reset until an event at that edge or later sets
+it. A datapath reset leaves the bit as it is. No event occurs while the
+datapath is in reset, and an event before the reset acts still sets the
+bit.
 
 2.2 Tap window
 --------------
@@ -279,7 +318,8 @@ arrived no later than a read is served first, and a channel takes its
 next request only after the previous response has been accepted.
 ``CTRL`` and ``TAP_DATA`` answer only after the datapath has acted. A
 status event in the same cycle as a write-one-to-clear of its bit leaves
-the bit set. ``DP_IN_RESET`` follows the datapath reset and the tap clear
+the bit set, and section 2.1 gives the edges of this rule for
+``INPUT_STALLED``. ``DP_IN_RESET`` follows the datapath reset and the tap clear
 through a two-flop synchronizer, about two ``ctl_clk`` cycles late.
 ``COMMIT_DONE`` sets only for a commit taken since the current arm, so the
 done of a commit taken before a control reset is dropped.

@@ -519,7 +519,7 @@ unit                   function
 =====================  ===========================================================
 ``eqic``               top level, commit crossing and per-unit parameter sets
 ``sample_port``        skid register and fork to the raw buffers and the raw
-                       window with joined backpressure
+                       window with joined backpressure, input stall capture
 ``chip_buffer``        FIFO of chip words over one 2P 256x32 SRAM (four copies)
 ``cancel_unit``        raw minus regenerated sample, saturated to 8 bits
 ``sample_window``      cancelled, raw and regeneration windows in flops
@@ -581,8 +581,9 @@ SRAM enables are held off.
 Inside the datapath the synchronized reset clears the registers
 asynchronously. Every register whose output is read by the other domain
 is reset synchronously instead, and so is every register of the control
-domain. A reset in one domain then changes what the other domain sees
-only at a clock edge, on paths that the timing analysis covers, and the
+domain, except the two registers of the input stall flag (section 5.1).
+A reset in one domain then changes what the other domain sees only at a
+clock edge, on paths that the timing analysis covers, and the
 running domain never samples a register while its asynchronous clear
 acts. The AXI4-Lite ready and response valid outputs and ``s_samp_ready``
 are held low from the edge at which the reset acts. The structural check
@@ -598,6 +599,57 @@ their own beside them, and the rest of the datapath shares one. All
 regions enter and leave reset within one cycle of each other, which is
 harmless because the tap clear of 64 cycles follows and nothing runs
 before START.
+
+5.1 Input stall flag
+--------------------
+
+The front end streams one beat per chip and can absorb a hold-off of the
+sample port only briefly. Software must therefore learn after a run
+whether the block held the front end off, and ``STATUS`` bit 6
+(``INPUT_STALLED``) is a sticky flag that tells it. The interface
+description, section 2.1, gives the event, the latency, the clearing and
+the resets of the bit.
+
+The event is formed in ``clk`` at the sample port's own gate, from
+``s_samp_valid``, the port's accept condition and a full skid register.
+The ``ctl_clk`` copy of ``RUNNING`` is not used. At a STOP,
+``s_samp_ready`` falls one or two ``clk`` edges before that copy does,
+and at a datapath reset it falls at once, so a beat held there under the
+valid/ready rule would set the flag with no hold-off during a run.
+
+The flag takes the two registers listed in the table below.
+
+=================================  ===========  ==========================================
+register                           clock        function
+=================================  ===========  ==========================================
+``u_sample_port.stall_capture_q``  ``clk``      set by the event, held until the flag is
+                                                set
+``u_axi_regs.input_stalled_q``     ``ctl_clk``  sticky flag, set by the capture over a
+                                                clearing write
+=================================  ===========  ==========================================
+
+One register cannot carry the flag. A single flop on ``ctl_clk``
+samples the event at every other ``clk`` edge only and misses a hold-off
+of one cycle. A toggle crossing misses two events on consecutive ``clk``
+edges, because the second toggle undoes the first before ``ctl_clk``
+samples it. The capture is therefore a level held until the other side
+acknowledges it, and the set flag is the acknowledge. The hold is the
+synchronized control reset ANDed with the inverted flag. Both paths
+between the registers are timed as synchronous at one ``clk`` period.
+
+The capture has no reset of its own. While the control reset is
+asserted the hold is low, so the capture is emptied and keeps only the
+event of the current edge. The datapath reset does not touch it, so an
+event captured before that reset acts still sets the flag. The flag is
+cleared asynchronously by the synchronized control reset, because it is carried by a spare flop, whose ``RESET_B``
+takes that reset directly. A synchronous clear would need ``RESET_B``
+held high, and the spare groups hold no tie-high cell, so that would
+cost a spare inverter. The same synchronized reset forces the hold low,
+so no ``clk`` register samples the flag while its clear acts.
+
+Release 1.3 adds the flag. The change is made on the metal layers
+alone, with the spare cells that section 10 derives, and nothing else in
+the layout moves.
 
 6 Memories
 ==========
