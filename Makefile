@@ -24,12 +24,11 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 include tools/tools.mk
 include checks/checks.mk
-include eco/eco.mk
 
 .PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths decoupling account
 .PHONY: sums reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
-.PHONY: check-spares check-spares-bad spare-table sram-timing
+.PHONY: check-spares check-spares-bad spare-table sram-timing release-layout signoff-1.2 start-sums
 
 all: ci-flow
 
@@ -130,6 +129,16 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_SCRIPT) $(RULES)
 $(RESULTS)/6_final.gds: $(RESULTS)/1_2_yosys.v
 	$(MAKE) final
 
+# The layout of the release: the metal-only change of release 1.3 (metal),
+# drawn on the database of release 1.2 (eco). RELEASE_VARIANT=eco gives
+# release 1.2's hand-off, views and checksums.
+RELEASE_VARIANT ?= metal
+RELEASE_RESULTS := $(BUILD)/results/ihp-sg13g2/eqic/$(RELEASE_VARIANT)
+RELEASE_CONFIG  := $(if $(filter eco,$(RELEASE_VARIANT)),signoff/eqic.toml,signoff/eqic-eco.toml)
+RELEASE_SYNTH   := $(if $(filter eco,$(RELEASE_VARIANT)),$(SYNTH_DIR)/eqic.v,$(ECO_SRC)/synth/eqic.v)
+
+release-layout: $(RELEASE_RESULTS)/6_final.gds
+
 #------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
@@ -141,19 +150,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/1_2_yosys.v
 # does.
 HANDOFF := $(BUILD)/handoff
 
-handoff: eco $(RULES)
+handoff: release-layout $(RULES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eqic.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/eqic.v
+	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF)/eqic.gds
+	cp $(RELEASE_RESULTS)/6_final.v $(HANDOFF)/eqic.v
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/constraints/
-	python3 flow/pin_file.py $(ECO_RESULTS)/6_final.def $(HANDOFF)/eqic.pins
-	FINAL_DEF=$(ECO_RESULTS)/6_final.def HANDOFF_DIR=$(HANDOFF) \
+	python3 flow/pin_file.py $(RELEASE_RESULTS)/6_final.def $(HANDOFF)/eqic.pins
+	FINAL_DEF=$(RELEASE_RESULTS)/6_final.def HANDOFF_DIR=$(HANDOFF) \
 	EQIC_RULES_SLOW=$(CURDIR)/$(RULES_DIR)/rcx_slow.rules EQIC_RULES_FAST=$(CURDIR)/$(RULES_DIR)/rcx_fast.rules \
 		openroad -no_init -no_splash -threads 4 -exit flow/handoff_parasitics.tcl > $(HANDOFF)/views_parasitics.log 2>&1 \
 		|| { tail $(HANDOFF)/views_parasitics.log; exit 1; }
 	for view in abstract slow fast; do \
-		FINAL_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$$view VIEW_SETTINGS=$(VIEW_SETTINGS) \
+		FINAL_ODB=$(RELEASE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$$view VIEW_SETTINGS=$(VIEW_SETTINGS) \
 			$(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF)/views_$$view.log 2>&1 \
 			|| { tail $(HANDOFF)/views_$$view.log; exit 1; }; \
 	done
@@ -175,8 +184,8 @@ VIEW_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
 .PHONY: check-views check-views-bad views-flat
 
-$(call SIGNOFF_TABLE,slow_1p08V_125C): $(ECO_RESULTS)/6_final.def
-	signoff run signoff/eqic.toml --only slack -j 4 -D build=$(BUILD) -D variant=eco --out $(VIEWS_SIGNOFF)
+$(call SIGNOFF_TABLE,slow_1p08V_125C): $(RELEASE_RESULTS)/6_final.def
+	signoff run $(RELEASE_CONFIG) --only slack -j 4 -D build=$(BUILD) -D variant=$(RELEASE_VARIANT) --out $(VIEWS_SIGNOFF)
 
 # Flat timing of each corner: in the sign-off frame, in the frame of the
 # read-back, and in that frame with the hand-off parasitics
@@ -207,7 +216,7 @@ check-views: views-flat
 		$(PNR_RUN) checks/views_lef.tcl > $(VIEWS_CHECK)/abstract.log 2>&1 \
 		|| { tail $(VIEWS_CHECK)/abstract.log; exit 1; }
 	status=0; \
-	python3 checks/views.py abstract $(VIEWS_CHECK)/abstract.tsv $(ECO_RESULTS)/6_final.def || status=1; \
+	python3 checks/views.py abstract $(VIEWS_CHECK)/abstract.tsv $(RELEASE_RESULTS)/6_final.def || status=1; \
 	for pair in $(VIEW_CORNERS); do \
 		corner=$${pair%%:*}; \
 		VIEW_CORNER=$$corner VIEW_LEF=$(HANDOFF)/eqic.lef VIEW_LIB=$(HANDOFF)/eqic_$$corner.lib \
@@ -236,7 +245,7 @@ check-views-bad: views-flat
 	VIEW_LEF=$(VIEWS_BAD)/eqic.lef VIEW_REPORT=$(VIEWS_BAD)/abstract.tsv \
 		$(PNR_RUN) checks/views_lef.tcl > $(VIEWS_BAD)/abstract.log 2>&1 \
 		|| { tail $(VIEWS_BAD)/abstract.log; exit 1; }
-	if python3 checks/views.py abstract $(VIEWS_BAD)/abstract.tsv $(ECO_RESULTS)/6_final.def \
+	if python3 checks/views.py abstract $(VIEWS_BAD)/abstract.tsv $(RELEASE_RESULTS)/6_final.def \
 		> $(VIEWS_BAD)/abstract.txt; then echo "the view check passed a broken abstract"; exit 1; fi
 	grep "FAIL  signal pins" $(VIEWS_BAD)/abstract.txt | grep -q "clk has no Metal3 shape"
 	grep -q "FAIL  obstructions on every layer in use" $(VIEWS_BAD)/abstract.txt
@@ -275,13 +284,22 @@ check-views-bad: views-flat
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# Every stage from synthesis to the GDS of the ECO, then the whole
-# sign-off run on it
-# The own checks run in a make of their own, so that they find the final
-# netlist and database that the stages above have just written. The
-# equivalence of the synthesized netlist with the RTL (golden_x free) runs as in
-# CI; sign-off's own equivalence check covers the final netlist.
-signoff: eco
+# Every stage from synthesis to the GDS of release 1.2 and its metal-only
+# change, then the whole sign-off run of release 1.3 on it. The own checks
+# run in a make of their own, so that they find the final netlist and
+# database that the stages above have just written. The equivalence of the
+# synthesized netlist of the patched copy with its RTL (golden_x free) runs
+# as in CI; sign-off's own equivalence check covers the final netlist.
+signoff: metal
+	status=0; \
+	signoff run signoff/eqic-eco.toml -D build=$(BUILD) -D variant=metal || status=1; \
+	$(MAKE) --no-print-directory eco-check-own eco-check-own-bad BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory equiv BUILD=$(BUILD) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SRC)/synth || status=1; \
+	exit $$status
+
+# Release 1.2, the frozen design: every stage from synthesis to the GDS of
+# its ECO, and the sign-off run of release 1.2 on it
+signoff-1.2: eco
 	status=0; \
 	signoff run signoff/eqic.toml -D build=$(BUILD) -D variant=eco || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-bad BUILD=$(BUILD) || status=1; \
@@ -290,14 +308,23 @@ signoff: eco
 
 # Checksums of the release files, so that a rebuild can be compared with a
 # release file by file. The GDS holds the dates it was written, so its
-# digest is taken with them set to zero.
-SUMS := $(BUILD)/release.sha256
+# digest is taken with them set to zero. START_SUMS holds those of release
+# 1.2, from which release 1.3 starts.
+SUMS       := $(BUILD)/release.sha256
+START_SUMS := $(BUILD)/start.sha256
 
-sums: eco
-	cd $(BUILD) && sha256sum synth/eqic.v results/ihp-sg13g2/eqic/eco/6_final.v \
-		results/ihp-sg13g2/eqic/eco/6_final.def > release.sha256
-	python3 flow/gds_digest.py $(ECO_RESULTS)/6_final.gds | sed 's|$(ECO_RESULTS)/||' >> $(SUMS)
-	cat $(SUMS)
+define checksums
+	cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(1)) $(patsubst $(BUILD)/%,%,$(2))/6_final.v \
+		$(patsubst $(BUILD)/%,%,$(2))/6_final.def > $(notdir $(3))
+	python3 flow/gds_digest.py $(2)/6_final.gds | sed 's|$(2)/||' >> $(3)
+	cat $(3)
+endef
+
+sums: release-layout
+	$(call checksums,$(RELEASE_SYNTH),$(RELEASE_RESULTS),$(SUMS))
+
+start-sums: eco
+	$(call checksums,$(SYNTH_DIR)/eqic.v,$(ECO_RESULTS),$(START_SUMS))
 
 # A DEF and a netlist of every stage, for tools that read no database of
 # the layout tool
@@ -546,3 +573,8 @@ congestion-picture:
 # Placed design
 picture: defs
 	$(MAKE) --no-print-directory layout-picture PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(BUILD)/placed.png
+
+#------------------------------------------------------------------------------
+# Release 1.3
+#------------------------------------------------------------------------------
+include eco/eco.mk

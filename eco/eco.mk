@@ -13,3 +13,88 @@ $(ECO_SRC)/design.json: eco/copy_sources.py $(ECO_PATCHES) $(RTL) $(wildcard tb/
 	python3 eco/copy_sources.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
 
 eco-synth: $(ECO_SRC)/synth/eqic.v
+
+#------------------------------------------------------------------------------
+# Start: the release 1.2 database, rebuilt
+#------------------------------------------------------------------------------
+# The patch is drawn only on a database equal to release 1.2's, file by
+# file, as its release record gives them
+.PHONY: eco-start metal
+
+eco-start: start-sums
+	diff eco/start.sha256 $(START_SUMS) || { echo "FAIL the rebuilt start differs from release 1.2"; exit 1; }
+	echo "PASS the rebuilt start equals release 1.2"
+
+#------------------------------------------------------------------------------
+# Metal-only layout stage
+#------------------------------------------------------------------------------
+# The patch rows of eco/patch.tsv are drawn on the routed release 1.2
+# database in a flow variant of its own, from which the final reports and
+# the GDS are written as for the base layout
+METAL_RESULTS := $(BUILD)/results/ihp-sg13g2/eqic/metal
+METAL_LAYOUT   = $(LAYOUT) FLOW_VARIANT=metal ECO_START=$(CURDIR)/$(ECO_RESULTS) ECO_PATCH=$(CURDIR)/eco/patch.tsv
+
+metal: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_final.gds: eco/patch.tsv eco/metal.tcl $(RULES)
+	$(MAKE) --no-print-directory eco-start
+	rm -rf $(METAL_RESULTS) $(BUILD)/logs/ihp-sg13g2/eqic/metal $(BUILD)/reports/ihp-sg13g2/eqic/metal
+	mkdir -p $(METAL_RESULTS) $(BUILD)/logs/ihp-sg13g2/eqic/metal $(BUILD)/reports/ihp-sg13g2/eqic/metal
+	$(METAL_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/metal.tcl RUN_LOG_NAME_STEM=6_0_metal
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	$(METAL_LAYOUT) do-6_report do-gds
+
+#------------------------------------------------------------------------------
+# Own checks of release 1.3
+#------------------------------------------------------------------------------
+# The frozen checks run on the patched layout where they can judge it. The
+# scan and spare checks of eco/checks.mk stand in for the frozen ones,
+# which follow no scan multiplexer and take every spare for unused; the
+# patch count holds every long wire of the patch to a spare driver.
+ECO_NETLIST ?= $(METAL_RESULTS)/6_final.v
+ECO_DEF     ?= $(METAL_RESULTS)/6_final.def
+ECO_ODB     ?= $(METAL_RESULTS)/6_final.odb
+
+include eco/checks.mk
+
+.PHONY: eco-check-own eco-check-own-bad eco-check-patch eco-check-patch-bad eco-check-reset-x eco-check-update-loop
+
+eco-check-own: eco-check-patch eco-check-scan eco-check-spares eco-check-reset-x eco-check-update-loop
+	$(MAKE) --no-print-directory check-skew CLOCK_DB=$(ECO_ODB)
+	$(MAKE) --no-print-directory check-slices-final FINAL_DEF=$(ECO_DEF)
+	$(MAKE) --no-print-directory check-reset-crossings CHECK_NETLIST=$(ECO_NETLIST)
+
+eco-check-own-bad: eco-check-patch-bad eco-check-scan-bad eco-check-spares-bad
+	$(MAKE) --no-print-directory check-own-bad-skew CLOCK_DB=$(ECO_ODB)
+	$(MAKE) --no-print-directory check-own-bad-reset-crossings CHECK_NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-own-bad-update-loop
+	mkdir -p $(ECO_BAD_DIR)
+	python3 tests/checks/bad_rtl.py $(ECO_SRC)/design.json $(ECO_BAD_DIR)/rtl_lost_reset
+	python3 tests/checks/expect_fail.py $(ECO_BAD_DIR)/rtl_lost_reset.log "X at cycle [0-9]+: s_samp_ready" -- \
+		python3 checks/reset_x.py --design $(ECO_BAD_DIR)/rtl_lost_reset/design.json $(MODEL_ARGS) \
+		--simulator $(CHECK_SIM) --build $(ECO_BAD_DIR)/reset_x
+	@echo "PASS every own check of release 1.3 failed on its bad input"
+
+# Patch count against the start database
+eco-check-patch:
+	python3 eco/count_patch.py --patch $(ECO_PATCH) --def $(ECO_BASE_DEF)
+
+# A long wire of the patch moved onto a spare NOR2 must fail
+eco-check-patch-bad:
+	mkdir -p $(ECO_BAD_DIR)
+	sed -e 's/^spare_43_buf \( *\)X \( *\)eco_set_n_2/spare_43_nor2_0\1Y \2eco_set_n_2/' $(ECO_PATCH) > $(ECO_BAD_DIR)/patch_long_nor.tsv
+	python3 tests/checks/expect_fail.py $(ECO_BAD_DIR)/patch_long_nor.log \
+		"eco_set_n_2 .* spare_43_nor2_0/Y  long wire without a spare buffer" -- \
+		python3 eco/count_patch.py --patch $(ECO_BAD_DIR)/patch_long_nor.tsv --def $(ECO_BASE_DEF)
+
+# Four-state reset run of the patched copy's RTL and of the patched netlist
+eco-check-reset-x:
+	python3 checks/reset_x.py --design $(ECO_SRC)/design.json $(MODEL_ARGS) --simulator $(CHECK_SIM) \
+		--build $(ECO_CHECK_DIR)/reset_x_rtl
+	python3 checks/reset_x.py $(ECO_NETLIST) $(MODEL_ARGS) --simulator $(CHECK_SIM) \
+		--build $(ECO_CHECK_DIR)/reset_x_netlist
+
+# Update loop of every frame on the patched copy's RTL
+eco-check-update-loop:
+	python3 checks/update_loop.py --design $(ECO_SRC)/design.json $(MODEL_ARGS) --simulator $(CHECK_SIM) \
+		--lanes 5 --lanes 6 --lanes 7 --build $(ECO_CHECK_DIR)/update_loop

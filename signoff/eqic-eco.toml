@@ -25,7 +25,7 @@ gds   = "$build/results/ihp-sg13g2/eqic/$variant/6_final.gds"
 # Only the metal layers may change: the spare cells that the patch uses are
 # reconnected where they stand
 [frozen]
-start  = "$build/results/ihp-sg13g2/eqic/eco/6_final.odb"
+start  = "$build/results/ihp-sg13g2/eqic/eco/6_final.def"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 reason = "release 1.3 changes the metal layers of release 1.2 alone, whose base layers are committed to masks"
 
