@@ -48,11 +48,12 @@ foreach inst [$block getInsts] {
 # dont_touch net, so both are lifted for the pins that move and set again
 # afterwards.
 set touched [dict create]
+set extended [dict create]
 set lifted {}
 
-# Metal5 and the layers above stay as in release 1.2: the global route of
-# the touched nets sees no room on Metal5, so its guides stay below it
-set_global_routing_layer_adjustment Metal5 1.0
+# Metal5 and the layers above stay as in release 1.2: the touched nets
+# are routed on Metal2 to Metal4
+set_routing_layers -signal Metal2-Metal4
 global_route -start_incremental
 
 foreach row $rows {
@@ -87,7 +88,11 @@ foreach row $rows {
         $iterm disconnect
     }
     $iterm connect $net
-    dict set touched [$net getName] $net
+    if {[string match eco_* $net_name]} {
+        dict set touched [$net getName] $net
+    } else {
+        dict set extended [$net getName] $net
+    }
 }
 
 set rerouted 0
@@ -98,7 +103,8 @@ dict for {name net} $touched {
         incr rerouted
     }
 }
-puts "patch: [dict size $touched] nets touched, $rerouted of them routed before"
+puts "patch: [dict size $touched] nets rerouted, $rerouted of them routed before"
+puts "patch: [dict size $extended] nets of release 1.2 keep their wires and gain a branch"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_metal.rpt
 

@@ -111,9 +111,11 @@ spare_01_nand2_0                             Y        eco_flag_read_n
 spare_01_nand2_1                             A        _004887_
 spare_01_nand2_1                             B        eco_flag_read_n
 spare_01_nand2_1                             Y        eco_rdata_6
-spare_01_buf                                 A        eco_rdata_6
-spare_01_buf                                 X        eco_rdata_6_far
-u_axi_regs.s_axi_rdata_q[6]$_SDFF_PP0_       D        eco_rdata_6_far
+spare_01_nor2_1                              A        eco_rdata_6
+spare_01_nor2_1                              Y        eco_rdata_6_n
+
+# The read data inverter of release 1.2 keeps its output wire to the flop
+_046960_                                     A        eco_rdata_6_n
 
 #------------------------------------------------------------------------------
 # Hold back to the capture (spare_03 and the inverters of five groups)
