@@ -25,7 +25,7 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 include tools/tools.mk
 include checks/checks.mk
 
-.PHONY: test test-model test-units test-signoff
+.PHONY: test test-model test-units test-signoff test-signoff-eco
 .PHONY: stage-paths decoupling account
 .PHONY: sums reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
 .PHONY: check-spares check-spares-bad spare-table sram-timing release-layout signoff-1.2 start-sums
@@ -418,7 +418,7 @@ ci-flow: synth timing reset-crossings check-floorplan check-floorplan-bad check-
 reset-crossings: synth
 	$(MAKE) check-reset-crossings CHECK_NETLIST=$(SYNTH_DIR)/eqic.v
 
-test: test-model test-units test-signoff ci-flow
+test: test-model test-units test-signoff test-signoff-eco ci-flow
 
 # Model and schedule tables
 test-model:
@@ -438,6 +438,10 @@ SIGNOFF_CI_OUT := build/signoff-ci
 
 test-signoff:
 	signoff run signoff/eqic.toml -j 12 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT)
+
+# The same for the patched copy of release 1.3
+test-signoff-eco: eco-src
+	signoff run signoff/eqic-eco.toml -j 12 --only lock,design,bench --out $(SIGNOFF_CI_OUT)-eco
 
 clean-flow:
 	rm -rf $(BUILD)

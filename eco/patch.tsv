@@ -92,12 +92,15 @@ spare_01_inv_0                               Y        eco_flag_near
 spare_01_inv_1                               A        eco_flag_near
 spare_01_inv_1                               Y        eco_flag_far_n
 
-# Scan: ctl_clk chain between two NB_X_FRAME bits
+# Scan: ctl_clk chain between two NB_X_FRAME bits, with a buffer for
+# hold at the fast corner (0.101 ns without it)
 spare_01_mux2                                A0       eco_flag_next_far
 spare_01_mux2                                A1       u_axi_regs.nb_x_frame_q[4]
 spare_01_mux2                                S        tree_net_30916707
 spare_01_mux2                                X        eco_flag_scan_d
-u_axi_regs.nb_x_frame_q[12]$_SDFFE_PP0P_     SCD      eco_flag
+spare_01_buf                                 A        eco_flag
+spare_01_buf                                 X        eco_flag_scan
+u_axi_regs.nb_x_frame_q[12]$_SDFFE_PP0P_     SCD      eco_flag_scan
 
 #------------------------------------------------------------------------------
 # STATUS read, bit 6 (spare_01)
