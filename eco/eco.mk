@@ -57,14 +57,14 @@ ECO_ODB     ?= $(METAL_RESULTS)/6_final.odb
 
 include eco/checks.mk
 
-.PHONY: eco-check-own eco-check-own-bad eco-check-patch eco-check-patch-bad eco-check-reset-x eco-check-update-loop
+.PHONY: eco-check-own eco-check-own-bad eco-check-patch eco-check-patch-bad eco-check-slack eco-check-slack-bad eco-check-reset-x eco-check-update-loop
 
-eco-check-own: eco-check-patch eco-check-scan eco-check-spares eco-check-reset-x eco-check-update-loop
+eco-check-own: eco-check-patch eco-check-slack eco-check-scan eco-check-spares eco-check-reset-x eco-check-update-loop
 	$(MAKE) --no-print-directory check-skew CLOCK_DB=$(ECO_ODB)
 	$(MAKE) --no-print-directory check-slices-final FINAL_DEF=$(ECO_DEF)
 	$(MAKE) --no-print-directory check-reset-crossings CHECK_NETLIST=$(ECO_NETLIST)
 
-eco-check-own-bad: eco-check-patch-bad eco-check-scan-bad eco-check-spares-bad
+eco-check-own-bad: eco-check-patch-bad eco-check-slack-bad eco-check-scan-bad eco-check-spares-bad
 	$(MAKE) --no-print-directory check-own-bad-skew CLOCK_DB=$(ECO_ODB)
 	$(MAKE) --no-print-directory check-own-bad-reset-crossings CHECK_NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-own-bad-update-loop
@@ -98,3 +98,34 @@ eco-check-reset-x:
 eco-check-update-loop:
 	python3 checks/update_loop.py --design $(ECO_SRC)/design.json $(MODEL_ARGS) --simulator $(CHECK_SIM) \
 		--lanes 5 --lanes 6 --lanes 7 --build $(ECO_CHECK_DIR)/update_loop
+
+# Sign-off slack of the paths of the patch, from the tables of the sign-off
+# run of release 1.3 (ECO_SIGNOFF), held to the hold margin of the flow
+ECO_SIGNOFF ?= build/signoff/eqic-eco
+
+eco-check-slack:
+	python3 eco/patch_slack.py --signoff $(ECO_SIGNOFF) --patch $(ECO_PATCH)
+
+# A hold slack of the patch lowered below the margin in a copy of the tables
+eco-check-slack-bad:
+	rm -rf $(ECO_BAD_DIR)/slack && mkdir -p $(ECO_BAD_DIR)/slack/timing/func/fast_1p32V_m40C
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && $$3 == "hold" && $$6 ~ /^spare_17_flop\// && !done { $$5 = "0.050"; done = 1 } { print }' \
+		$(ECO_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv > $(ECO_BAD_DIR)/slack/timing/func/fast_1p32V_m40C/sta.tsv
+	python3 tests/checks/expect_fail.py $(ECO_BAD_DIR)/slack.log "hold +0.050  spare_17_flop/D .* below the 0.100 ns margin" -- \
+		python3 eco/patch_slack.py --signoff $(ECO_BAD_DIR)/slack --patch $(ECO_PATCH)
+#------------------------------------------------------------------------------
+# Picture of the patch
+#------------------------------------------------------------------------------
+# The patched final DEF drawn as the layout picture, with the patch's wires
+# and used spare cells on top. PICTURE_BEFORE= leaves out the new branches
+# of the release 1.2 nets that the patch reuses.
+.PHONY: patch-picture
+
+patch-picture: PICTURE_DEF     = $(METAL_RESULTS)/6_final.def
+patch-picture: PICTURE_BEFORE ?= $(ECO_BASE_DEF)
+patch-picture: PICTURE_PNG    ?= $(BUILD)/patch.png
+patch-picture: PICTURE_TITLE  ?= EQIC release 1.3 metal-only patch
+patch-picture:
+	python3 eco/patch_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
+		--patch $(ECO_PATCH) $(if $(PICTURE_BEFORE),--before $(PICTURE_BEFORE)) \
+		--title "$(PICTURE_TITLE)" --png $(PICTURE_PNG)
