@@ -255,3 +255,38 @@ corners (``make sram-timing``); the ``ctl_clk`` padding follows the new
 ``clk`` tree within sign-off's 0.150 ns; and the spare flops stay on the
 ``clk`` tree, at about 0.6 mW, so that a metal-only change needs no new
 clock wire.
+
+8 Review of release 1.3
+=======================
+
+Release 1.3 adds ``STATUS`` bit 6 (``INPUT_STALLED``) on the metal layers
+of release 1.2 alone. A review of its plan found five faults, each given
+in the table below with its failing case, what the design now does and
+the test or run that covers it.
+
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+item   severity  failing case                                                fix                                                         covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+R32    serious   A flag on the one ``ctl_clk`` spare group samples the       A ``clk`` capture holds the event until the flag is set,    stall cases ``+stall=holds`` and ``+stall=clear`` of the
+                 event at every other ``clk`` edge and misses a one-cycle    and the sticky flag on ``ctl_clk`` takes it with set over   patched bench on the RTL copy and, in sign-off's gatesim,
+                 hold-off; a flag on ``clk`` sees a clearing write at two    clear (specification, section 5.1).                         on the synthesized copy and the patched final netlist
+                 ``clk`` edges; a toggle crossing misses events on
+                 consecutive ``clk`` edges.
+R33    serious   ``s_samp_ready`` falls one or two ``clk`` edges before the  The event is formed in ``clk`` at the sample port's gate    stall case ``+stall=stop_reset`` (STOP and a datapath
+                 ``ctl_clk`` copy of ``RUNNING`` at a STOP and at once at a  from ``s_samp_valid``, the port's accept condition and a    reset with beats offered leave the flag clear)
+                 datapath reset, so a flag built on that copy would be set   full skid register.
+                 with no hold-off during a run.
+R34    serious   Wiring a spare flop's ``RESET_B`` to the control reset      The RTL patch gives the capture no reset (its hold drops    sign-off's equiv and rtl checks of the patched layout, and
+                 makes an asynchronous clear where the other sticky bits     during the control reset) and the flag an asynchronous      ``make eco-check-reset-x`` and ``check-reset-crossings`` on
+                 reset synchronously, and equiv and rtl compare each         clear on the synchronized control reset, the styles that    the patched netlist
+                 register's reset.                                           the spares carry (``RESET_B`` high through a spare
+                                                                             inverter, and on the reset net).
+R35    serious   The frozen scan check follows only buffers and inverters,   Each new register joins a chain of its own clock through a  ``make eco-check-scan`` with the shift simulation on the
+                 so a chain through a spare MUX2 into a plain flop reads as  spare MUX2, and ``eco/scan_chains.py`` follows a MUX2       patched netlist, and ``make eco-check-scan-bad`` (a chain
+                 broken, and a ``ctl_clk`` flop on a ``clk`` chain breaks    selected by ``scan_en`` into a spare flop.                  cut at the MUX2, a flop of the other clock)
+                 the clock rule.
+R36    serious   ``spare_01`` alone may not hold the flag, its logic, the    The patch was counted cell by cell before layout work       run eco-01 (``make eco-check-patch`` and its bad input),
+                 read term, the scan multiplexer and a logic one, and the    (run eco-01: 37 spares in nine groups; 38 once a hold       sign-off's electrical and slack checks, and
+                 event wire is about 1.5 mm long.                            buffer joined the flag's scan path), and every wire over    ``make eco-check-slack``
+                                                                             150 um is driven by a spare buffer or inverter.
+=====  ========  ==========================================================  ==========================================================  ==========================================================

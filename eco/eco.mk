@@ -119,7 +119,7 @@ eco-check-slack-bad:
 # The patched final DEF drawn as the layout picture, with the patch's wires
 # and used spare cells on top. PICTURE_BEFORE= leaves out the new branches
 # of the release 1.2 nets that the patch reuses.
-.PHONY: patch-picture
+.PHONY: patch-picture spare-use-table
 
 patch-picture: PICTURE_DEF     = $(METAL_RESULTS)/6_final.def
 patch-picture: PICTURE_BEFORE ?= $(ECO_BASE_DEF)
@@ -129,3 +129,9 @@ patch-picture:
 	python3 eco/patch_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
 		--patch $(ECO_PATCH) $(if $(PICTURE_BEFORE),--before $(PICTURE_BEFORE)) \
 		--title "$(PICTURE_TITLE)" --png $(PICTURE_PNG)
+
+# Spare use table of the integration notes (section 8.2). RUN names the
+# run whose start DEF counts.
+spare-use-table:
+	python3 eco/count_patch.py --patch $(ECO_PATCH) --def $(ECO_BASE_DEF) --doc doc/integration.rst \
+		--run $(if $(RUN),$(RUN),$(error name the run with RUN=))
