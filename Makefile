@@ -290,7 +290,7 @@ check-views-bad: views-flat
 # database that the stages above have just written. The equivalence of the
 # synthesized netlist of the patched copy with its RTL (golden_x free) runs
 # as in CI; sign-off's own equivalence check covers the final netlist.
-signoff: metal
+signoff: metal eco-synth
 	status=0; \
 	signoff run signoff/eqic-eco.toml -D build=$(BUILD) -D variant=metal || status=1; \
 	$(MAKE) --no-print-directory eco-check-own eco-check-own-bad BUILD=$(BUILD) || status=1; \
@@ -320,7 +320,7 @@ define checksums
 	cat $(3)
 endef
 
-sums: release-layout
+sums: release-layout $(RELEASE_SYNTH)
 	$(call checksums,$(RELEASE_SYNTH),$(RELEASE_RESULTS),$(SUMS))
 
 start-sums: eco
