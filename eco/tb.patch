@@ -19,7 +19,7 @@
      read_register(address, data, response);
      if (response !== OKAY) begin
        fail($sformatf("%s: read of 0x%03h answered %s", what, address, response_name(response)));
-@@ -2417,6 +2422,549 @@
+@@ -2417,6 +2422,693 @@
    endtask
  
    // ==========================================================================
@@ -293,30 +293,26 @@
 +             u_source.longest_refusal);
 +  endtask
 +
-+  // A clearing write whose ctl_clk edge meets a hold-off, at that edge or at
-+  // the clk edge before it: the hold-off wins and the flag stays set. Writes
-+  // without bit 6 leave it.
-+  task automatic stall_race(input bit at_write_edge);
++  // A clearing write of bit 6 that takes effect at the ctl_clk edge given
++  // edges after a single hold-off, planned on a ctl_clk edge or between two.
++  // A STATUS read taken at that edge can be added, which must show the flag
++  // as the write leaves it.
++  task automatic clear_after_hold_off(input bit on_ctl_edge, input int edges, input string what,
++                                      input bit read_at_write = 0, input bit stalled_at_write = 0);
 +    longint     first;
 +    longint     write_edge;
 +    longint     answer_edge;
 +    logic [1:0] response;
-+    string      what;
-+
-+    if (at_write_edge) begin
-+      what = "clearing write meeting a hold-off at its edge";
-+    end else begin
-+      what = "clearing write meeting a hold-off at the edge before its own";
-+    end
-+    hold_off(1, 1'b0, {what, ": first hold-off"});
-+    stalled_expect(1, RUNNING, {what, ": STATUS before the write"});
 +
 +    // The write takes effect at the edge where bvalid rises, two ctl_clk
 +    // edges after its address and data are taken together
-+    plan_hold_off(1, at_write_edge, first);
-+    write_edge = at_write_edge ? first : first + 1;
++    plan_hold_off(1, on_ctl_edge, first);
++    write_edge = first + longint'(edges);
 +    fork
 +      check_hold_off(1, first, what);
++      if (read_at_write) begin
++        stalled_read_at(write_edge, stalled_at_write, RUNNING, {what, ": STATUS at the write's edge"});
++      end
 +      begin
 +        while (cycle < write_edge - 3) begin
 +          @(negedge clk);
@@ -340,12 +336,56 @@
 +      fail($sformatf("%s: the write took effect at edge %0d, wanted %0d", what, answer_edge,
 +                     write_edge));
 +    end
++  endtask
++
++  // A clearing write whose ctl_clk edge meets a hold-off, at that edge or at
++  // the clk edge before it: the hold-off wins and the flag stays set. Writes
++  // without bit 6 leave it.
++  task automatic stall_race(input bit at_write_edge);
++    string what;
++
++    if (at_write_edge) begin
++      what = "clearing write meeting a hold-off at its edge";
++    end else begin
++      what = "clearing write meeting a hold-off at the edge before its own";
++    end
++    hold_off(1, 1'b0, {what, ": first hold-off"});
++    stalled_expect(1, RUNNING, {what, ": STATUS before the write"});
++    clear_after_hold_off(at_write_edge, at_write_edge ? 0 : 1, what);
 +    stalled_expect(1, RUNNING, {what, ": STATUS after the write"});
 +
 +    write_expect(ADDR_STATUS, STICKY, OKAY, {what, ": STATUS write without bit 6"});
 +    write_expect(ADDR_TAP_ADDR, INPUT_STALLED, OKAY, {what, ": TAP_ADDR write of bit 6"});
 +    stalled_expect(1, RUNNING, {what, ": STATUS after writes without bit 6"});
 +    clear_stalled(what);
++  endtask
++
++  // A hold-off at the ctl_clk edge before that of a clearing write. A flag
++  // that was set before is cleared, because the capture is let go once the
++  // flag is set. A flag that was clear is set by the capture at the write's
++  // edge and stays set. A read taken at that edge tells the set at the
++  // write's edge from one an edge later, whose capture a clear over the set
++  // would leave waiting.
++  task automatic stall_race_early(input bit set_before);
++    string what;
++    int    count;
++
++    if (set_before) begin
++      what = "clearing write one ctl_clk cycle after a hold-off, flag set before";
++      hold_off(1, 1'b0, {what, ": first hold-off"});
++    end else begin
++      what = "clearing write one ctl_clk cycle after a hold-off, flag clear before";
++    end
++    stalled_expect(set_before, RUNNING, {what, ": STATUS before the write"});
++    count = hold_offs;
++    clear_after_hold_off(1'b1, 2, what, 1'b1, !set_before);
++    stalled_expect(!set_before, RUNNING, {what, ": STATUS after the write"});
++    if (hold_offs - count != 1) begin
++      fail($sformatf("%s: %0d edges held off around the write, wanted 1", what, hold_offs - count));
++    end
++    if (!set_before) begin
++      clear_stalled(what);
++    end
 +  endtask
 +
 +  // STOP written at the falling edge of clk before the ctl_clk edge that
@@ -465,6 +505,60 @@
 +    stalled_expect(0, 32'h0, "STATUS after the datapath reset cases");
 +  endtask
 +
++  // A hold-off at the first clk edge after rst_n falls, the last edge before
++  // the datapath reset acts. On a ctl_clk edge its capture waits for the
++  // next ctl_clk edge, which comes after the reset has acted, and must still
++  // set the flag.
++  task automatic stall_pending_reset(input bit on_ctl_edge);
++    longint first;
++    longint refused;
++    int     count;
++    string  what;
++
++    if (on_ctl_edge) begin
++      what = "datapath reset acting just after a hold-off on a ctl_clk edge";
++    end else begin
++      what = "datapath reset acting just after a hold-off between ctl_clk edges";
++    end
++    configure(0);
++    start_segment(0, 0, field(0, FIELD_BEATS));
++    wait_accepted(8, {what, ": first beats"});
++    stalled_expect(0, RUNNING, {what, ": STATUS before"});
++    plan_hold_off(1, on_ctl_edge, first);
++    while (cycle < first - 1) begin
++      @(negedge clk);
++    end
++    count = hold_offs;
++    fork
++      assert_datapath_reset(RESET_LOW_CYCLES);
++      begin
++        while (cycle < first + 2) begin
++          @(negedge clk);
++        end
++        if (hold_offs - count != 1 || last_hold_off != first) begin
++          fail($sformatf("%s: %0d edges held off up to edge %0d, wanted 1 at edge %0d", what,
++                         hold_offs - count, last_hold_off, first));
++        end
++      end
++      begin
++        while (cycle < first) begin
++          @(negedge clk);
++        end
++        do begin
++          @(posedge sample_clk);
++        end while (s_samp_ready);
++        refused = cycle + 1;
++      end
++    join
++    u_source.abandon();
++    $display("[%0t] %s: rst_n fell before edge %0d, beat held off there, port refusing from edge %0d",
++             $time, what, first, refused);
++    wait_clear(what);
++    stalled_expect(1, DP_RESET_SEEN, what);
++    write_expect(ADDR_STATUS, STICKY | INPUT_STALLED, OKAY, "STATUS clear");
++    stalled_expect(0, 32'h0, {what, ": STATUS after the clear"});
++  endtask
++
 +  // A control reset clears the flag, and a hold-off while it is asserted is
 +  // dropped, so a STATUS read in the first cycle after the release shows
 +  // the flag clear. A hold-off after the release sets it again.
@@ -489,6 +583,49 @@
 +    hold_off(1, 1'b0, "hold-off after the control reset");
 +    stalled_expect(1, RUNNING, "hold-off after the control reset");
 +    clear_stalled("hold-off after the control reset");
++  endtask
++
++  // Hold-offs at the ctl_clk edge at which a control reset ends, which sets
++  // the flag, and at the clk edge before it, which is dropped. The bench
++  // releases ctl_rst_n at a falling edge of clk, half a clk cycle away from
++  // any ctl_clk edge, and takes the reset to end at the second ctl_clk edge
++  // after the release (the earlier of the two edges that the interface
++  // allows, which a clean release gives).
++  task automatic stall_reset_end(input bit at_end);
++    longint first;
++    longint reset_end;
++    longint release_edge;
++    string  what;
++
++    if (at_end) begin
++      what = "hold-off at the ctl_clk edge at which the control reset ends";
++    end else begin
++      what = "hold-off at the clk edge before the control reset ends";
++    end
++    plan_hold_off(1, at_end, first);
++    reset_end = at_end ? first : first + 1;
++    release_edge = reset_end - 3;
++    if (cycle >= release_edge - longint'(2 * RESET_LOW_CYCLES)) begin
++      fail($sformatf("%s: planned at edge %0d, too close to edge %0d for the reset", what, first,
++                     cycle));
++      finish_bench();
++    end
++    fork
++      check_hold_off(1, first, what);
++      begin
++        while (cycle < release_edge - longint'(2 * RESET_LOW_CYCLES)) begin
++          @(posedge clk);
++        end
++        control_reset(RESET_LOW_CYCLES);
++        if (cycle != release_edge) begin
++          fail($sformatf("%s: ctl_rst_n released after edge %0d, wanted %0d", what, cycle,
++                         release_edge));
++        end
++      end
++    join
++    stalled_expect(at_end, RUNNING, what);
++    $display("[%0t] %s: ctl_rst_n released after edge %0d, reset ends at edge %0d", $time, what,
++             release_edge, reset_end);
 +  endtask
 +
 +  // The workload's beats at the chip rate of the front end (3.84 Mcps), which
@@ -546,6 +683,8 @@
 +        stall_start();
 +        stall_race(1'b0);
 +        stall_race(1'b1);
++        stall_race_early(1'b1);
++        stall_race_early(1'b0);
 +        finish_segment("stall cases");
 +        stalled_expect(0, RUNNING, "STATUS at the end of the stall cases");
 +      end
@@ -553,10 +692,15 @@
 +        stall_start();
 +        stall_stop();
 +        stall_datapath_reset();
++        stall_pending_reset(1'b1);
++        stall_pending_reset(1'b0);
 +      end
 +      "control_reset": begin
 +        stall_start();
 +        stall_control_reset();
++        stall_reset_end(1'b0);
++        stall_reset_end(1'b1);
++        clear_stalled("hold-off at the end of the control reset");
 +        finish_segment("stall cases");
 +        stalled_expect(0, RUNNING, "STATUS at the end of the stall cases");
 +      end
@@ -569,7 +713,7 @@
    // Run selection
    // ==========================================================================
  
-@@ -2448,6 +2996,9 @@
+@@ -2448,6 +3140,9 @@
      if ($value$plusargs("self_test=%s", self_test_case)) begin
        run_self_test();
      end
