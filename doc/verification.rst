@@ -153,7 +153,9 @@ the padding it was -2.48 ns, and the check failed.
 ``check-slices-final`` runs the slice distance check of the layout flow
 on the final routed DEF, against the slot record that the slice script
 wrote at placement. No scripted register may lie more than two rows from
-its slot. It has not run yet, because no routed DEF exists.
+its slot. ``make signoff`` runs it on the final DEF of release 1.2
+(run release-1.2b) and on the patched final DEF of release 1.3 (section
+9), where it passed.
 
 1.6 Reset crossings
 -------------------
@@ -1162,7 +1164,11 @@ three random starts and from all ones. All 48 passed, with the same
 results and BUSY figures as on the RTL, in 333 s of simulation. The
 flattening names a tap memory ``u_g_tap[0]``, which the name
 ``g_tap[0]`` still finds. The check itself ended in error, because its
-half on the final netlist had no layout to read.
+half on the final netlist had no layout to read. Once the layout of the
+merged RTL existed, the whole gate-level check ran on the synthesized
+and the final netlist of release 1.2 in its release run (run
+release-1.2b, 24 of 24 items passed), and on those of release 1.3
+(section 9).
 
 The three survivors are given in the table below. Two are those of
 sections 3.2 and 3.6. The third is new and has no effect at any port.
@@ -1251,19 +1257,99 @@ The following parts of the self-test are not checked, or only in part.
 * Faults that the specification leaves out (coupling inside one word for
   other value pairs, data retention, read disturb, the untested port
   directions) are not planted.
-* The gate-level runs on the final netlist were not made, because no
-  layout of the merged RTL exists yet. Those on the synthesized netlist
-  were made (section 8.4).
+* The gate-level runs on the final netlist were first made in the
+  release runs of release 1.2 (run release-1.2b) and release 1.3
+  (section 9); before those, only the synthesized netlist had run them
+  (section 8.4).
 * The unit runners other than ``sram_run.py`` still use the kit's SRAM
   models. The self-test unit bench of ``core_run.py`` plants its faults
   inside the kit's model, so it cannot run on the own one.
 * The checks of section 1 now take the own SRAM models. On the RTL,
   ``check-reset-x`` (5,555 ``clk`` edges, 188 beats, 90 symbols, no unknown
   value) and ``check-update-loop`` (loops of 9, 10 and 11 cycles at five,
-  six and seven lanes) gave the same results as with the kit's models. No
-  netlist with scan chains of the merged RTL exists, so ``check-scan`` and
-  the netlist half of ``check-reset-x`` were not run on it. The shift
-  simulation of ``check-scan`` was run with the own models on a placed
-  netlist of an earlier RTL found in the build cache, and all 10,630 bits
-  compared were right. That netlist fails the chain rule for 62 spare
-  flops that are on no chain, which has nothing to do with the models.
+  six and seven lanes) gave the same results as with the kit's models.
+  When this section was written no netlist with scan chains of the merged
+  RTL existed, and the shift simulation of ``check-scan`` was run with the
+  own models on a placed netlist of an earlier RTL (10,630 bits compared,
+  all right). Since then ``make signoff`` has run ``check-scan`` and the
+  netlist half of ``check-reset-x`` on the final netlist of release 1.2
+  (run release-1.2b), and their release 1.3 counterparts on the patched
+  final netlist (section 9).
+
+9 Input stall flag
+==================
+
+Release 1.3 adds ``STATUS`` bit 6, ``INPUT_STALLED`` (specification,
+section 5.1; interface description, section 2.1). The RTL and the
+testbench of release 1.2 stay frozen. Their changes are patches that
+``make eco-src`` applies to a copy of the sources in the build folder,
+and sign-off's ``eqic-eco`` configuration judges that copy: its bench,
+coverage and mutants on the copy's RTL, its gate-level runs on the
+copy's synthesized netlist and on the patched final netlist.
+
+9.1 Cases
+---------
+
+The cases run after the other checks of five of the twelve runs, each
+selected by a ``+stall`` token, so that the bench keeps twelve runs. They
+offer beats only when ``s_samp_ready`` shows that the coming edge takes
+them, except where a case plans a hold-off, and every ``STATUS`` read
+that they make compares bits 0 to 5 as well as bit 6.
+
+=========================  ================  ==================================================================
+token                      run               cases
+=========================  ================  ==================================================================
+``+stall=holds``           ``backpressure``  one refused beat at a ``clk`` edge between ``ctl_clk`` edges and at
+                                             one on a ``ctl_clk`` edge; two refused beats on consecutive edges
+                                             from each phase; each read back at the first ``ctl_clk`` edge at
+                                             which the interface description makes it visible, then cleared;
+                                             symbol backpressure that holds the input off for over 1,000 edges
+                                             sets the flag, which stays set once beats flow again
+``+stall=clear``           ``axi_meet``      a clearing write whose ``ctl_clk`` edge meets a hold-off, at that
+                                             edge and at the ``clk`` edge before it: the flag stays set; writes
+                                             without bit 6 leave it; a clearing write with no beat waiting
+                                             clears it
+``+stall=stop_reset``      ``reset_dp``      STOP while the front end offers beats: ``s_samp_ready`` falls
+                                             under a waiting beat before ``RUNNING`` does, and the flag stays
+                                             clear; a datapath reset while beats are offered leaves it clear,
+                                             and one after a hold-off leaves it set
+``+stall=control_reset``   ``reset_ctl``     a control reset clears the flag; a hold-off while it is asserted
+                                             is dropped, so the first read after the release shows it clear;
+                                             a hold-off after the release sets it again
+``+stall=paced``           ``start_pos``     the workload's beats at the chip rate of the front end: no beat
+                                             is held off, and the flag stays clear
+=========================  ================  ==================================================================
+
+The rate of 54 cycles per chip pair is measured by the ``workload`` run
+as before.
+
+9.2 The release 1.2 testbench on the copy
+-----------------------------------------
+
+Run bench12-on-copy is ``signoff run signoff/eqic-eco.toml --only
+design,bench`` on a copy of the sources with the RTL patch alone, that
+is the release 1.2 testbench against the release 1.3 RTL. Eight of the
+twelve runs failed, with the 32 check failures given in the table
+below, and each of them is a ``STATUS`` read that differs from the
+expected value in bit 6 alone (read value XOR expected value under the
+compare mask equal to ``0x40``). The release 1.2 source offers a beat at
+every ``clk`` edge, so the port refuses beats whenever its skid register
+is full, and the flag is set in every run that reads ``STATUS`` after
+such a refusal. The ``workload``, ``backpressure``, ``reset_tap`` and
+``start_pos`` runs passed, and the pair rate stayed 54 cycles.
+
+================  ================
+run               check failures
+================  ================
+``reset_dp``      2
+``reset_ctl``     13
+``first_access``  1
+``commit``        3
+``commit_wrap``   3
+``frame_wrap``    4
+``reset_armed``   5
+``axi_meet``      1
+================  ================
+
+The patched testbench leaves bit 6 out of those 1.2 compares and judges
+it only in the cases of section 9.1.

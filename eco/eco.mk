@@ -135,3 +135,32 @@ patch-picture:
 spare-use-table:
 	python3 eco/count_patch.py --patch $(ECO_PATCH) --def $(ECO_BASE_DEF) --doc doc/integration.rst \
 		--run $(if $(RUN),$(RUN),$(error name the run with RUN=))
+
+#------------------------------------------------------------------------------
+# Records of the metal-only stage
+#------------------------------------------------------------------------------
+# Layer by layer comparison of the release 1.3 GDS with that of release 1.2,
+# and global route overflow of both, each routed again from scratch with the
+# flow's layer settings so that they are measured alike
+.PHONY: mask-diff route-overflow
+
+ECO_MEASURE := $(BUILD)/eco_measure
+
+mask-diff: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(ECO_MEASURE)
+	python3 eco/mask_diff.py $(ECO_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds \
+		--lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads 4 > $(ECO_MEASURE)/mask_diff.txt \
+		|| { cat $(ECO_MEASURE)/mask_diff.txt; exit 1; }
+	cat $(ECO_MEASURE)/mask_diff.txt
+
+route-overflow: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(ECO_MEASURE)
+	for side in start metal; do \
+		if [ $$side = start ]; then db=$(ECO_RESULTS)/6_final.odb; else db=$(METAL_RESULTS)/6_final.odb; fi; \
+		ROUTE_DB=$$db ROUTE_REPORT=$(ECO_MEASURE)/congestion_$$side.rpt FLOW_DIR=$(CURDIR)/flow \
+			$(PNR_RUN) eco/route_overflow.tcl > $(ECO_MEASURE)/route_overflow_$$side.log 2>&1 \
+			|| { tail -20 $(ECO_MEASURE)/route_overflow_$$side.log; exit 1; }; \
+		grep -q "^Total" $(ECO_MEASURE)/route_overflow_$$side.log \
+			|| { echo "no overflow table in route_overflow_$$side.log"; exit 1; }; \
+		echo "$$side: `grep '^Total' $(ECO_MEASURE)/route_overflow_$$side.log`"; \
+	done
