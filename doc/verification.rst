@@ -1308,20 +1308,48 @@ token                      run               cases
 ``+stall=clear``           ``axi_meet``      a clearing write whose ``ctl_clk`` edge meets a hold-off, at that
                                              edge and at the ``clk`` edge before it: the flag stays set; writes
                                              without bit 6 leave it; a clearing write with no beat waiting
-                                             clears it
+                                             clears it; a hold-off at the ``ctl_clk`` edge before the write's
+                                             edge, read at that edge and after it: cleared with a flag that was
+                                             set before, and set at the write's edge when the flag was clear
 ``+stall=stop_reset``      ``reset_dp``      STOP while the front end offers beats: ``s_samp_ready`` falls
                                              under a waiting beat before ``RUNNING`` does, and the flag stays
                                              clear; a datapath reset while beats are offered leaves it clear,
-                                             and one after a hold-off leaves it set
+                                             and one after a hold-off leaves it set; a hold-off at the last
+                                             ``clk`` edge before the datapath reset acts, on each ``ctl_clk``
+                                             phase, sets the flag
 ``+stall=control_reset``   ``reset_ctl``     a control reset clears the flag; a hold-off while it is asserted
                                              is dropped, so the first read after the release shows it clear;
-                                             a hold-off after the release sets it again
+                                             a hold-off after the release sets it again; a hold-off at the
+                                             ``clk`` edge before the ``ctl_clk`` edge at which the reset ends
+                                             is dropped, and one at that edge sets the flag
 ``+stall=paced``           ``start_pos``     the workload's beats at the chip rate of the front end: no beat
                                              is held off, and the flag stays clear
 =========================  ================  ==================================================================
 
 The rate of 54 cycles per chip pair is measured by the ``workload`` run
 as before.
+
+The last case named for each of ``clear``, ``stop_reset`` and
+``control_reset`` was added after the others. Each was seen to fail,
+with only its own run failing, on a copy of the patched RTL changed at
+one place:
+
+=================================================  ==========================================================
+change                                             failure seen
+=================================================  ==========================================================
+the flag's clear over the capture's set            ``clear``: STATUS at the write's edge reads ``0x00000001``,
+                                                   expected ``0x00000041`` (``stall_race`` fails too)
+capture cleared asynchronously by the datapath     ``stop_reset``: STATUS reads ``0x00000010``, expected
+reset                                              ``0x00000050`` after a hold-off on a ``ctl_clk`` edge
+hold not forced low during the control reset       ``control_reset``: a hold-off at the ``clk`` edge before the
+                                                   reset ends reads ``0x00000041``, expected ``0x00000001``
+=================================================  ==========================================================
+
+The datapath reset case on the other phase cannot catch the second
+change, because there the flag takes the capture at the edge at which
+the reset acts. The control reset case takes the reset to end at the
+second ``ctl_clk`` edge after ``ctl_rst_n`` rises, as the two-flop
+synchronizer of the RTL gives.
 
 9.2 The release 1.2 testbench on the copy
 -----------------------------------------

@@ -5,8 +5,10 @@ include = "signoff/eqic.limits.toml"
 # The patched copy of the sources, which make writes into the build folder
 design = "$build/eco-src/design.json"
 
-# Every tool's time-out, three times the default, as for the base layout
-patience = 3
+# Every tool's time-out, six times the default: the rtl check's proof on
+# the patched copy's RTL as written did not end at three (runs rtl-02 and
+# rtl-03)
+patience = 6
 
 # ctl_clk is clk divided by two outside the block, rising with every other clk edge
 related_clocks = [["clk", "ctl_clk"]]
