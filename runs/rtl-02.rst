@@ -44,9 +44,15 @@ written does not end within its time budget, and then falls back to an
 optimised read. The proof of the patched copy on this machine ran longer
 than three times the default (about 14 minutes without a result in
 rtl-02, where release 1.2's whole check took 990 to 1,355 s on the
-machine of run release-1.2b). ``signoff/eqic-eco.toml`` therefore sets
-``patience = 6``. This changes no bar and no check, only how long each
-tool may run; release 1.2's configuration keeps ``patience = 3``.
+machine of run release-1.2b). At ``patience = 6`` the check passed
+alone (rtl-03, proof from 07:37 to 07:54) and in the whole sign-off run
+with ``--record`` on the same build (7 of 7 items, 2,313 s), where the
+proof ran from 08:09 to 08:34, about 24 of the 28 minutes that the
+failure at three (14 minutes) implies for six. ``signoff/eqic-eco.toml``
+therefore sets ``patience = 10``, so that the proof keeps a margin when
+the machine runs other jobs. This changes no bar and no check, only how
+long each tool may run; release 1.2's configuration keeps ``patience =
+3``.
 
 Not run: release 1.2's rtl check was not run again on this machine, so
 whether the longer proof comes from the machine or from the patched

@@ -5,10 +5,11 @@ include = "signoff/eqic.limits.toml"
 # The patched copy of the sources, which make writes into the build folder
 design = "$build/eco-src/design.json"
 
-# Every tool's time-out, six times the default: the rtl check's proof on
-# the patched copy's RTL as written did not end at three (runs rtl-02 and
-# rtl-03)
-patience = 6
+# Every tool's time-out, ten times the default: the rtl check's proof on
+# the patched copy's RTL as written did not end at three, and at six it
+# ended after about 24 of its 28 minutes in a whole sign-off run (runs
+# rtl-02 and rtl-03)
+patience = 10
 
 # ctl_clk is clk divided by two outside the block, rising with every other clk edge
 related_clocks = [["clk", "ctl_clk"]]
