@@ -1381,3 +1381,61 @@ run               check failures
 
 The patched testbench leaves bit 6 out of those 1.2 compares and judges
 it only in the cases of section 9.1.
+
+9.3 Results
+-----------
+
+In run release-1.3b (``make signoff`` from a clean clone of commit
+00e35f8), sign-off's checks of the copy gave the results below.
+
+* Bench: 16 of 16 items, the twelve runs with their stall cases passing
+  on the copy's RTL, 21.9 s of simulation, 54 cycles per chip pair.
+* Coverage: 98.519% of lines (1,663 of 1,688) and 97.727% of branches
+  (645 of 660), the same as the copy before the last three cases.
+* Mutants: 29 of 30 and 19 of 20 caught; the survivors are numbers 10
+  (``regen_window_q`` never reset, section 3.2) and 95 (the lane 3 clock
+  gate enable, section 3.6), as in release 1.2. None of the 50 mutants of
+  the draw changed the new logic, which the three changes of section 9.1
+  exercise instead.
+* Gate-level runs: 24 of 24 items, every run from three random starts and
+  from all ones, on the copy's synthesized netlist and on the patched
+  final netlist.
+* Equivalence: sign-off's equiv proved the patched final netlist equal to
+  the copy's synthesized netlist (8,919 of 8,919 registers, 67 outputs,
+  2,066 macro inputs), its rtl check the final netlist equal to the
+  copy's RTL (7 of 7 items; 224 of 29,154 compare points rest on random
+  runs), and ``make equiv`` the copy's synthesized netlist equal to its
+  RTL.
+
+The own checks of release 1.3 (``make eco-check-own``) ran on the
+patched final netlist and DEF of the same run, and each was seen to fail
+on its bad input (``make eco-check-own-bad``):
+
+* ``eco-check-scan``: eight chains, chains 0 to 5 of 1,220 flops, chain
+  6 of 1,222 with the capture, chain 7 of 351 with the flag, each new
+  register on a chain of its own clock through its spare MUX2; the shift
+  simulation of 2,460 cycles compared 10,787 bits with none wrong.
+* ``eco-check-spares``: no cell added, removed or changed, 704 of 704
+  spares at their places, 99 of 99 pins as the patch lists them, 40 new
+  nets, 666 spares outside the patch tied and open.
+* ``eco-check-patch``: every wire of the patch beyond 150 um driven by a
+  spare buffer or inverter.
+* ``eco-check-slack``: every path through the patch with at least
+  0.140 ns of hold (fast corner, the scan path into
+  ``nb_x_frame_q[12]``) and 2.765 ns of setup.
+* ``eco-check-reset-x`` on the copy's RTL and the patched netlist,
+  ``eco-check-update-loop`` on the copy's RTL, ``check-skew``,
+  ``check-slices-final`` (3,064 slots, 0 beyond two rows) and
+  ``check-reset-crossings`` on the patched netlist: passed.
+
+9.4 Not checked
+---------------
+
+* The cases plan each hold-off at a chosen edge; no run sweeps the
+  hold-off over every edge of a ``ctl_clk`` cycle and every point of a
+  clearing write's handshake.
+* The flag is judged on its own register's behaviour at the port. No run
+  checks it against a front end model that counts lost samples.
+* Release 1.2's own sign-off (``make signoff-1.2``) was not run again on
+  the machine of the release 1.3 runs; its start was rebuilt with equal
+  digests.

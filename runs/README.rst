@@ -31,5 +31,14 @@ yet committed, and the commit named is the one that committed it after
 the run; route-17f ran from the working tree of 3047b69 with tap memory 2
 moved, a change that was dropped and never committed.
 
-``signoff.csv`` holds the main figures of the last recorded sign-off run,
-which the sign-off command compares each later run with.
+The runs of release 1.3 add two stages: ``metal`` is the flow's own
+timing after the metal-only stage, and ``bench`` sign-off's design and
+bench checks alone. In the rows of release 1.3 the overflow column holds
+a fresh global route of the finished database (``make route-overflow``),
+which gives 63 tracks on the release 1.2 database whose own run ended
+with 71; the trials metal-01 to metal-05 are recorded in
+``metal-06.rst`` without rows, since their figures were not all kept.
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run
+of each configuration (``eqic`` for release 1.2, ``eqic-eco`` for
+release 1.3), which the sign-off command compares each later run with.

@@ -76,3 +76,9 @@ route-24,3ca3492,signoff,0.389,0.000,0.105,71,0,1130854
 release-1.2,afdc422,signoff,0.389,0.000,0.105,71,0,1130850
 rtl-01,4ce1560,signoff-rtl,,,,,,
 release-1.2b,1b14e71,signoff,0.389,0.000,0.105,71,0,1130850
+metal-06,80cca70,metal,0.315,,0.111,,0,
+bench12-on-copy,006990f,bench,,,,,,
+release-1.3a,006990f,signoff,0.389,0.000,0.105,57,0,1130854
+rtl-02,006990f,signoff-rtl,,,,,,
+rtl-03,006990f,signoff-rtl,,,,,,
+release-1.3b,00e35f8,signoff,0.389,0.000,0.105,57,0,1130854
