@@ -61,12 +61,3 @@ equiv: $(EQUIV_NETLIST)
 	sed -e 's|@LIBS@|$(SLOW_LIBS_YAML)|' -e "s|@GOLDEN_X@|free|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 		status=$$?; grep "Verdict" equiv.log; exit $$status
-
-#------------------------------------------------------------------------------
-# Synthesis of the patched copy of release 1.3, by the same script
-#------------------------------------------------------------------------------
-$(ECO_SRC)/synth/eqic.v: tools/synth.tcl $(ECO_SRC)/design.json constraints/func.sdc constraints/common.sdc
-	rm -rf $(ECO_SRC)/synth
-	mkdir -p $(ECO_SRC)/synth
-	$(SYNTH_TOOL) tools/synth.tcl $(ECO_SRC)/synth $(ECO_RTL) > $(ECO_SRC)/synth.log 2>&1 \
-		|| { tail -20 $(ECO_SRC)/synth.log; exit 1; }
