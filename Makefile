@@ -17,18 +17,13 @@ SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 comma := ,
 SLOW_LIBS_YAML = $(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
-# Patched copy of the sources for the metal-only change of release 1.3
-ECO_SRC     := $(BUILD)/eco-src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/design.patch)
-ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-
 include tools/tools.mk
 include checks/checks.mk
 
-.PHONY: test test-model test-units test-signoff test-signoff-eco
+.PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths decoupling account
 .PHONY: sums reset-crossings all synth floorplan place cts grt route final redo-cts redo-grt redo-route redo-final eco handoff signoff defs timing check-floorplan check-floorplan-bad check-slices congestion early equiv picture ci-flow test clean-flow
-.PHONY: check-spares check-spares-bad spare-table sram-timing release-layout signoff-1.2 start-sums
+.PHONY: check-spares check-spares-bad spare-table sram-timing release-layout start-sums
 
 all: ci-flow
 
@@ -129,13 +124,12 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_SCRIPT) $(RULES)
 $(RESULTS)/6_final.gds: $(RESULTS)/1_2_yosys.v
 	$(MAKE) final
 
-# The layout of the release: the metal-only change of release 1.3 (metal),
-# drawn on the database of release 1.2 (eco). RELEASE_VARIANT=eco gives
-# release 1.2's hand-off, views and checksums.
-RELEASE_VARIANT ?= metal
+# The layout of the release: the routed design after its ECO stage (eco).
+# A metal-only change of it (eco/eco.mk) is the variant metal.
+RELEASE_VARIANT ?= eco
 RELEASE_RESULTS := $(BUILD)/results/ihp-sg13g2/eqic/$(RELEASE_VARIANT)
-RELEASE_CONFIG  := $(if $(filter eco,$(RELEASE_VARIANT)),signoff/eqic.toml,signoff/eqic-eco.toml)
-RELEASE_SYNTH   := $(if $(filter eco,$(RELEASE_VARIANT)),$(SYNTH_DIR)/eqic.v,$(ECO_SRC)/synth/eqic.v)
+RELEASE_CONFIG  := signoff/eqic.toml
+RELEASE_SYNTH   := $(SYNTH_DIR)/eqic.v
 
 release-layout: $(RELEASE_RESULTS)/6_final.gds
 
@@ -284,22 +278,13 @@ check-views-bad: views-flat
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# Every stage from synthesis to the GDS of release 1.2 and its metal-only
-# change, then the whole sign-off run of release 1.3 on it. The own checks
-# run in a make of their own, so that they find the final netlist and
-# database that the stages above have just written. The equivalence of the
-# synthesized netlist of the patched copy with its RTL (golden_x free) runs
-# as in CI; sign-off's own equivalence check covers the final netlist.
-signoff: metal eco-synth
-	status=0; \
-	signoff run signoff/eqic-eco.toml -D build=$(BUILD) -D variant=metal || status=1; \
-	$(MAKE) --no-print-directory eco-check-own eco-check-own-bad BUILD=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory equiv BUILD=$(BUILD) RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SRC)/synth || status=1; \
-	exit $$status
-
-# Release 1.2, the frozen design: every stage from synthesis to the GDS of
-# its ECO, and the sign-off run of release 1.2 on it
-signoff-1.2: eco
+# Every stage from synthesis to the GDS of the ECO stage, then the whole
+# sign-off run on it. The own checks run in a make of their own, so that
+# they find the final netlist and database that the stages above have just
+# written. The equivalence of the synthesized netlist with the RTL
+# (golden_x free) runs as in CI; sign-off's own equivalence check covers the
+# final netlist.
+signoff: eco
 	status=0; \
 	signoff run signoff/eqic.toml -D build=$(BUILD) -D variant=eco || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-bad BUILD=$(BUILD) || status=1; \
@@ -308,8 +293,8 @@ signoff-1.2: eco
 
 # Checksums of the release files, so that a rebuild can be compared with a
 # release file by file. The GDS holds the dates it was written, so its
-# digest is taken with them set to zero. START_SUMS holds those of release
-# 1.2, from which release 1.3 starts.
+# digest is taken with them set to zero. START_SUMS holds those of the
+# routed design after its ECO, from which a metal-only change starts.
 SUMS       := $(BUILD)/release.sha256
 START_SUMS := $(BUILD)/start.sha256
 
@@ -418,7 +403,7 @@ ci-flow: synth timing reset-crossings check-floorplan check-floorplan-bad check-
 reset-crossings: synth
 	$(MAKE) check-reset-crossings CHECK_NETLIST=$(SYNTH_DIR)/eqic.v
 
-test: test-model test-units test-signoff test-signoff-eco ci-flow
+test: test-model test-units test-signoff ci-flow
 
 # Model and schedule tables
 test-model:
@@ -438,10 +423,6 @@ SIGNOFF_CI_OUT := build/signoff-ci
 
 test-signoff:
 	signoff run signoff/eqic.toml -j 12 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT)
-
-# The same for the patched copy of release 1.3
-test-signoff-eco: eco-src
-	signoff run signoff/eqic-eco.toml -j 12 --only lock,design,bench --out $(SIGNOFF_CI_OUT)-eco
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -4,8 +4,8 @@
 
 # ECO_NETLIST and ECO_DEF name the patched final netlist and DEF, ECO_PATCH
 # the connection list. The spare check compares the DEF with the release
-# 1.2 DEF that the patch starts from.
-ECO_PATCH     ?= eco/patch.tsv
+# DEF that the patch starts from.
+ECO_PATCH     ?=
 ECO_BASE_DEF  ?= $(ECO_RESULTS)/6_final.def
 ECO_RECORD    ?= $(RESULTS)/spares.tsv
 ECO_CHECK_DIR := $(CHECK_DIR)/eco

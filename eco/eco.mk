@@ -1,42 +1,47 @@
 #==============================================================================
-# eco.mk : release 1.3, metal-only change on the release 1.2 database
+# eco.mk : metal-only change on the routed database of the release
 #==============================================================================
+# Release 1.3 drew its change this way on the database of release 1.2; its
+# patches and connection list stay in that release's commit. A new change
+# names its connection list (ECO_PATCH, rows as eco/apply_patch.py reads
+# them) and the digests of the release that it starts from (ECO_START_SUMS,
+# written by make sums at that release).
 
-.PHONY: eco-src eco-synth
+ECO_START_SUMS ?=
+# The bad inputs of the patch count and the patch slack name cells of the
+# patch: a long wire's spare buffer with its net and a spare NOR2 of the
+# same group to move it onto, and a spare flop with a hold path
+ECO_BAD_BUF   ?=
+ECO_BAD_NET   ?=
+ECO_BAD_NOR   ?=
+ECO_BAD_FLOP  ?=
+ECO_NEED_PATCH = test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "FAIL name the connection list with ECO_PATCH="; exit 1; }
 
 #------------------------------------------------------------------------------
-# Patched copy of the sources
+# Start: the release database, rebuilt
 #------------------------------------------------------------------------------
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: eco/copy_sources.py $(ECO_PATCHES) $(RTL) $(wildcard tb/*) design.json
-	python3 eco/copy_sources.py --out $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
-
-eco-synth: $(ECO_SRC)/synth/eqic.v
-
-#------------------------------------------------------------------------------
-# Start: the release 1.2 database, rebuilt
-#------------------------------------------------------------------------------
-# The patch is drawn only on a database equal to release 1.2's, file by
+# The patch is drawn only on a database equal to the release's, file by
 # file, as its release record gives them
 .PHONY: eco-start metal
 
 eco-start: start-sums
-	diff eco/start.sha256 $(START_SUMS) || { echo "FAIL the rebuilt start differs from release 1.2"; exit 1; }
-	echo "PASS the rebuilt start equals release 1.2"
+	test -n "$(ECO_START_SUMS)" -a -f "$(ECO_START_SUMS)" || { echo "FAIL name the release digests with ECO_START_SUMS="; exit 1; }
+	diff $(ECO_START_SUMS) $(START_SUMS) || { echo "FAIL the rebuilt start differs from the release"; exit 1; }
+	echo "PASS the rebuilt start equals the release"
 
 #------------------------------------------------------------------------------
 # Metal-only layout stage
 #------------------------------------------------------------------------------
-# The patch rows of eco/patch.tsv are drawn on the routed release 1.2
+# The patch rows of ECO_PATCH are drawn on the routed release
 # database in a flow variant of its own, from which the final reports and
 # the GDS are written as for the base layout
 METAL_RESULTS := $(BUILD)/results/ihp-sg13g2/eqic/metal
-METAL_LAYOUT   = $(LAYOUT) FLOW_VARIANT=metal ECO_START=$(CURDIR)/$(ECO_RESULTS) ECO_PATCH=$(CURDIR)/eco/patch.tsv
+METAL_LAYOUT   = $(LAYOUT) FLOW_VARIANT=metal ECO_START=$(CURDIR)/$(ECO_RESULTS) ECO_PATCH=$(abspath $(ECO_PATCH))
 
 metal: $(METAL_RESULTS)/6_final.gds
 
-$(METAL_RESULTS)/6_final.gds: eco/patch.tsv eco/metal.tcl $(RULES)
+$(METAL_RESULTS)/6_final.gds: $(ECO_PATCH) eco/metal.tcl $(RULES)
+	$(ECO_NEED_PATCH)
 	$(MAKE) --no-print-directory eco-start
 	rm -rf $(METAL_RESULTS) $(BUILD)/logs/ihp-sg13g2/eqic/metal $(BUILD)/reports/ihp-sg13g2/eqic/metal
 	mkdir -p $(METAL_RESULTS) $(BUILD)/logs/ihp-sg13g2/eqic/metal $(BUILD)/reports/ihp-sg13g2/eqic/metal
@@ -45,7 +50,7 @@ $(METAL_RESULTS)/6_final.gds: eco/patch.tsv eco/metal.tcl $(RULES)
 	$(METAL_LAYOUT) do-6_report do-gds
 
 #------------------------------------------------------------------------------
-# Own checks of release 1.3
+# Own checks of a metal-only change
 #------------------------------------------------------------------------------
 # The frozen checks run on the patched layout where they can judge it. The
 # scan and spare checks of eco/checks.mk stand in for the frozen ones,
@@ -69,11 +74,11 @@ eco-check-own-bad: eco-check-patch-bad eco-check-slack-bad eco-check-scan-bad ec
 	$(MAKE) --no-print-directory check-own-bad-reset-crossings CHECK_NETLIST=$(ECO_NETLIST)
 	$(MAKE) --no-print-directory check-own-bad-update-loop
 	mkdir -p $(ECO_BAD_DIR)
-	python3 tests/checks/bad_rtl.py $(ECO_SRC)/design.json $(ECO_BAD_DIR)/rtl_lost_reset
+	python3 tests/checks/bad_rtl.py design.json $(ECO_BAD_DIR)/rtl_lost_reset
 	python3 tests/checks/expect_fail.py $(ECO_BAD_DIR)/rtl_lost_reset.log "X at cycle [0-9]+: s_samp_ready" -- \
 		python3 checks/reset_x.py --design $(ECO_BAD_DIR)/rtl_lost_reset/design.json $(MODEL_ARGS) \
 		--simulator $(CHECK_SIM) --build $(ECO_BAD_DIR)/reset_x
-	@echo "PASS every own check of release 1.3 failed on its bad input"
+	@echo "PASS every own check of the metal-only change failed on its bad input"
 
 # Patch count against the start database
 eco-check-patch:
@@ -82,26 +87,26 @@ eco-check-patch:
 # A long wire of the patch moved onto a spare NOR2 must fail
 eco-check-patch-bad:
 	mkdir -p $(ECO_BAD_DIR)
-	sed -e 's/^spare_43_buf \( *\)X \( *\)eco_set_n_2/spare_43_nor2_0\1Y \2eco_set_n_2/' $(ECO_PATCH) > $(ECO_BAD_DIR)/patch_long_nor.tsv
+	sed -e 's/^$(ECO_BAD_BUF) \( *\)X \( *\)$(ECO_BAD_NET)/$(ECO_BAD_NOR)\1Y \2$(ECO_BAD_NET)/' $(ECO_PATCH) > $(ECO_BAD_DIR)/patch_long_nor.tsv
 	python3 tests/checks/expect_fail.py $(ECO_BAD_DIR)/patch_long_nor.log \
-		"eco_set_n_2 .* spare_43_nor2_0/Y  long wire without a spare buffer" -- \
+		"$(ECO_BAD_NET) .* $(ECO_BAD_NOR)/Y  long wire without a spare buffer" -- \
 		python3 eco/count_patch.py --patch $(ECO_BAD_DIR)/patch_long_nor.tsv --def $(ECO_BASE_DEF)
 
 # Four-state reset run of the patched copy's RTL and of the patched netlist
 eco-check-reset-x:
-	python3 checks/reset_x.py --design $(ECO_SRC)/design.json $(MODEL_ARGS) --simulator $(CHECK_SIM) \
+	python3 checks/reset_x.py --design design.json $(MODEL_ARGS) --simulator $(CHECK_SIM) \
 		--build $(ECO_CHECK_DIR)/reset_x_rtl
 	python3 checks/reset_x.py $(ECO_NETLIST) $(MODEL_ARGS) --simulator $(CHECK_SIM) \
 		--build $(ECO_CHECK_DIR)/reset_x_netlist
 
 # Update loop of every frame on the patched copy's RTL
 eco-check-update-loop:
-	python3 checks/update_loop.py --design $(ECO_SRC)/design.json $(MODEL_ARGS) --simulator $(CHECK_SIM) \
+	python3 checks/update_loop.py --design design.json $(MODEL_ARGS) --simulator $(CHECK_SIM) \
 		--lanes 5 --lanes 6 --lanes 7 --build $(ECO_CHECK_DIR)/update_loop
 
 # Sign-off slack of the paths of the patch, from the tables of the sign-off
-# run of release 1.3 (ECO_SIGNOFF), held to the hold margin of the flow
-ECO_SIGNOFF ?= build/signoff/eqic-eco
+# run of the change (ECO_SIGNOFF), held to the hold margin of the flow
+ECO_SIGNOFF ?= build/signoff/eqic-metal
 
 eco-check-slack:
 	python3 eco/patch_slack.py --signoff $(ECO_SIGNOFF) --patch $(ECO_PATCH)
@@ -109,22 +114,22 @@ eco-check-slack:
 # A hold slack of the patch lowered below the margin in a copy of the tables
 eco-check-slack-bad:
 	rm -rf $(ECO_BAD_DIR)/slack && mkdir -p $(ECO_BAD_DIR)/slack/timing/func/fast_1p32V_m40C
-	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && $$3 == "hold" && $$6 ~ /^spare_17_flop\// && !done { $$5 = "0.050"; done = 1 } { print }' \
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && $$3 == "hold" && $$6 ~ /^$(ECO_BAD_FLOP)\// && !done { $$5 = "0.050"; done = 1 } { print }' \
 		$(ECO_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv > $(ECO_BAD_DIR)/slack/timing/func/fast_1p32V_m40C/sta.tsv
-	python3 tests/checks/expect_fail.py $(ECO_BAD_DIR)/slack.log "hold +0.050  spare_17_flop/D .* below the 0.100 ns margin" -- \
+	python3 tests/checks/expect_fail.py $(ECO_BAD_DIR)/slack.log "hold +0.050  $(ECO_BAD_FLOP)/D .* below the 0.100 ns margin" -- \
 		python3 eco/patch_slack.py --signoff $(ECO_BAD_DIR)/slack --patch $(ECO_PATCH)
 #------------------------------------------------------------------------------
 # Picture of the patch
 #------------------------------------------------------------------------------
 # The patched final DEF drawn as the layout picture, with the patch's wires
 # and used spare cells on top. PICTURE_BEFORE= leaves out the new branches
-# of the release 1.2 nets that the patch reuses.
+# of the release's nets that the patch reuses.
 .PHONY: patch-picture spare-use-table
 
 patch-picture: PICTURE_DEF     = $(METAL_RESULTS)/6_final.def
 patch-picture: PICTURE_BEFORE ?= $(ECO_BASE_DEF)
 patch-picture: PICTURE_PNG    ?= $(BUILD)/patch.png
-patch-picture: PICTURE_TITLE  ?= EQIC release 1.3 metal-only patch
+patch-picture: PICTURE_TITLE  ?= EQIC metal-only patch
 patch-picture:
 	python3 eco/patch_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
 		--patch $(ECO_PATCH) $(if $(PICTURE_BEFORE),--before $(PICTURE_BEFORE)) \
@@ -139,7 +144,7 @@ spare-use-table:
 #------------------------------------------------------------------------------
 # Records of the metal-only stage
 #------------------------------------------------------------------------------
-# Layer by layer comparison of the release 1.3 GDS with that of release 1.2,
+# Layer by layer comparison of the patched GDS with that of the release,
 # and global route overflow of both, each routed again from scratch with the
 # flow's layer settings so that they are measured alike
 .PHONY: mask-diff route-overflow

@@ -59,6 +59,8 @@ module axi_regs #(
     input  logic        commit_done,
     input  logic        boundary_missed,
     input  logic [1:0]  bank_in_use,
+    input  logic        stall_capture,
+    output logic        stall_hold,
 
     // Tap window
     output logic        tap_req,
@@ -421,6 +423,7 @@ module axi_regs #(
     logic        commit_done_q;
     logic        boundary_missed_q;
     logic        reset_seen_q;
+    logic        input_stalled_q;
 
     logic                   test_busy_q;
     logic                   test_done_q;
@@ -452,8 +455,8 @@ module axi_regs #(
         case (ar_addr_q)
             ADDR_ID:          read_value = ID_VALUE;
             ADDR_CTRL:        read_value = '0;
-            ADDR_STATUS:      read_value = {26'd0, dp_in_reset, reset_seen_q, boundary_missed_q,
-                                                  commit_done_q, armed_q, running_q};
+            ADDR_STATUS:      read_value = {25'd0, input_stalled_q, dp_in_reset, reset_seen_q,
+                                            boundary_missed_q, commit_done_q, armed_q, running_q};
             ADDR_POSITION:    read_value = {16'd0, position_q};
             ADDR_START_POS:   read_value = {16'd0, start_pos_q, 1'b0};
             ADDR_COMMIT:      read_value = {armed_q, 27'd0, commit_slot_q};
@@ -708,6 +711,25 @@ module axi_regs #(
 
     assign commit_armed = armed_q;
     assign commit_slot  = commit_slot_q;
+
+    // Input stall flag
+    // It resets asynchronously, unlike the other sticky bits. Release 1.3 drew
+    // it on a spare flop, whose group holds no tie-high cell; release 1.4
+    // builds it from the RTL and keeps that reset, which the control reset
+    // clears as it clears the other bits. The capture
+    // on the clk side holds its event until this flag is set, and drops it
+    // while the control reset is asserted.
+    always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
+        if (!ctl_rst_n) begin
+            input_stalled_q <= 1'b0;
+        end else if (stall_capture) begin
+            input_stalled_q <= 1'b1;
+        end else if (write_status & w_data_q[6]) begin
+            input_stalled_q <= 1'b0;
+        end
+    end
+
+    assign stall_hold = ctl_rst_n & ~input_stalled_q;
 
     // ========================================================================
     // Self-test results

@@ -121,6 +121,8 @@ module eqic
     logic [31:0] tap_rdata;
     logic        running_q;
     logic        stopping_q;
+    logic        stall_capture;
+    logic        stall_hold;
     logic [15:0] position_q;
     logic [15:0] port_position_q;
 
@@ -188,6 +190,8 @@ module eqic
         .commit_done      (commit_done),
         .boundary_missed  (boundary_missed),
         .bank_in_use      (bank_in_use),
+        .stall_capture    (stall_capture),
+        .stall_hold       (stall_hold),
         .tap_req          (tap_req),
         .tap_write        (tap_write),
         .tap_addr         (tap_addr),
@@ -356,7 +360,9 @@ module eqic
         .raw_room     (raw_room),
         .pair_valid   (pair_valid),
         .pair_data    (pair_data),
-        .pair_take    (pair_take)
+        .pair_take    (pair_take),
+        .stall_hold   (stall_hold),
+        .stall_capture(stall_capture)
     );
 
     assign raw_room = raw_count_0 < 9'd255 && raw_count_1 < 9'd255;

@@ -16,7 +16,9 @@ module sample_port (
     input  logic         raw_room,
     output logic         pair_valid,
     output logic [127:0] pair_data,
-    input  logic         pair_take
+    input  logic         pair_take,
+    input  logic         stall_hold,
+    output logic         stall_capture
 );
 
     logic [63:0] skid_head_q;
@@ -92,6 +94,21 @@ module sample_port (
 
     assign pair_valid = pair_count_q == 2'd2;
     assign pair_data = {pair_older_q, pair_newer_q};
+
+    // Input stall capture
+    // A beat refused while the port accepts is held until the control side
+    // has set its flag, so an event at either phase of ctl_clk is seen. The
+    // register has no reset: the control side drops the hold during its reset.
+    logic stall_event;
+    logic stall_capture_q;
+
+    assign stall_event = s_samp_valid & running & ~flush & (skid_count_q == 2'd2);
+
+    always_ff @(posedge clk) begin
+        stall_capture_q <= stall_event | (stall_capture_q & stall_hold);
+    end
+
+    assign stall_capture = stall_capture_q;
 
     // Protocol checks
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pair_take && !pair_valid))

@@ -3,12 +3,13 @@
 include = "signoff/eqic.limits.toml"
 design = "design.json"
 
-# Every tool's time-out, three times the default. With the default, the rtl
-# check's proof on the RTL as written had not ended after about twelve
-# minutes of a whole sign-off run, and the check fell back to an optimised
-# read of the RTL whose register names do not pair with the netlist's; given
-# the time, it ends on the RTL as written (run rtl-01).
-patience = 3
+# Every tool's time-out, ten times the default. At the default, and on the
+# release 1.3 RTL at three times it, the rtl check's proof on the RTL as
+# written did not end, and the check fell back to an optimised read of the
+# RTL whose register names do not pair with the netlist's (runs rtl-01 and
+# rtl-02); at six it ended after about 24 of its 28 minutes in a whole
+# sign-off run (run rtl-03), so ten keeps a margin on a busy machine.
+patience = 10
 
 # ctl_clk is clk divided by two outside the block, rising with every other clk edge
 related_clocks = [["clk", "ctl_clk"]]

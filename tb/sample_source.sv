@@ -34,6 +34,12 @@ module sample_source #(
   int          gap_left = 0;
   logic [31:0] random_state = 32'h2545F491;
 
+  // Polite offers: a new beat goes out only when s_samp_ready shows that the
+  // coming edge takes it, except at offer_edge, so the port holds a beat off
+  // only where a test wants it
+  bit          polite = 0;
+  longint      offer_edge = -1;
+
   initial begin
     s_samp_data = '0;
     s_samp_valid = 1'b0;
@@ -121,6 +127,8 @@ module sample_source #(
       s_samp_valid = 1'b0;
     end else if (gap_left > 0) begin
       gap_left = gap_left - 1;
+      s_samp_valid = 1'b0;
+    end else if (polite && !s_samp_ready && cycle + 1 != offer_edge) begin
       s_samp_valid = 1'b0;
     end else begin
       s_samp_data = beats[accepted];
