@@ -19,6 +19,7 @@ SLOW_LIBS_YAML = $(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
 include tools/tools.mk
 include checks/checks.mk
+include power/power.mk
 
 .PHONY: test test-model test-units test-signoff
 .PHONY: stage-paths decoupling account

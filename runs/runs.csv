@@ -82,3 +82,4 @@ release-1.3a,006990f,signoff,0.389,0.000,0.105,57,0,1130854
 rtl-02,006990f,signoff-rtl,,,,,,
 rtl-03,006990f,signoff-rtl,,,,,,
 release-1.3b,00e35f8,signoff,0.389,0.000,0.105,57,0,1130854
+account-02,57bed0c,account,,,,,,
