@@ -116,9 +116,15 @@ check-own-bad-scan:
 		python3 checks/scan_chains.py $(BAD_DIR)/broken_chain.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
 		$(foreach model,$(SIM_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(BAD_DIR)/broken_chain
 	python3 tests/checks/bad_netlist.py tie-gate-test $(CHECK_NETLIST) $(BAD_DIR)/gate_test_low.v
-	python3 tests/checks/expect_fail.py $(BAD_DIR)/gate_test_low.log "FAIL chain [0-9]: [0-9]+ of [0-9]+ bits wrong" -- \
+	python3 tests/checks/expect_fail.py $(BAD_DIR)/gate_test_low.log \
+		"(?s)FAIL clock gate \S+ takes its test enable from the constant 1'b0, not scan_en.*FAIL chain [0-9]: [0-9]+ of [0-9]+ bits wrong" -- \
 		python3 checks/scan_chains.py $(BAD_DIR)/gate_test_low.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
 		$(foreach model,$(SIM_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(BAD_DIR)/gate_test_low
+	python3 tests/checks/bad_netlist.py invert-gate-test $(CHECK_NETLIST) $(BAD_DIR)/gate_test_inverted.v
+	python3 tests/checks/expect_fail.py $(BAD_DIR)/gate_test_inverted.log \
+		"(?s)FAIL clock gate \S+ takes its test enable from scan_en through an odd number of inverters.*FAIL chain [0-9]: [0-9]+ of [0-9]+ bits wrong" -- \
+		python3 checks/scan_chains.py $(BAD_DIR)/gate_test_inverted.v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
+		$(foreach model,$(SIM_MODELS),--model $(model)) --simulator $(CHECK_SIM) --build $(BAD_DIR)/gate_test_inverted
 
 check-own-bad-reset-x:
 	mkdir -p $(BAD_DIR)

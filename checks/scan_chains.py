@@ -22,6 +22,7 @@ LATCH      = re.compile(r"^sg13g2_dl[hl]")
 BUFFER     = re.compile(r"^sg13g2_(buf|dlygate|dlygate4sd\d*)_")
 INVERTER   = re.compile(r"^sg13g2_inv_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
+TEST_GATE  = re.compile(r"^sg13g2_slgcp_")
 
 # Synchronizer flops stay plain: a chain through a first stage would give it
 # a second reader. Spare flops are plain and wait, off the chains, for an
@@ -85,6 +86,31 @@ class Tracer:
         for item in seen:
             self.source_cache[item] = result
         return result
+
+    def test_source(self, net):
+        """Driver of a gate's test pin through buffers and inverters, with
+        the number of inversions on the way."""
+        parity = 0
+        for _ in range(200):
+            if net is None:
+                return "nothing", parity
+            if net.startswith("const:"):
+                return f"the constant {net[6:]}", parity
+            driver = self.drivers.get(net)
+            if driver is None:
+                return f"net {net}, which has no driver", parity
+            instance, pin = driver
+            if instance == "port":
+                return pin, parity
+            cell = self.netlist.instances[instance][0]
+            if BUFFER.match(cell):
+                net = self.pin_net(instance, "A")
+            elif INVERTER.match(cell):
+                net = self.pin_net(instance, "A")
+                parity ^= 1
+            else:
+                return f"{instance}.{pin} ({cell})", parity
+        return "a loop", parity
 
     def forward(self, net):
         """Chain inputs reached from a net through buffers and inverters."""
@@ -193,6 +219,27 @@ def check_clocks(index, elements, expected_clock):
     return faults
 
 
+def check_gates(netlist, tracer):
+    """Faults of clock gates whose test enable is not scan_en, which would
+    stay shut in shift."""
+    faults = []
+    gates = 0
+    for name, (cell, _) in netlist.instances.items():
+        if not CLOCK_GATE.match(cell):
+            continue
+        gates += 1
+        if not TEST_GATE.match(cell):
+            faults.append(f"clock gate {name} is a {cell}, which has no test enable")
+            continue
+        source, parity = tracer.test_source(tracer.pin_net(name, "SCE"))
+        if parity:
+            faults.append(f"clock gate {name} takes its test enable from {source} through an odd number "
+                          "of inverters")
+        elif source != "scan_en":
+            faults.append(f"clock gate {name} takes its test enable from {source}, not scan_en")
+    return gates, faults
+
+
 #==============================================================================
 # Shift vectors
 #==============================================================================
@@ -292,6 +339,10 @@ def main():
         return 1
 
     faults = []
+    gates, gate_faults = check_gates(netlist, tracer)
+    print(f"{gates} clock gates, {gates - len(gate_faults)} with their test enable on scan_en")
+    faults += gate_faults
+
     lengths = {}
     parities = {}
     on_chain = set()

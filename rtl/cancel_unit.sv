@@ -6,6 +6,7 @@
 module cancel_unit (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [31:0] raw_data_0,
     input  logic [31:0] raw_data_1,

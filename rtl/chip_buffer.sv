@@ -6,6 +6,7 @@
 module chip_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        scan_mode,
     input  logic        flush,
     input  logic        push,
@@ -35,14 +36,28 @@ module chip_buffer (
     logic        pop_taken;
     logic        read_issued_q;
     logic        read_good_q;
+    logic        test_read_q;
     logic        word_valid_q;
+    logic        pointer_load;
+    logic        pointer_clk;
+    logic        read_clk;
 
     // A pop of an empty buffer reads nothing and returns zero
     assign push_taken = push & ~flush;
     assign pop_taken = pop & ~flush & (count_q != 9'd0);
 
-    // Pointers and fill level
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Pointers and fill level, clocked only when a push, a pop or a flush
+    // changes them
+    assign pointer_load = flush | push_taken | pop_taken;
+
+    clock_gate u_gate_pointer (
+        .clk         (clk),
+        .enable      (pointer_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer_q <= '0;
             read_pointer_q <= '0;
@@ -83,8 +98,18 @@ module chip_buffer (
         .test_data    (test_data)
     );
 
-    // The macro output is slow, so it goes straight into a flop
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The macro output is slow, so it goes straight into a flop. Port B's
+    // output changes only at a read, functional or self-test, so the read
+    // register is clocked in the cycle after one; its readers are the pop
+    // data and the self-test compare.
+    clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_good_q || test_read_q || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             pop_data_q <= '0;
         end else begin
@@ -97,10 +122,12 @@ module chip_buffer (
         if (!rst_n) begin
             read_issued_q <= 1'b0;
             read_good_q <= 1'b0;
+            test_read_q <= 1'b0;
             word_valid_q <= 1'b0;
         end else begin
             read_issued_q <= pop & ~flush;
             read_good_q <= pop_taken;
+            test_read_q <= test_read;
             if (flush) begin
                 word_valid_q <= 1'b0;
             end else if (read_issued_q) begin

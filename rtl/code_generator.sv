@@ -6,6 +6,7 @@
 module code_generator (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        load,
     input  logic [17:0] load_x,
     input  logic [17:0] load_y,

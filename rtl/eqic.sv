@@ -350,6 +350,7 @@ module eqic
     sample_port u_sample_port (
         .clk          (clk),
         .rst_n        (dp_rst_n),
+        .scan_en      (scan_en),
         .running      (running_q && !clearing_q && dp_rst_n),
         .flush        (flush_q),
         .s_samp_data  (s_samp_data),
@@ -370,6 +371,7 @@ module eqic
     chip_buffer u_raw_buffer_0 (
         .clk              (clk),
         .rst_n            (dp_rst_n),
+        .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .flush            (flush_q),
         .push             (raw_push),
@@ -390,6 +392,7 @@ module eqic
     chip_buffer u_raw_buffer_1 (
         .clk              (clk),
         .rst_n            (dp_rst_n),
+        .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .flush            (flush_q),
         .push             (raw_push),
@@ -755,6 +758,7 @@ module eqic
     code_generator u_code_generator_nb (
         .clk      (clk),
         .rst_n    (dp_rst_n),
+        .scan_en  (scan_en),
         .load     (nb_load),
         .load_x   (nb_load_x),
         .load_y   (nb_load_y),
@@ -769,6 +773,7 @@ module eqic
     code_generator u_code_generator_srv (
         .clk      (clk),
         .rst_n    (dp_rst_n),
+        .scan_en  (scan_en),
         .load     (srv_load),
         .load_x   (srv_load_x),
         .load_y   (srv_load_y),
@@ -967,6 +972,7 @@ module eqic
     chip_buffer u_cancel_buffer_0 (
         .clk              (clk),
         .rst_n            (dp_rst_n),
+        .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .flush            (flush_q),
         .push             (cancel_out_valid),
@@ -987,6 +993,7 @@ module eqic
     chip_buffer u_cancel_buffer_1 (
         .clk              (clk),
         .rst_n            (dp_rst_n),
+        .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .flush            (flush_q),
         .push             (cancel_out_valid),
@@ -1109,6 +1116,7 @@ module eqic
     ) u_frame_sequencer (
         .clk               (clk),
         .rst_n             (dp_rst_n),
+        .scan_en           (scan_en),
         .frame_start       (frame_go),
         .matched_active    (next_matched),
         .regen_active      (next_regen),
@@ -1216,6 +1224,7 @@ module eqic
         tap_memory u_tap_memory (
             .clk                (clk),
             .rst_n              (dp_rst_n),
+            .scan_en            (scan_en),
             .scan_mode          (scan_mode),
             .lane_enable        (memory_enable[pair]),
             .lane_write         (memory_write[pair]),
@@ -1243,6 +1252,7 @@ module eqic
     ) u_tap_service (
         .clk                (clk),
         .rst_n              (dp_rst_n),
+        .scan_en            (scan_en),
         .clearing           (clearing_q),
         .clear_address      (clear_address_q),
         .tap_req            (tap_req),
@@ -1290,6 +1300,7 @@ module eqic
     ) u_lane_reduce (
         .clk               (clk),
         .rst_n             (reduce_rst_n),
+        .scan_en           (scan_en),
         .accums            (accums),
         .collect           (collect),
         .collect_matched   (collect_matched),
@@ -1310,6 +1321,7 @@ module eqic
     lms_error u_lms_error (
         .clk           (clk),
         .rst_n         (dp_rst_n),
+        .scan_en       (scan_en),
         .y_valid       (result_valid && result_kind == 2'd0 && !result_chip_b),
         .y             (result),
         .code_zi       (error_code_zi_q),
@@ -1371,6 +1383,7 @@ module eqic
     cancel_unit u_cancel_unit (
         .clk           (clk),
         .rst_n         (dp_rst_n),
+        .scan_en       (scan_en),
         .in_valid      (cancel_in_valid),
         .raw_data_0    (raw_pop_data_0),
         .raw_data_1    (raw_pop_data_1),

@@ -12,6 +12,7 @@ module frame_sequencer
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
 
     input  logic                    frame_start,
     input  logic                    matched_active,

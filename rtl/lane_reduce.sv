@@ -10,6 +10,7 @@ module lane_reduce
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
 
     input  logic [LANES*100-1:0] accums,
     input  collect_row_t        collect,

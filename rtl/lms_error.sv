@@ -6,6 +6,7 @@
 module lms_error (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
 
     input  logic              y_valid,
     input  logic [23:0]       y,

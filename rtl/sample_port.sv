@@ -6,6 +6,7 @@
 module sample_port (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         running,
     input  logic         flush,
     input  logic [63:0]  s_samp_data,

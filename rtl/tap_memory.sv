@@ -6,6 +6,7 @@
 module tap_memory (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        scan_mode,
 
     input  logic        lane_enable,

@@ -11,6 +11,7 @@ module tap_service
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
 
     input  logic                clearing,
     input  logic [5:0]          clear_address,

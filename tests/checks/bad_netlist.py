@@ -32,6 +32,22 @@ def tie_gate_test(text):
     return text[:start] + "1'b0" + text[end:]
 
 
+def invert_gate_test(text):
+    """The test enable of the first lane clock gate comes through one
+    inverter, so the gate is shut in shift while its enable is low."""
+    match = LANE_GATE.search(text)
+    if match is None:
+        sys.exit("bad_netlist: no lane clock gate")
+    source = match.group(1).strip()
+    start, end = match.span(1)
+    print(f"test enable of a lane clock gate inverted, it took {source}")
+    text = text[:start] + "bad_test_enable_n " + text[end:]
+    header = text.index(");", text.index("module ")) + 2
+    ending = text.rindex("endmodule")
+    inverter = f"  sg13g2_inv_1 bad_test_inverter (\n    .Y(bad_test_enable_n),\n    .A({source} )\n  );\n"
+    return (text[:header] + "\n  wire bad_test_enable_n ;" + text[header:ending] + inverter + text[ending:])
+
+
 def flop_of(text, register):
     """The cell instance of a top-level register, by its synthesized name."""
     pattern = re.compile(r"sg13g2_s?dfrbpq?_\d\s+\\?" + re.escape(register) + r"\$\S*\s*\([^;]*;")
@@ -57,9 +73,10 @@ def clear_crossing(text):
 
 
 def main():
-    edits = {"break-chain": break_chain, "tie-gate-test": tie_gate_test, "clear-crossing": clear_crossing}
+    edits = {"break-chain": break_chain, "tie-gate-test": tie_gate_test, "invert-gate-test": invert_gate_test,
+             "clear-crossing": clear_crossing}
     if len(sys.argv) != 4 or sys.argv[1] not in edits:
-        sys.exit("usage: bad_netlist.py break-chain|tie-gate-test|clear-crossing NETLIST OUTPUT")
+        sys.exit(f"usage: bad_netlist.py {'|'.join(edits)} NETLIST OUTPUT")
     with open(sys.argv[2]) as handle:
         text = handle.read()
     text = edits[sys.argv[1]](text)

@@ -26,6 +26,7 @@ module core_assert_tb;
     ) u_frame_sequencer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (1'b0),
         .frame_start       (frame_start),
         .matched_active    (1'b1),
         .regen_active      (1'b1),
@@ -64,6 +65,7 @@ module core_assert_tb;
     tap_memory u_tap_memory (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (1'b0),
         .scan_mode          (1'b0),
         .lane_enable        (lane_enable),
         .lane_write         (1'b0),

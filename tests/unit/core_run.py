@@ -384,7 +384,8 @@ def run_assertions(arguments):
         folder = (arguments.build / f"assert_{name}").resolve()
         folder.mkdir(parents=True, exist_ok=True)
         sources = [RTL / "frame_schedule_pkg.sv", RTL / "frame_sequencer.sv",
-                   RTL / "sram_1p_64x64.sv", RTL / "tap_memory.sv", TESTS / "core_assert_tb.sv"]
+                   RTL / "sram_1p_64x64.sv", RTL / "tap_memory.sv", RTL / "clock_gate.sv",
+                   TESTS / "core_assert_tb.sv"]
         if arguments.simulator == "four-state":
             code, output = four_state(folder, "core_assert_tb", sources, MODELS,
                                       defines=["FUNCTIONAL", *(define.removeprefix("+define+")

@@ -22,6 +22,7 @@ module stream_cancel_unit_tb;
     cancel_unit u_cancel_unit (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .in_valid      (in_valid),
         .raw_data_0    (raw_data_0),
         .raw_data_1    (raw_data_1),

@@ -19,6 +19,7 @@ module stream_chip_buffer_tb;
     chip_buffer u_chip_buffer (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (1'b0),
         .scan_mode        (1'b0),
         .flush            (flush),
         .push             (push),

@@ -24,6 +24,7 @@ module stream_code_generator_tb;
     code_generator u_code_generator (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (1'b0),
         .load     (load),
         .load_x   (load_x),
         .load_y   (load_y),

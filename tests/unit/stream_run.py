@@ -26,10 +26,10 @@ MODULES = ["sample_port", "chip_buffer", "sram_2p_256x32", "cancel_unit",
 # Testbench, RTL modules, extra models
 BENCHES = {
     "despreader":     (["despreader", "clock_gate"], CELLS),
-    "code_generator": (["code_generator"], []),
-    "cancel_unit":    (["cancel_unit"], []),
-    "chip_buffer":    (["chip_buffer", "sram_2p_256x32"], SRAM_2P),
-    "sample_port":    (["sample_port"], []),
+    "code_generator": (["code_generator", "clock_gate"], CELLS),
+    "cancel_unit":    (["cancel_unit", "clock_gate"], CELLS),
+    "chip_buffer":    (["chip_buffer", "sram_2p_256x32", "clock_gate"], SRAM_2P + CELLS),
+    "sample_port":    (["sample_port", "clock_gate"], CELLS),
     "symbol_fifo":    (["symbol_fifo", "clock_gate"], CELLS),
     "wrappers":       (["reset_sync", "clock_gate"], CELLS),
 }

@@ -24,6 +24,7 @@ module stream_sample_port_tb;
     sample_port u_sample_port (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .running      (running),
         .flush        (flush),
         .s_samp_data  (s_samp_data),
