@@ -525,7 +525,19 @@ module axi_regs #(
         end
     end
 
-    always_ff @(posedge ctl_clk) begin
+    // Every change below needs a held request, a response waiting for its
+    // handshake or a request in execution
+    logic execution_clk;
+
+    clock_gate u_gate_execution (
+        .clk         (ctl_clk),
+        .enable      (exec_state_q != EXEC_IDLE | aw_full_q | ar_full_q | s_axi_bvalid_q | s_axi_rvalid_q
+                      | !ctl_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (execution_clk)
+    );
+
+    always_ff @(posedge execution_clk) begin
         if (!ctl_rst_n) begin
             exec_state_q     <= EXEC_IDLE;
             exec_read_q      <= 1'b0;
@@ -653,26 +665,39 @@ module axi_regs #(
 
     always_ff @(posedge ctl_clk) begin
         if (!ctl_rst_n) begin
-            taken_seen_q      <= 1'b0;
-            done_seen_q       <= 1'b0;
-            missed_seen_q     <= 1'b0;
+            taken_seen_q   <= 1'b0;
+            done_seen_q    <= 1'b0;
+            missed_seen_q  <= 1'b0;
+            dp_busy_sync_q <= 1'b0;
+        end else begin
+            taken_seen_q   <= taken_toggle;
+            done_seen_q    <= done_toggle;
+            missed_seen_q  <= missed_toggle;
+            dp_busy_sync_q <= dp_busy_sync;
+        end
+    end
+
+    // The arm and the sticky bits change only with a write held, a datapath
+    // reset or an event from the clk side. The control reset opens the gate
+    // as well, so that a control reset alone still clears the arm.
+    logic commit_clk;
+
+    clock_gate u_gate_commit (
+        .clk         (ctl_clk),
+        .enable      (aw_full_q | dp_in_reset | taken_event | done_event | missed_event | !ctl_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (commit_clk)
+    );
+
+    always_ff @(posedge commit_clk) begin
+        if (!ctl_rst_n) begin
             armed_q           <= 1'b0;
             taken_q           <= 1'b0;
             commit_slot_q     <= '0;
             commit_done_q     <= 1'b0;
             boundary_missed_q <= 1'b0;
             reset_seen_q      <= 1'b0;
-            dp_busy_sync_q    <= 1'b0;
-            running_q         <= 1'b0;
-            position_q        <= '0;
         end else begin
-            taken_seen_q   <= taken_toggle;
-            done_seen_q    <= done_toggle;
-            missed_seen_q  <= missed_toggle;
-            dp_busy_sync_q <= dp_busy_sync;
-            running_q      <= running;
-            position_q     <= position;
-
             // Commit arm
             if (write_commit) begin
                 armed_q       <= 1'b1;
@@ -732,19 +757,35 @@ module axi_regs #(
     assign stall_hold = ctl_rst_n & ~input_stalled_q;
 
     // ========================================================================
-    // Self-test results
+    // Datapath status copies
     // ========================================================================
 
-    // The results live on the clk side, which a control reset leaves alone,
-    // so this copy is readable again one cycle after that reset
-    always_ff @(posedge ctl_clk) begin
+    // A copy is read only by a read that starts with its address held, so
+    // it loads only at the edges that take or hold a read address and still
+    // shows that read the previous edge's value. The self-test results live
+    // on the clk side, which a control reset leaves alone, so a read after
+    // that reset sees them again.
+    logic status_clk;
+
+    clock_gate u_gate_status (
+        .clk         (ctl_clk),
+        .enable      (ar_full_next | !ctl_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
         if (!ctl_rst_n) begin
+            running_q          <= 1'b0;
+            position_q         <= '0;
             test_busy_q        <= 1'b0;
             test_done_q        <= 1'b0;
             test_memory_fail_q <= '0;
             test_first_fail_q  <= '0;
             test_fail_count_q  <= '0;
         end else begin
+            running_q          <= running;
+            position_q         <= position;
             test_busy_q        <= test_busy;
             test_done_q        <= test_done;
             test_memory_fail_q <= test_memory_fail;

@@ -47,13 +47,32 @@ module cancel_unit (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid_q <= 1'b0;
-            cancel_q <= '0;
         end else begin
             out_valid_q <= in_valid;
-            if (in_valid) begin
-                cancel_q <= cancel_beat;
+        end
+    end
+
+    // One gate for each half, beside the chip buffer that it feeds
+    for (genvar half = 0; half < 2; half++) begin : g_beat
+        logic        beat_clk;
+        logic [31:0] half_q;
+
+        clock_gate u_gate_beat (
+            .clk         (clk),
+            .enable      (in_valid || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (beat_clk)
+        );
+
+        always_ff @(posedge beat_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                half_q <= '0;
+            end else begin
+                half_q <= cancel_beat[32 * half +: 32];
             end
         end
+
+        assign cancel_q[32 * half +: 32] = half_q;
     end
 
     assign out_valid = out_valid_q;

@@ -38,46 +38,68 @@ module chip_buffer (
     logic        read_good_q;
     logic        test_read_q;
     logic        word_valid_q;
-    logic        pointer_load;
-    logic        pointer_clk;
     logic        read_clk;
 
     // A pop of an empty buffer reads nothing and returns zero
     assign push_taken = push & ~flush;
     assign pop_taken = pop & ~flush & (count_q != 9'd0);
 
-    // Pointers and fill level, clocked only when a push, a pop or a flush
-    // changes them
-    assign pointer_load = flush | push_taken | pop_taken;
+    // Pointers and fill level, each clocked only when a flush or its own
+    // side changes it, so that each gate stands beside its port of the SRAM
+    logic write_clk;
+    logic pointer_read_clk;
+    logic count_clk;
 
-    clock_gate u_gate_pointer (
+    clock_gate u_gate_write_pointer (
         .clk         (clk),
-        .enable      (pointer_load || !rst_n),
+        .enable      (flush || push_taken || !rst_n),
         .test_enable (scan_en),
-        .gated_clk   (pointer_clk)
+        .gated_clk   (write_clk)
     );
 
-    always_ff @(posedge pointer_clk or negedge rst_n) begin
+    clock_gate u_gate_read_pointer (
+        .clk         (clk),
+        .enable      (flush || pop_taken || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_read_clk)
+    );
+
+    clock_gate u_gate_count (
+        .clk         (clk),
+        .enable      (flush || push_taken || pop_taken || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer_q <= '0;
-            read_pointer_q <= '0;
-            count_q <= '0;
         end else if (flush) begin
             write_pointer_q <= '0;
-            read_pointer_q <= '0;
-            count_q <= '0;
         end else begin
-            if (push_taken) begin
-                write_pointer_q <= write_pointer_q + 8'd1;
-            end
-            if (pop_taken) begin
-                read_pointer_q <= read_pointer_q + 8'd1;
-            end
-            if (push_taken && !pop_taken) begin
-                count_q <= count_q + 9'd1;
-            end else if (pop_taken && !push_taken) begin
-                count_q <= count_q - 9'd1;
-            end
+            write_pointer_q <= write_pointer_q + 8'd1;
+        end
+    end
+
+    always_ff @(posedge pointer_read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer_q <= '0;
+        end else if (flush) begin
+            read_pointer_q <= '0;
+        end else begin
+            read_pointer_q <= read_pointer_q + 8'd1;
+        end
+    end
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_q <= '0;
+        end else if (flush) begin
+            count_q <= '0;
+        end else if (push_taken && !pop_taken) begin
+            count_q <= count_q + 9'd1;
+        end else if (pop_taken && !push_taken) begin
+            count_q <= count_q - 9'd1;
         end
     end
 

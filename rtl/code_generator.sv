@@ -26,13 +26,21 @@ module code_generator (
     logic [17:0] x_step;
     logic [17:0] y_step;
     logic        frame_end;
+    logic        state_clk;
 
     // Next state
     assign x_step = {x_q[0] ^ x_q[7], x_q[17:1]};
     assign y_step = {y_q[0] ^ y_q[5] ^ y_q[7] ^ y_q[10], y_q[17:1]};
     assign frame_end = position_q == LAST_POSITION;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_state (
+        .clk         (clk),
+        .enable      (load || advance || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             x_q <= '0;
             y_q <= '0;
@@ -41,16 +49,14 @@ module code_generator (
             x_q <= load_x;
             y_q <= load_y;
             position_q <= load_pos;
-        end else if (advance) begin
-            if (frame_end) begin
-                x_q <= frame_x;
-                y_q <= '1;
-                position_q <= '0;
-            end else begin
-                x_q <= x_step;
-                y_q <= y_step;
-                position_q <= position_q + 16'd1;
-            end
+        end else if (frame_end) begin
+            x_q <= frame_x;
+            y_q <= '1;
+            position_q <= '0;
+        end else begin
+            x_q <= x_step;
+            y_q <= y_step;
+            position_q <= position_q + 16'd1;
         end
     end
 

@@ -77,6 +77,7 @@ module despreader (
     logic [3:0]  feed_index;
     logic [1:0]  feed_source;
     logic        step;
+    logic [1:0]  hold_clk;
 
     for (genvar stream = 0; stream < 2; stream++) begin : g_stream
         logic        hold_valid_q;
@@ -84,30 +85,46 @@ module despreader (
         logic [3:0]  hold_index_q;
         logic        hold_last_q;
         logic        move;
+        logic        accept;
         logic [15:0] filled_q;
         logic        closed_q;
         logic [3:0]  first_q;
         logic [3:0]  latest_q;
+        logic        block_clk;
 
         // Input register, refilled while its chip moves on
         assign move = hold_valid_q & ~closed_q & ~flush;
         assign in_ready[stream] = ~hold_valid_q | ~closed_q;
+        assign accept = in_valid[stream] && in_ready[stream] && !flush;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 hold_valid_q <= 1'b0;
-                hold_chip_q <= '0;
-                hold_index_q <= '0;
-                hold_last_q <= 1'b0;
             end else if (flush) begin
                 hold_valid_q <= 1'b0;
             end else if (in_valid[stream] && in_ready[stream]) begin
                 hold_valid_q <= 1'b1;
+            end else if (move) begin
+                hold_valid_q <= 1'b0;
+            end
+        end
+
+        clock_gate u_gate_hold (
+            .clk         (clk),
+            .enable      (accept || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (hold_clk[stream])
+        );
+
+        always_ff @(posedge hold_clk[stream] or negedge rst_n) begin
+            if (!rst_n) begin
+                hold_chip_q <= '0;
+                hold_index_q <= '0;
+                hold_last_q <= 1'b0;
+            end else begin
                 hold_chip_q <= in_chip[stream];
                 hold_index_q <= in_index[stream];
                 hold_last_q <= in_last[stream];
-            end else if (move) begin
-                hold_valid_q <= 1'b0;
             end
         end
 
@@ -139,7 +156,14 @@ module despreader (
                                  && feed_index == 4'd15
                                  && feed_source == 2'(stream + 1);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        clock_gate u_gate_block (
+            .clk         (clk),
+            .enable      (flush || feed_done[stream] || move || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (block_clk)
+        );
+
+        always_ff @(posedge block_clk or negedge rst_n) begin
             if (!rst_n) begin
                 filled_q <= '0;
                 closed_q <= 1'b0;
@@ -148,7 +172,7 @@ module despreader (
             end else if (flush || feed_done[stream]) begin
                 filled_q <= '0;
                 closed_q <= 1'b0;
-            end else if (move) begin
+            end else begin
                 filled_q[hold_index_q] <= 1'b1;
                 closed_q <= hold_last_q;
                 latest_q <= hold_index_q;
@@ -176,19 +200,28 @@ module despreader (
     // Mask of the last neighbor chip
     logic [15:0] nb_hold_mask_q;
     logic [15:0] nb_block_mask_q;
+    logic        block_mask_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Loads with the neighbor input register, so it takes that register's gate
+    always_ff @(posedge hold_clk[NB] or negedge rst_n) begin
         if (!rst_n) begin
             nb_hold_mask_q <= '0;
-        end else if (nb_valid && nb_ready && !flush) begin
+        end else begin
             nb_hold_mask_q <= nb_mask;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_block_mask (
+        .clk         (clk),
+        .enable      (collect_move_last[NB] || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (block_mask_clk)
+    );
+
+    always_ff @(posedge block_mask_clk or negedge rst_n) begin
         if (!rst_n) begin
             nb_block_mask_q <= '0;
-        end else if (collect_move_last[NB]) begin
+        end else begin
             nb_block_mask_q <= nb_hold_mask_q;
         end
     end
@@ -211,6 +244,7 @@ module despreader (
     logic        out_ok;
     logic        out_symbol;
     logic        nb_entry_free;
+    logic        slot_clk;
 
     // With nothing in flight the stages hold only idle slots, so a block may
     // start at any count instead of waiting for count 0.
@@ -242,7 +276,14 @@ module despreader (
     assign out_ok = !out_symbol || !sym_valid_q || sym_ready;
     assign step = out_ok && (in_flight || slot_start) && !flush;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (flush || step || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             step_count_q <= '0;
             feed_tag_q <= TAG_IDLE;
@@ -251,7 +292,7 @@ module despreader (
             step_count_q <= '0;
             feed_tag_q <= TAG_IDLE;
             history_q <= TAG_IDLE;
-        end else if (step) begin
+        end else begin
             step_count_q <= feed_index + 4'd1;
             if (feed_index == 4'd15) begin
                 feed_tag_q <= TAG_IDLE;
@@ -455,6 +496,7 @@ module despreader (
     logic [9:0]         sym_q_q;
     logic [3:0]         sym_code_q;
     logic               load_symbol;
+    logic               symbol_clk;
 
     assign rounded_i = 13'((19'(sum_i) + 19'sd32) >>> 6);
     assign rounded_q = 13'((19'(sum_q) + 19'sd32) >>> 6);
@@ -481,18 +523,31 @@ module despreader (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_valid_q <= 1'b0;
-            sym_i_q <= '0;
-            sym_q_q <= '0;
-            sym_code_q <= '0;
         end else if (flush) begin
             sym_valid_q <= 1'b0;
         end else if (load_symbol) begin
             sym_valid_q <= 1'b1;
+        end else if (sym_ready) begin
+            sym_valid_q <= 1'b0;
+        end
+    end
+
+    clock_gate u_gate_symbol (
+        .clk         (clk),
+        .enable      (load_symbol || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_i_q <= '0;
+            sym_q_q <= '0;
+            sym_code_q <= '0;
+        end else begin
             sym_i_q <= symbol_i;
             sym_q_q <= symbol_q;
             sym_code_q <= out_code;
-        end else if (sym_ready) begin
-            sym_valid_q <= 1'b0;
         end
     end
 
@@ -526,6 +581,9 @@ module despreader (
     logic        alloc;
     logic        decide;
     logic        release_entry;
+    logic        queue_clk;
+    logic        entry_block_clk;
+    logic        entry_decision_clk;
 
     function automatic logic [1:0] next_entry(input logic [1:0] pointer);
         return pointer == 2'(ENTRIES - 1) ? 2'd0 : pointer + 2'd1;
@@ -592,21 +650,21 @@ module despreader (
         assign block_code[2 * index +: 2] = collect_entry[NB][index][1:0];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Queue state
+    clock_gate u_gate_queue (
+        .clk         (clk),
+        .enable      (flush || alloc || (decide && out_code == 4'd15) || release_entry || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_busy_q <= '0;
             entry_decided_q <= '0;
             alloc_pointer_q <= '0;
             decide_pointer_q <= '0;
             read_pointer_q <= '0;
-            for (int entry = 0; entry < ENTRIES; entry++) begin
-                entry_code_q[entry] <= '0;
-                entry_first_q[entry] <= '0;
-                entry_last_q[entry] <= '0;
-                entry_mask_q[entry] <= '0;
-                entry_negative_i_q[entry] <= '0;
-                entry_negative_q_q[entry] <= '0;
-            end
         end else if (flush) begin
             entry_busy_q <= '0;
             entry_decided_q <= '0;
@@ -616,15 +674,9 @@ module despreader (
         end else begin
             if (alloc) begin
                 entry_busy_q[alloc_pointer_q] <= 1'b1;
-                entry_code_q[alloc_pointer_q] <= block_code;
-                entry_first_q[alloc_pointer_q] <= collect_first[NB];
-                entry_last_q[alloc_pointer_q] <= collect_latest[NB];
-                entry_mask_q[alloc_pointer_q] <= nb_block_mask_q;
                 alloc_pointer_q <= next_entry(alloc_pointer_q);
             end
             if (decide) begin
-                entry_negative_i_q[decide_pointer_q][out_code] <= sum_i[17];
-                entry_negative_q_q[decide_pointer_q][out_code] <= sum_q[17];
                 if (out_code == 4'd15) begin
                     entry_decided_q[decide_pointer_q] <= 1'b1;
                     decide_pointer_q <= next_entry(decide_pointer_q);
@@ -635,6 +687,50 @@ module despreader (
                 entry_decided_q[read_pointer_q] <= 1'b0;
                 read_pointer_q <= next_entry(read_pointer_q);
             end
+        end
+    end
+
+    // Block of an allocated entry
+    clock_gate u_gate_entry_block (
+        .clk         (clk),
+        .enable      (alloc || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_block_clk)
+    );
+
+    always_ff @(posedge entry_block_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                entry_code_q[entry] <= '0;
+                entry_first_q[entry] <= '0;
+                entry_last_q[entry] <= '0;
+                entry_mask_q[entry] <= '0;
+            end
+        end else begin
+            entry_code_q[alloc_pointer_q] <= block_code;
+            entry_first_q[alloc_pointer_q] <= collect_first[NB];
+            entry_last_q[alloc_pointer_q] <= collect_latest[NB];
+            entry_mask_q[alloc_pointer_q] <= nb_block_mask_q;
+        end
+    end
+
+    // Decisions, one code per step
+    clock_gate u_gate_entry_decision (
+        .clk         (clk),
+        .enable      (decide || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_decision_clk)
+    );
+
+    always_ff @(posedge entry_decision_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                entry_negative_i_q[entry] <= '0;
+                entry_negative_q_q[entry] <= '0;
+            end
+        end else begin
+            entry_negative_i_q[decide_pointer_q][out_code] <= sum_i[17];
+            entry_negative_q_q[decide_pointer_q][out_code] <= sum_q[17];
         end
     end
 
@@ -665,6 +761,8 @@ module despreader (
     logic [13:0] regen_chip_q;
     logic        regen_load;
     logic        spread_load;
+    logic        regen_issue_clk;
+    logic        regen_chip_clk;
 
     assign regen_index = started_q ? next_index_q : read_first;
 
@@ -691,32 +789,46 @@ module despreader (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             started_q <= 1'b0;
-            next_index_q <= '0;
         end else if (flush || release_entry) begin
             started_q <= 1'b0;
         end else if (issue) begin
             started_q <= 1'b1;
-            next_index_q <= regen_index + 4'd1;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             spread_valid_q <= 1'b0;
-            spread_i_q <= '0;
-            spread_q_q <= '0;
-            spread_zi_q <= 1'b0;
-            spread_zq_q <= 1'b0;
         end else if (flush) begin
             spread_valid_q <= 1'b0;
         end else if (spread_load) begin
             spread_valid_q <= issue;
-            if (issue) begin
-                spread_i_q <= spread_full_i[5:0];
-                spread_q_q <= spread_full_q[5:0];
-                spread_zi_q <= read_code[2 * regen_index + 1];
-                spread_zq_q <= read_code[2 * regen_index];
+        end
+    end
+
+    // Chip index and spread values of an issued chip
+    clock_gate u_gate_regen_issue (
+        .clk         (clk),
+        .enable      (issue || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (regen_issue_clk)
+    );
+
+    always_ff @(posedge regen_issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_index_q <= '0;
+            spread_i_q <= '0;
+            spread_q_q <= '0;
+            spread_zi_q <= 1'b0;
+            spread_zq_q <= 1'b0;
+        end else begin
+            if (!release_entry) begin
+                next_index_q <= regen_index + 4'd1;
             end
+            spread_i_q <= spread_full_i[5:0];
+            spread_q_q <= spread_full_q[5:0];
+            spread_zi_q <= read_code[2 * regen_index + 1];
+            spread_zq_q <= read_code[2 * regen_index];
         end
     end
 
@@ -742,14 +854,25 @@ module despreader (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             regen_valid_q <= 1'b0;
-            regen_chip_q <= '0;
         end else if (flush) begin
             regen_valid_q <= 1'b0;
         end else if (regen_load) begin
             regen_valid_q <= spread_valid_q;
-            if (spread_valid_q) begin
-                regen_chip_q <= {chip_out_i, chip_out_q};
-            end
+        end
+    end
+
+    clock_gate u_gate_regen_chip (
+        .clk         (clk),
+        .enable      ((regen_load && spread_valid_q && !flush) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (regen_chip_clk)
+    );
+
+    always_ff @(posedge regen_chip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            regen_chip_q <= '0;
+        end else begin
+            regen_chip_q <= {chip_out_i, chip_out_q};
         end
     end
 

@@ -219,11 +219,20 @@ module eqic
     logic       sequencer_running;
 
     // Taps are cleared word by word after every datapath reset
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    logic clear_clk;
+
+    clock_gate u_gate_clear (
+        .clk         (clk),
+        .enable      (clearing_q || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clear_clk)
+    );
+
+    always_ff @(posedge clear_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             clearing_q <= 1'b1;
             clear_address_q <= '0;
-        end else if (clearing_q) begin
+        end else begin
             clear_address_q <= clear_address_q + 6'd1;
             if (clear_address_q == 6'd63) begin
                 clearing_q <= 1'b0;
@@ -251,38 +260,52 @@ module eqic
     // synchronously, because the control side reads the run flag.
     assign start_run = !clearing_q && !running_q && !stopping_q && (start_cmd || start_pending_q);
 
-    always_ff @(posedge clk) begin
+    logic run_clk;
+
+    clock_gate u_gate_run (
+        .clk         (clk),
+        .enable      (start_cmd || start_pending_q || stop_cmd || stopping_q || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (run_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
         if (!dp_rst_n) begin
             running_q <= 1'b0;
             stopping_q <= 1'b0;
             start_pending_q <= 1'b0;
             drain_q <= '0;
+        end else if (start_run) begin
+            running_q <= 1'b1;
+            start_pending_q <= 1'b0;
+        end else if (stop_cmd && running_q) begin
+            running_q <= 1'b0;
+            stopping_q <= 1'b1;
+            drain_q <= 5'(DRAIN_CYCLES);
+        end else if (stopping_q) begin
+            if (start_cmd) begin
+                start_pending_q <= 1'b1;
+            end
+            if (sequencer_running) begin
+                drain_q <= 5'(DRAIN_CYCLES);
+            end else if (drain_q != 5'd0) begin
+                drain_q <= drain_q - 5'd1;
+            end else begin
+                stopping_q <= 1'b0;
+            end
+        end
+    end
+
+    // Flush pulse
+    logic drain_done;
+
+    assign drain_done = stopping_q && !(stop_cmd && running_q) && !sequencer_running && drain_q == 5'd0;
+
+    always_ff @(posedge clk) begin
+        if (!dp_rst_n) begin
             flush_q <= 1'b0;
         end else begin
-            flush_q <= 1'b0;
-            if (start_run) begin
-                running_q <= 1'b1;
-                start_pending_q <= 1'b0;
-            end else if (stop_cmd && running_q) begin
-                running_q <= 1'b0;
-                stopping_q <= 1'b1;
-                drain_q <= 5'(DRAIN_CYCLES);
-            end else if (stopping_q) begin
-                if (start_cmd) begin
-                    start_pending_q <= 1'b1;
-                end
-                if (sequencer_running) begin
-                    drain_q <= 5'(DRAIN_CYCLES);
-                end else if (drain_q != 5'd0) begin
-                    drain_q <= drain_q - 5'd1;
-                end else begin
-                    stopping_q <= 1'b0;
-                    flush_q <= 1'b1;
-                end
-            end
-            if (test_flush) begin
-                flush_q <= 1'b1;
-            end
+            flush_q <= drain_done || test_flush;
         end
     end
 
@@ -438,7 +461,16 @@ module eqic
     assign take_commit = raw_push && boundary && commit_armed && !commit_busy_q
                       && slot_q == commit_slot;
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    logic position_clk;
+
+    clock_gate u_gate_position (
+        .clk         (clk),
+        .enable      (start_run || raw_push || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             chip_count_q <= '0;
             position_q <= '0;
@@ -449,7 +481,7 @@ module eqic
             position_q <= start_pos;
             slot_q <= start_slot;
             slot_chip_q <= start_slot_chip;
-        end else if (raw_push) begin
+        end else begin
             chip_count_q <= chip_count_q + 16'd1;
             position_q <= position_q == LAST_POSITION ? 16'd0 : position_q + 16'd1;
             if (slot_chip_q == LAST_SLOT_CHIP) begin
@@ -464,12 +496,21 @@ module eqic
     // Position of the next beat at the port, for the register file. The
     // skid register can hold beats that the chip count has not yet seen.
     // Synchronous reset, as for every register that the control side reads.
-    always_ff @(posedge clk) begin
+    logic port_position_clk;
+
+    clock_gate u_gate_port_position (
+        .clk         (clk),
+        .enable      (start_run || (s_samp_valid && s_samp_ready) || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (port_position_clk)
+    );
+
+    always_ff @(posedge port_position_clk) begin
         if (!dp_rst_n) begin
             port_position_q <= '0;
         end else if (start_run) begin
             port_position_q <= start_pos;
-        end else if (s_samp_valid && s_samp_ready) begin
+        end else begin
             port_position_q <= port_position_q == LAST_POSITION ? 16'd0 : port_position_q + 16'd1;
         end
     end
@@ -507,7 +548,16 @@ module eqic
     logic [14:0] commit_frame_q;
 
     // Pending set, reset synchronously because its bank is reported
-    always_ff @(posedge clk) begin
+    logic pending_clk;
+
+    clock_gate u_gate_pending (
+        .clk         (clk),
+        .enable      (take_commit || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
         if (!dp_rst_n) begin
             pending_step_exp_q <= '0;
             pending_pilot_amp_q <= '0;
@@ -522,7 +572,7 @@ module eqic
             pending_nb_bank_q <= 1'b0;
             pending_position_q <= '0;
             commit_frame_q <= '0;
-        end else if (take_commit) begin
+        end else begin
             pending_step_exp_q <= shadow_step_exp;
             pending_pilot_amp_q <= shadow_pilot_amp;
             pending_srv_x_frame_q <= shadow_srv_x_frame;
@@ -569,14 +619,23 @@ module eqic
                    && (!next_matched || nb_credit)
                    && (!next_equalizer || srv_credit);
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    logic frame_clk;
+
+    clock_gate u_gate_frame (
+        .clk         (clk),
+        .enable      (start_run || flush_q || frame_go || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             frame_q <= '0;
             age_q <= '0;
         end else if (start_run || flush_q) begin
             frame_q <= '0;
             age_q <= '0;
-        end else if (frame_go) begin
+        end else begin
             frame_q <= frame_q + 15'd1;
             if (age_q != 5'(EQUALIZER_LAG)) begin
                 age_q <= age_q + 5'd1;
@@ -590,15 +649,23 @@ module eqic
     logic        frame_equalizer_q;
     logic        frame_cancel_q;
     logic [14:0] frame_number_q;
+    logic        frame_flags_clk;
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    clock_gate u_gate_frame_flags (
+        .clk         (clk),
+        .enable      (frame_go || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (frame_flags_clk)
+    );
+
+    always_ff @(posedge frame_flags_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             frame_matched_q <= 1'b0;
             frame_regen_q <= 1'b0;
             frame_equalizer_q <= 1'b0;
             frame_cancel_q <= 1'b0;
             frame_number_q <= '0;
-        end else if (frame_go) begin
+        end else begin
             frame_matched_q <= next_matched;
             frame_regen_q <= next_regen;
             frame_equalizer_q <= next_equalizer;
@@ -644,9 +711,57 @@ module eqic
     assign next_matched_bank = switch_matched ? pending_nb_bank_q : matched_bank_q;
     assign next_regen_bank = switch_regen ? pending_nb_bank_q : regen_bank_q;
 
-    // Active sets, reset synchronously because the banks in use and the
+    // No unit switches at a frame start that meets a new commit, a flush or
+    // the STOP of a commit
+    logic commit_stop;
+    logic switch_frame;
+
+    assign commit_stop = stop_cmd && running_q && commit_busy_q && !regen_switched_q;
+    assign switch_frame = frame_go && !take_commit && !flush_q && !commit_stop;
+
+    // Commit state, reset synchronously because the banks in use and the
     // commit done are read by the control side
     always_ff @(posedge clk) begin
+        if (!dp_rst_n) begin
+            commit_busy_q <= 1'b0;
+            regen_switched_q <= 1'b0;
+            commit_done_q <= 1'b0;
+        end else begin
+            commit_done_q <= 1'b0;
+            if (take_commit) begin
+                commit_busy_q <= 1'b1;
+                regen_switched_q <= 1'b0;
+            end else if (flush_q) begin
+                commit_busy_q <= 1'b0;
+            end else if (commit_stop) begin
+                // A stopped run reports its commit done, as the regeneration
+                // never reaches the commit chip
+                commit_done_q <= 1'b1;
+                regen_switched_q <= 1'b1;
+            end else if (frame_go) begin
+                if (switch_regen) begin
+                    regen_switched_q <= 1'b1;
+                    commit_done_q <= 1'b1;
+                end
+                if (switch_equalizer) begin
+                    commit_busy_q <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Active sets. The gate opens at a start and while a commit is in
+    // flight, because every switch needs commit_busy_q.
+    logic active_clk;
+
+    clock_gate u_gate_active (
+        .clk         (clk),
+        .enable      (start_run || commit_busy_q || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (active_clk)
+    );
+
+    always_ff @(posedge active_clk) begin
         if (!dp_rst_n) begin
             matched_bank_q <= 1'b0;
             matched_mask_q <= '0;
@@ -655,11 +770,7 @@ module eqic
             pilot_amp_q <= '0;
             step_exp_q <= '0;
             srv_x_frame_q <= '0;
-            commit_busy_q <= 1'b0;
-            regen_switched_q <= 1'b0;
-            commit_done_q <= 1'b0;
         end else begin
-            commit_done_q <= 1'b0;
             if (start_run) begin
                 matched_bank_q <= shadow_nb_bank;
                 matched_mask_q <= shadow_nb_mask;
@@ -669,33 +780,18 @@ module eqic
                 step_exp_q <= shadow_step_exp;
                 srv_x_frame_q <= shadow_srv_x_frame;
             end
-            if (take_commit) begin
-                commit_busy_q <= 1'b1;
-                    regen_switched_q <= 1'b0;
-            end else if (flush_q) begin
-                commit_busy_q <= 1'b0;
-            end else if (stop_cmd && running_q && commit_busy_q && !regen_switched_q) begin
-                // A stopped run reports its commit done, as the regeneration
-                // never reaches the commit chip
-                commit_done_q <= 1'b1;
-                regen_switched_q <= 1'b1;
-            end else if (frame_go) begin
-                if (switch_matched) begin
-                    matched_bank_q <= pending_nb_bank_q;
-                    matched_mask_q <= pending_nb_mask_q;
-                    matched_x_frame_q <= pending_nb_x_frame_q;
-                end
-                if (switch_regen) begin
-                    regen_bank_q <= pending_nb_bank_q;
-                    regen_switched_q <= 1'b1;
-                    commit_done_q <= 1'b1;
-                end
-                if (switch_equalizer) begin
-                    pilot_amp_q <= pending_pilot_amp_q;
-                    step_exp_q <= pending_step_exp_q;
-                    srv_x_frame_q <= pending_srv_x_frame_q;
-                    commit_busy_q <= 1'b0;
-                end
+            if (switch_frame && switch_matched) begin
+                matched_bank_q <= pending_nb_bank_q;
+                matched_mask_q <= pending_nb_mask_q;
+                matched_x_frame_q <= pending_nb_x_frame_q;
+            end
+            if (switch_frame && switch_regen) begin
+                regen_bank_q <= pending_nb_bank_q;
+            end
+            if (switch_frame && switch_equalizer) begin
+                pilot_amp_q <= pending_pilot_amp_q;
+                step_exp_q <= pending_step_exp_q;
+                srv_x_frame_q <= pending_srv_x_frame_q;
             end
         end
     end
@@ -841,7 +937,99 @@ module eqic
     assign nb_credit = nb_reserved_q <= 3'(QUEUE_DEPTH - 2);
     assign srv_credit = srv_reserved_q <= 3'(QUEUE_DEPTH - 2);
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    // Queue entries
+    logic nb_attr_clk;
+    logic nb_z_clk;
+    logic srv_attr_clk;
+    logic srv_y_clk;
+
+    clock_gate u_gate_nb_attr (
+        .clk         (clk),
+        .enable      ((nb_attr_push && !flush_q) || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (nb_attr_clk)
+    );
+
+    clock_gate u_gate_nb_z (
+        .clk         (clk),
+        .enable      (nb_z_push || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (nb_z_clk)
+    );
+
+    clock_gate u_gate_srv_attr (
+        .clk         (clk),
+        .enable      ((srv_attr_push && !flush_q) || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (srv_attr_clk)
+    );
+
+    clock_gate u_gate_srv_y (
+        .clk         (clk),
+        .enable      (srv_y_push || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (srv_y_clk)
+    );
+
+    always_ff @(posedge nb_attr_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            for (int index = 0; index < QUEUE_DEPTH; index++) begin
+                nb_attr_q[index] <= '0;
+            end
+        end else begin
+            nb_attr_q[nb_attr_write_q] <= nb_attr;
+        end
+    end
+
+    always_ff @(posedge nb_z_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            for (int index = 0; index < QUEUE_DEPTH; index++) begin
+                nb_z_q[index] <= '0;
+            end
+        end else begin
+            nb_z_q[nb_z_write_q] <= nb_z_value;
+        end
+    end
+
+    always_ff @(posedge srv_attr_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            for (int index = 0; index < QUEUE_DEPTH; index++) begin
+                srv_attr_q[index] <= '0;
+            end
+        end else begin
+            srv_attr_q[srv_attr_write_q] <= srv_attr;
+        end
+    end
+
+    always_ff @(posedge srv_y_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            for (int index = 0; index < QUEUE_DEPTH; index++) begin
+                srv_y_q[index] <= '0;
+            end
+        end else begin
+            srv_y_q[srv_y_write_q] <= srv_y_value;
+        end
+    end
+
+    // Queue pointers and counts
+    logic nb_queue_clk;
+    logic srv_queue_clk;
+
+    clock_gate u_gate_nb_queue (
+        .clk         (clk),
+        .enable      (flush_q || nb_attr_push || nb_z_push || nb_pop || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (nb_queue_clk)
+    );
+
+    clock_gate u_gate_srv_queue (
+        .clk         (clk),
+        .enable      (flush_q || srv_attr_push || srv_y_push || srv_pop || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (srv_queue_clk)
+    );
+
+    always_ff @(posedge nb_queue_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             nb_attr_write_q <= '0;
             nb_attr_read_q <= '0;
@@ -849,22 +1037,6 @@ module eqic
             nb_z_write_q <= '0;
             nb_z_read_q <= '0;
             nb_z_count_q <= '0;
-            nb_reserved_q <= '0;
-            srv_attr_write_q <= '0;
-            srv_attr_read_q <= '0;
-            srv_attr_count_q <= '0;
-            srv_y_write_q <= '0;
-            srv_y_read_q <= '0;
-            srv_y_count_q <= '0;
-            srv_reserved_q <= '0;
-            error_code_zi_q <= 1'b0;
-            error_code_zq_q <= 1'b0;
-            for (int index = 0; index < QUEUE_DEPTH; index++) begin
-                nb_attr_q[index] <= '0;
-                nb_z_q[index] <= '0;
-                srv_attr_q[index] <= '0;
-                srv_y_q[index] <= '0;
-            end
         end else if (flush_q) begin
             nb_attr_write_q <= '0;
             nb_attr_read_q <= '0;
@@ -872,21 +1044,11 @@ module eqic
             nb_z_write_q <= '0;
             nb_z_read_q <= '0;
             nb_z_count_q <= '0;
-            nb_reserved_q <= '0;
-            srv_attr_write_q <= '0;
-            srv_attr_read_q <= '0;
-            srv_attr_count_q <= '0;
-            srv_y_write_q <= '0;
-            srv_y_read_q <= '0;
-            srv_y_count_q <= '0;
-            srv_reserved_q <= '0;
         end else begin
             if (nb_attr_push) begin
-                nb_attr_q[nb_attr_write_q] <= nb_attr;
                 nb_attr_write_q <= nb_attr_write_q + 2'd1;
             end
             if (nb_z_push) begin
-                nb_z_q[nb_z_write_q] <= nb_z_value;
                 nb_z_write_q <= nb_z_write_q + 2'd1;
             end
             if (nb_pop) begin
@@ -895,14 +1057,29 @@ module eqic
             end
             nb_attr_count_q <= nb_attr_count_q + 3'(nb_attr_push) - 3'(nb_pop);
             nb_z_count_q <= nb_z_count_q + 3'(nb_z_push) - 3'(nb_pop);
-            nb_reserved_q <= nb_reserved_q + ((frame_go && next_matched) ? 3'd2 : 3'd0) - 3'(nb_pop);
+        end
+    end
 
+    always_ff @(posedge srv_queue_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            srv_attr_write_q <= '0;
+            srv_attr_read_q <= '0;
+            srv_attr_count_q <= '0;
+            srv_y_write_q <= '0;
+            srv_y_read_q <= '0;
+            srv_y_count_q <= '0;
+        end else if (flush_q) begin
+            srv_attr_write_q <= '0;
+            srv_attr_read_q <= '0;
+            srv_attr_count_q <= '0;
+            srv_y_write_q <= '0;
+            srv_y_read_q <= '0;
+            srv_y_count_q <= '0;
+        end else begin
             if (srv_attr_push) begin
-                srv_attr_q[srv_attr_write_q] <= srv_attr;
                 srv_attr_write_q <= srv_attr_write_q + 2'd1;
             end
             if (srv_y_push) begin
-                srv_y_q[srv_y_write_q] <= srv_y_value;
                 srv_y_write_q <= srv_y_write_q + 2'd1;
             end
             if (srv_pop) begin
@@ -911,8 +1088,22 @@ module eqic
             end
             srv_attr_count_q <= srv_attr_count_q + 3'(srv_attr_push) - 3'(srv_pop);
             srv_y_count_q <= srv_y_count_q + 3'(srv_y_push) - 3'(srv_pop);
-            srv_reserved_q <= srv_reserved_q + ((frame_go && next_equalizer) ? 3'd2 : 3'd0) - 3'(srv_pop);
+        end
+    end
 
+    // Reservations and error code chip
+    always_ff @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            nb_reserved_q <= '0;
+            srv_reserved_q <= '0;
+            error_code_zi_q <= 1'b0;
+            error_code_zq_q <= 1'b0;
+        end else if (flush_q) begin
+            nb_reserved_q <= '0;
+            srv_reserved_q <= '0;
+        end else begin
+            nb_reserved_q <= nb_reserved_q + ((frame_go && next_matched) ? 3'd2 : 3'd0) - 3'(nb_pop);
+            srv_reserved_q <= srv_reserved_q + ((frame_go && next_equalizer) ? 3'd2 : 3'd0) - 3'(srv_pop);
             if (srv_advance && at_row_0) begin
                 error_code_zi_q <= srv_zi;
                 error_code_zq_q <= srv_zq;
@@ -940,15 +1131,30 @@ module eqic
     assign regen_ready_for_frame = regen_count_q == 2'd2;
     assign regen_take = at_row_2 && frame_regen_q;
 
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    logic regen_stage_clk;
+
+    clock_gate u_gate_regen_stage (
+        .clk         (clk),
+        .enable      ((regen_valid && regen_ready && !regen_take && !flush_q) || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (regen_stage_clk)
+    );
+
+    always_ff @(posedge regen_stage_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             regen_stage_q[0] <= '0;
             regen_stage_q[1] <= '0;
+        end else begin
+            regen_stage_q[regen_count_q[0]] <= regen_chip;
+        end
+    end
+
+    always_ff @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
             regen_count_q <= '0;
         end else if (flush_q || regen_take) begin
             regen_count_q <= '0;
         end else if (regen_valid && regen_ready) begin
-            regen_stage_q[regen_count_q[0]] <= regen_chip;
             regen_count_q <= regen_count_q + 2'd1;
         end
     end
@@ -1025,8 +1231,6 @@ module eqic
             cancel_pop_q <= 1'b0;
             cancel_pop_qq <= 1'b0;
             cancel_stage_count_q <= '0;
-            cancel_stage_q[0] <= '0;
-            cancel_stage_q[1] <= '0;
         end else if (flush_q) begin
             cancel_pop_q <= 1'b0;
             cancel_pop_qq <= 1'b0;
@@ -1036,13 +1240,29 @@ module eqic
             cancel_pop_qq <= cancel_pop_q;
             if (cancel_take) begin
                 cancel_stage_count_q <= 2'(cancel_pop_qq);
-                if (cancel_pop_qq) begin
-                    cancel_stage_q[0] <= {cancel_pop_data_0, cancel_pop_data_1};
-                end
             end else if (cancel_pop_qq) begin
-                cancel_stage_q[cancel_stage_count_q[0]] <= {cancel_pop_data_0, cancel_pop_data_1};
                 cancel_stage_count_q <= cancel_stage_count_q + 2'd1;
             end
+        end
+    end
+
+    logic cancel_stage_clk;
+
+    clock_gate u_gate_cancel_stage (
+        .clk         (clk),
+        .enable      ((cancel_pop_qq && !flush_q) || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (cancel_stage_clk)
+    );
+
+    always_ff @(posedge cancel_stage_clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            cancel_stage_q[0] <= '0;
+            cancel_stage_q[1] <= '0;
+        end else if (cancel_take) begin
+            cancel_stage_q[0] <= {cancel_pop_data_0, cancel_pop_data_1};
+        end else begin
+            cancel_stage_q[cancel_stage_count_q[0]] <= {cancel_pop_data_0, cancel_pop_data_1};
         end
     end
 
@@ -1345,22 +1565,60 @@ module eqic
     logic        cancel_in_valid;
     logic [63:0] cancel_regen;
 
+    // Streams 0 and 1 feed the half of the cancel unit beside cancelled
+    // buffer 0, streams 2 and 3 the other, so each pair has a gate of its own
+    logic regen_sample_take;
+
+    assign regen_sample_take = result_valid && result_kind == 2'd2 && !flush_q;
+
+    for (genvar half = 0; half < 2; half++) begin : g_regen_sample
+        logic        regen_sample_clk;
+        logic [15:0] sample_q [2][2];
+
+        clock_gate u_gate_regen_sample (
+            .clk         (clk),
+            .enable      ((regen_sample_take && result_stream[1] == 1'(half)) || !dp_rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (regen_sample_clk)
+        );
+
+        always_ff @(posedge regen_sample_clk or negedge dp_rst_n) begin
+            if (!dp_rst_n) begin
+                for (int stream = 0; stream < 2; stream++) begin
+                    sample_q[stream][0] <= '0;
+                    sample_q[stream][1] <= '0;
+                end
+            end else begin
+                sample_q[result_stream[0]][result_chip_b] <= {result[19:12], result[7:0]};
+            end
+        end
+
+        for (genvar stream = 0; stream < 2; stream++) begin : g_stream
+            assign regen_sample_q[2 * half + stream][0] = sample_q[stream][0];
+            assign regen_sample_q[2 * half + stream][1] = sample_q[stream][1];
+        end
+    end
+
     // After the eighth regenerated sample of a frame the raw chips are
     // popped and both chips pass the cancel unit
-    always_ff @(posedge clk or negedge dp_rst_n) begin
+    logic cancel_sequence_clk;
+
+    clock_gate u_gate_cancel_sequence (
+        .clk         (clk),
+        .enable      (flush_q || (result_valid && result_kind == 2'd2) || cancel_step_q != 3'd0 || !dp_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (cancel_sequence_clk)
+    );
+
+    always_ff @(posedge cancel_sequence_clk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             regen_seen_q <= '0;
             cancel_step_q <= '0;
-            for (int stream = 0; stream < 4; stream++) begin
-                regen_sample_q[stream][0] <= '0;
-                regen_sample_q[stream][1] <= '0;
-            end
         end else if (flush_q) begin
             regen_seen_q <= '0;
             cancel_step_q <= '0;
         end else begin
             if (result_valid && result_kind == 2'd2) begin
-                regen_sample_q[result_stream][result_chip_b] <= {result[19:12], result[7:0]};
                 regen_seen_q <= regen_seen_q + 3'd1;
             end
             if (result_valid && result_kind == 2'd2 && regen_seen_q == 3'd7) begin

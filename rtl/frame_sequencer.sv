@@ -73,19 +73,9 @@ module frame_sequencer
         if (!rst_n) begin
             running_q <= 1'b0;
             row_q <= '0;
-            matched_active_q <= 1'b0;
-            regen_active_q <= 1'b0;
-            equalizer_active_q <= 1'b0;
-            matched_bank_q <= 1'b0;
-            regen_bank_q <= 1'b0;
         end else if (frame_start && can_start) begin
             running_q <= 1'b1;
             row_q <= '0;
-            matched_active_q <= matched_active;
-            regen_active_q <= regen_active;
-            equalizer_active_q <= equalizer_active;
-            matched_bank_q <= matched_bank;
-            regen_bank_q <= regen_bank;
         end else if (running_q) begin
             if (last_row) begin
                 running_q <= 1'b0;
@@ -93,6 +83,33 @@ module frame_sequencer
             end else begin
                 row_q <= row_q + 7'd1;
             end
+        end
+    end
+
+    // Frame flags. The gate opens on can_start alone, which comes straight
+    // from the row counter, to keep the frame start out of its enable.
+    logic flags_clk;
+
+    clock_gate u_gate_flags (
+        .clk         (clk),
+        .enable      (can_start || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (flags_clk)
+    );
+
+    always_ff @(posedge flags_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            matched_active_q <= 1'b0;
+            regen_active_q <= 1'b0;
+            equalizer_active_q <= 1'b0;
+            matched_bank_q <= 1'b0;
+            regen_bank_q <= 1'b0;
+        end else if (frame_start && can_start) begin
+            matched_active_q <= matched_active;
+            regen_active_q <= regen_active;
+            equalizer_active_q <= equalizer_active;
+            matched_bank_q <= matched_bank;
+            regen_bank_q <= regen_bank;
         end
     end
 
@@ -216,6 +233,8 @@ module frame_sequencer
     collect_row_t collect_stage_q [COLLECT_STAGES];
     logic [2:0]   flags_stage_q [COLLECT_STAGES];
     collect_row_t collect_entry;
+    collect_row_t collect_in [COLLECT_STAGES];
+    logic [2:0]   flags_in [COLLECT_STAGES];
 
     always_comb begin
         collect_entry = collect_row(LANES, row_q);
@@ -224,20 +243,41 @@ module frame_sequencer
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int stage = 0; stage < COLLECT_STAGES; stage++) begin
-                collect_stage_q[stage] <= '0;
-                flags_stage_q[stage] <= '0;
-            end
-        end else begin
-            collect_stage_q[0] <= collect_entry;
-            flags_stage_q[0] <= {matched_active_q, regen_active_q, equalizer_active_q};
-            for (int stage = 1; stage < COLLECT_STAGES; stage++) begin
-                collect_stage_q[stage] <= collect_stage_q[stage - 1];
-                flags_stage_q[stage] <= flags_stage_q[stage - 1];
+    assign collect_in[0] = collect_entry;
+    assign flags_in[0] = {matched_active_q, regen_active_q, equalizer_active_q};
+
+    for (genvar stage = 1; stage < COLLECT_STAGES; stage++) begin : g_collect_in
+        assign collect_in[stage] = collect_stage_q[stage - 1];
+        assign flags_in[stage] = flags_stage_q[stage - 1];
+    end
+
+    // A stage loads only when a valid row enters or leaves it. Empty rows are
+    // all zero, so the row stays exact. The flags are read only with a valid
+    // row and may keep an older frame's value.
+    for (genvar stage = 0; stage < COLLECT_STAGES; stage++) begin : g_collect
+        logic         collect_clk;
+        collect_row_t collect_q;
+        logic [2:0]   flags_q;
+
+        clock_gate u_gate_collect (
+            .clk         (clk),
+            .enable      (collect_in[stage].valid || collect_q.valid || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (collect_clk)
+        );
+
+        always_ff @(posedge collect_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                collect_q <= '0;
+                flags_q <= '0;
+            end else begin
+                collect_q <= collect_in[stage];
+                flags_q <= flags_in[stage];
             end
         end
+
+        assign collect_stage_q[stage] = collect_q;
+        assign flags_stage_q[stage] = flags_q;
     end
 
     assign collect = collect_stage_q[COLLECT_STAGES - 1];

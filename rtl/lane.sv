@@ -85,10 +85,19 @@ module lane #(
         end
     end
 
-    always_ff @(posedge lane_clk or negedge rst_n) begin
+    logic tap_hold_clk;
+
+    clock_gate u_gate_tap_hold (
+        .clk         (clk),
+        .enable      ((op_valid && op_read) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tap_hold_clk)
+    );
+
+    always_ff @(posedge tap_hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             tap_hold_q <= '0;
-        end else if (op_valid && op_read) begin
+        end else begin
             tap_hold_q <= tap_word;
         end
     end
@@ -202,20 +211,40 @@ module lane #(
         end
     end
 
-    always_ff @(posedge lane_clk or negedge rst_n) begin
+    logic accum_a_clk;
+    logic accum_b_clk;
+
+    clock_gate u_gate_accum_a (
+        .clk         (clk),
+        .enable      ((accumulate && !acc_chip_b_q) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (accum_a_clk)
+    );
+
+    clock_gate u_gate_accum_b (
+        .clk         (clk),
+        .enable      ((accumulate && acc_chip_b_q) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (accum_b_clk)
+    );
+
+    always_ff @(posedge accum_a_clk or negedge rst_n) begin
         if (!rst_n) begin
             accum_a_q[0] <= '0;
             accum_a_q[1] <= '0;
+        end else begin
+            accum_a_q[0] <= sum[0];
+            accum_a_q[1] <= sum[1];
+        end
+    end
+
+    always_ff @(posedge accum_b_clk or negedge rst_n) begin
+        if (!rst_n) begin
             accum_b_q[0] <= '0;
             accum_b_q[1] <= '0;
-        end else if (accumulate) begin
-            if (acc_chip_b_q) begin
-                accum_b_q[0] <= sum[0];
-                accum_b_q[1] <= sum[1];
-            end else begin
-                accum_a_q[0] <= sum[0];
-                accum_a_q[1] <= sum[1];
-            end
+        end else begin
+            accum_b_q[0] <= sum[0];
+            accum_b_q[1] <= sum[1];
         end
     end
 
@@ -260,9 +289,18 @@ module lane #(
         return value[15:0];
     endfunction
 
-    // The tap memory writes the result in the next cycle, so the register
-    // needs no load enable
-    always_ff @(posedge lane_clk or negedge rst_n) begin
+    // The tap memory writes the result only in the cycle after the update's
+    // accumulate stage, and both lanes of a pair update in the same rows
+    logic update_clk;
+
+    clock_gate u_gate_update (
+        .clk         (clk),
+        .enable      ((acc_valid_q && acc_update_q) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_q <= '0;
         end else begin
@@ -273,9 +311,11 @@ module lane #(
     assign update_word = update_q;
 
     // ========================================================================
-    // Clock gate
+    // Stage clock gate
     // ========================================================================
 
+    // Operands, products and stage flags load on almost every edge of a
+    // frame, so they share one gate, open while any stage holds an operation
     assign active = op_valid || mul_valid_q || acc_valid_q;
 
     clock_gate u_clock_gate (

@@ -71,11 +71,27 @@ module lane_reduce
         end
     end
 
+    logic tree_clk;
+
+    clock_gate u_gate_tree (
+        .clk         (clk),
+        .enable      (take || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tree_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tree_valid_q <= 1'b0;
+        end else begin
+            tree_valid_q <= take;
+        end
+    end
+
+    always_ff @(posedge tree_clk or negedge rst_n) begin
         if (!rst_n) begin
             tree_q[0] <= '0;
             tree_q[1] <= '0;
-            tree_valid_q <= 1'b0;
             tree_kind_q <= '0;
             tree_stream_q <= '0;
             tree_chip_b_q <= 1'b0;
@@ -83,17 +99,14 @@ module lane_reduce
             tree_first_q <= 1'b0;
             tree_last_q <= 1'b0;
         end else begin
-            tree_valid_q <= take;
-            if (take) begin
-                tree_q[0] <= tree[0];
-                tree_q[1] <= tree[1];
-                tree_kind_q <= collect.kind;
-                tree_stream_q <= collect.stream;
-                tree_chip_b_q <= collect.chip_b;
-                tree_index_q <= collect.index;
-                tree_first_q <= collect.first;
-                tree_last_q <= collect.last;
-            end
+            tree_q[0] <= tree[0];
+            tree_q[1] <= tree[1];
+            tree_kind_q <= collect.kind;
+            tree_stream_q <= collect.stream;
+            tree_chip_b_q <= collect.chip_b;
+            tree_index_q <= collect.index;
+            tree_first_q <= collect.first;
+            tree_last_q <= collect.last;
         end
     end
 
@@ -122,32 +135,58 @@ module lane_reduce
         end
     end
 
+    logic final_clk;
+    logic accumulator_clk;
+
+    clock_gate u_gate_final (
+        .clk         (clk),
+        .enable      ((tree_valid_q && tree_last_q) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (final_clk)
+    );
+
+    clock_gate u_gate_accumulator (
+        .clk         (clk),
+        .enable      ((tree_valid_q && !tree_last_q) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (accumulator_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            final_valid_q <= 1'b0;
+        end else begin
+            final_valid_q <= tree_valid_q && tree_last_q;
+        end
+    end
+
+    always_ff @(posedge final_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            final_q[0] <= '0;
+            final_q[1] <= '0;
+            final_kind_q <= '0;
+            final_stream_q <= '0;
+            final_chip_b_q <= 1'b0;
+        end else begin
+            final_q[0] <= total[0];
+            final_q[1] <= total[1];
+            final_kind_q <= tree_kind_q;
+            final_stream_q <= tree_stream_q;
+            final_chip_b_q <= tree_chip_b_q;
+        end
+    end
+
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int index = 0; index < ACCUMULATORS; index++) begin
                 accumulator_q[index][0] <= '0;
                 accumulator_q[index][1] <= '0;
             end
-            final_q[0] <= '0;
-            final_q[1] <= '0;
-            final_valid_q <= 1'b0;
-            final_kind_q <= '0;
-            final_stream_q <= '0;
-            final_chip_b_q <= 1'b0;
         end else begin
-            final_valid_q <= tree_valid_q && tree_last_q;
-            if (tree_valid_q && tree_last_q) begin
-                final_q[0] <= total[0];
-                final_q[1] <= total[1];
-                final_kind_q <= tree_kind_q;
-                final_stream_q <= tree_stream_q;
-                final_chip_b_q <= tree_chip_b_q;
-            end else if (tree_valid_q) begin
-                for (int index = 0; index < ACCUMULATORS; index++) begin
-                    if (tree_index_q == 2'(index)) begin
-                        accumulator_q[index][0] <= total[0];
-                        accumulator_q[index][1] <= total[1];
-                    end
+            for (int index = 0; index < ACCUMULATORS; index++) begin
+                if (tree_index_q == 2'(index)) begin
+                    accumulator_q[index][0] <= total[0];
+                    accumulator_q[index][1] <= total[1];
                 end
             end
         end
@@ -179,25 +218,38 @@ module lane_reduce
     logic [1:0]  result_stream_q;
     logic        result_chip_b_q;
 
+    logic result_clk;
+
+    clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (final_valid_q || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            result_q <= '0;
             result_valid_q <= 1'b0;
+        end else begin
+            result_valid_q <= final_valid_q;
+        end
+    end
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_q <= '0;
             result_kind_q <= '0;
             result_stream_q <= '0;
             result_chip_b_q <= 1'b0;
         end else begin
-            result_valid_q <= final_valid_q;
-            if (final_valid_q) begin
-                result_kind_q <= final_kind_q;
-                result_stream_q <= final_stream_q;
-                result_chip_b_q <= final_chip_b_q;
-                case (final_kind_q)
-                    KIND_Y: result_q <= {round_saturate(final_q[0], 9, 12), round_saturate(final_q[1], 9, 12)};
-                    KIND_Z: result_q <= {round_saturate(final_q[0], 8, 12), round_saturate(final_q[1], 8, 12)};
-                    default: result_q <= {round_saturate(final_q[0], 4, 8), round_saturate(final_q[1], 4, 8)};
-                endcase
-            end
+            result_kind_q <= final_kind_q;
+            result_stream_q <= final_stream_q;
+            result_chip_b_q <= final_chip_b_q;
+            case (final_kind_q)
+                KIND_Y: result_q <= {round_saturate(final_q[0], 9, 12), round_saturate(final_q[1], 9, 12)};
+                KIND_Z: result_q <= {round_saturate(final_q[0], 8, 12), round_saturate(final_q[1], 8, 12)};
+                default: result_q <= {round_saturate(final_q[0], 4, 8), round_saturate(final_q[1], 4, 8)};
+            endcase
         end
     end
 

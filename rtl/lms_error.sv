@@ -60,10 +60,19 @@ module lms_error (
         return value[11:0];
     endfunction
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic error_clk;
+
+    clock_gate u_gate_error (
+        .clk         (clk),
+        .enable      (y_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (error_clk)
+    );
+
+    always_ff @(posedge error_clk or negedge rst_n) begin
         if (!rst_n) begin
             error_q <= '0;
-        end else if (y_valid) begin
+        end else begin
             error_q <= {saturate12(difference[0]), saturate12(difference[1])};
         end
     end
@@ -122,23 +131,22 @@ module lms_error (
         part = 16'(sample_i * sample_i) + 16'(sample_q * sample_q);
     end
 
+    logic power_update;
+    logic leaving_update;
+
+    assign power_update = part_valid_q && part_step_q == 4'd8;
+    assign leaving_update = part_valid_q && part_step_q == 4'd15;
+
+    // Step counter and flags
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             counting_q <= 1'b0;
             step_q <= '0;
             part_valid_q <= 1'b0;
-            part_step_q <= '0;
-            part_q <= '0;
-            sum_q <= '0;
-            leaving_q <= '0;
-            power_q <= '0;
             power_done_q <= 1'b0;
         end else if (clear) begin
             counting_q <= 1'b0;
             part_valid_q <= 1'b0;
-            sum_q <= '0;
-            leaving_q <= '0;
-            power_q <= '0;
             power_done_q <= 1'b0;
         end else begin
             if (power_start) begin
@@ -149,25 +157,87 @@ module lms_error (
                 step_q <= step_q + 4'd1;
             end
             part_valid_q <= sampling;
+            power_done_q <= power_update;
+        end
+    end
+
+    // Squared sample
+    logic part_clk;
+
+    clock_gate u_gate_part (
+        .clk         (clk),
+        .enable      (sampling || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (part_clk)
+    );
+
+    // A part taken at a clear edge is never summed, because the clear drops
+    // part_valid_q
+    always_ff @(posedge part_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            part_step_q <= '0;
+            part_q <= '0;
+        end else begin
             part_step_q <= step;
             part_q <= part;
+        end
+    end
 
-            // Entering chips, then the running sum, then the leaving chips
-            power_done_q <= 1'b0;
-            if (part_valid_q) begin
-                if (part_step_q == 4'd0 || part_step_q == 4'd8) begin
-                    sum_q <= 18'(part_q);
-                end else begin
-                    sum_q <= sum_q + 18'(part_q);
-                end
-                if (part_step_q == 4'd8) begin
-                    power_q <= power_q - 22'(leaving_q) + 22'(sum_q);
-                    power_done_q <= 1'b1;
-                end
-                if (part_step_q == 4'd15) begin
-                    leaving_q <= sum_q + 18'(part_q);
-                end
-            end
+    // Entering chips, then the running sum, then the leaving chips
+    logic sum_clk;
+    logic leaving_clk;
+    logic power_clk;
+
+    clock_gate u_gate_sum (
+        .clk         (clk),
+        .enable      (clear || part_valid_q || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    clock_gate u_gate_leaving (
+        .clk         (clk),
+        .enable      (clear || leaving_update || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (leaving_clk)
+    );
+
+    clock_gate u_gate_power (
+        .clk         (clk),
+        .enable      (clear || power_update || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (power_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_q <= '0;
+        end else if (clear) begin
+            sum_q <= '0;
+        end else if (part_step_q == 4'd0 || part_step_q == 4'd8) begin
+            sum_q <= 18'(part_q);
+        end else begin
+            sum_q <= sum_q + 18'(part_q);
+        end
+    end
+
+    always_ff @(posedge leaving_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            leaving_q <= '0;
+        end else if (clear) begin
+            leaving_q <= '0;
+        end else begin
+            leaving_q <= sum_q + 18'(part_q);
+        end
+    end
+
+    always_ff @(posedge power_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_q <= '0;
+        end else if (clear) begin
+            power_q <= '0;
+        end else begin
+            power_q <= power_q - 22'(leaving_q) + 22'(sum_q);
         end
     end
 
@@ -190,10 +260,19 @@ module lms_error (
 
     assign exponent = 6'(leading) + 6'(step_exp);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic shift_clk;
+
+    clock_gate u_gate_shift (
+        .clk         (clk),
+        .enable      (power_done_q || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
         if (!rst_n) begin
             shift_q <= '0;
-        end else if (power_done_q) begin
+        end else begin
             shift_q <= (exponent > 6'(STEP_BIAS)) ? 5'(exponent - 6'(STEP_BIAS)) : 5'd0;
         end
     end

@@ -47,49 +47,103 @@ module sample_port (
     // Skid register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            skid_head_q <= '0;
-            skid_tail_q <= '0;
             skid_count_q <= '0;
         end else if (flush) begin
             skid_count_q <= '0;
         end else begin
-            if (fork_fire) begin
-                if (skid_count_q == 2'd2) begin
-                    skid_head_q <= skid_tail_q;
-                    if (accept) begin
-                        skid_tail_q <= s_samp_data;
-                    end
-                end else if (accept) begin
-                    skid_head_q <= s_samp_data;
-                end
-            end else if (accept) begin
-                if (skid_count_q == 2'd0) begin
-                    skid_head_q <= s_samp_data;
-                end else begin
-                    skid_tail_q <= s_samp_data;
-                end
-            end
             skid_count_q <= skid_count_q + 2'(accept) - 2'(fork_fire);
+        end
+    end
+
+    // A beat is accepted only while the skid register holds fewer than two,
+    // so a full register never takes a beat in the cycle that it forks
+    logic skid_head_load;
+    logic skid_tail_load;
+    logic skid_head_clk;
+    logic skid_tail_clk;
+
+    assign skid_head_load = (fork_fire && skid_count_q == 2'd2)
+                         || (accept && (fork_fire || skid_count_q == 2'd0));
+    assign skid_tail_load = accept && !fork_fire && skid_count_q != 2'd0;
+
+    clock_gate u_gate_skid_head (
+        .clk         (clk),
+        .enable      (skid_head_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (skid_head_clk)
+    );
+
+    always_ff @(posedge skid_head_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_head_q <= '0;
+        end else begin
+            skid_head_q <= (skid_count_q == 2'd2) ? skid_tail_q : s_samp_data;
+        end
+    end
+
+    clock_gate u_gate_skid_tail (
+        .clk         (clk),
+        .enable      (skid_tail_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (skid_tail_clk)
+    );
+
+    always_ff @(posedge skid_tail_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_tail_q <= '0;
+        end else begin
+            skid_tail_q <= s_samp_data;
         end
     end
 
     // Pair staging for the window
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_older_q <= '0;
-            pair_newer_q <= '0;
             pair_count_q <= '0;
         end else if (flush) begin
             pair_count_q <= '0;
         end else if (pair_take) begin
             pair_count_q <= '0;
         end else if (fork_fire) begin
-            if (pair_count_q == 2'd0) begin
-                pair_older_q <= skid_head_q;
-            end else begin
-                pair_newer_q <= skid_head_q;
-            end
             pair_count_q <= pair_count_q + 2'd1;
+        end
+    end
+
+    logic pair_older_load;
+    logic pair_newer_load;
+    logic pair_older_clk;
+    logic pair_newer_clk;
+
+    assign pair_older_load = fork_fire && !pair_take && pair_count_q == 2'd0;
+    assign pair_newer_load = fork_fire && !pair_take && pair_count_q != 2'd0;
+
+    clock_gate u_gate_pair_older (
+        .clk         (clk),
+        .enable      (pair_older_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pair_older_clk)
+    );
+
+    always_ff @(posedge pair_older_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_older_q <= '0;
+        end else begin
+            pair_older_q <= skid_head_q;
+        end
+    end
+
+    clock_gate u_gate_pair_newer (
+        .clk         (clk),
+        .enable      (pair_newer_load || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pair_newer_clk)
+    );
+
+    always_ff @(posedge pair_newer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_newer_q <= '0;
+        end else begin
+            pair_newer_q <= skid_head_q;
         end
     end
 

@@ -36,8 +36,18 @@ module symbol_fifo (
     assign m_sym_valid = (count_q != 5'd0) & ~hold;
     assign pop = m_sym_valid & m_sym_ready & ~flush;
 
-    // Pointers and fill level
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Pointers and fill level. Every pop has the head valid, so the gate
+    // opens on that and not on the port's late ready.
+    logic pointer_clk;
+
+    clock_gate u_gate_pointers (
+        .clk         (clk),
+        .enable      (flush || push || m_sym_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer_q <= '0;
             read_pointer_q <= '0;

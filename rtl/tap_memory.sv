@@ -62,9 +62,30 @@ module tap_memory (
         .test_data    (test_data)
     );
 
-    // The macro output goes straight into the read data register, which
-    // loads every cycle. Its users take it two cycles after their own access.
+    // The macro output goes straight into the read data register. Its users
+    // take it two cycles after their own access. The macro holds its output
+    // between reads, so the register loads only at the edge after a read of
+    // either port. Until the first read after a reset it holds zero instead
+    // of the stale output, which no user reads.
+    logic read_issued_q;
+    logic read_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_issued_q <= 1'b0;
+        end else begin
+            read_issued_q <= (enable && !write) || test_read;
+        end
+    end
+
+    clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (read_issued_q || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data_q <= '0;
         end else begin

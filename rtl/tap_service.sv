@@ -82,10 +82,20 @@ module tap_service
         end
     end
 
+    // The sequence holds while idle with no request or acknowledge
+    logic sequence_clk;
+
+    clock_gate u_gate_sequence (
+        .clk         (clk),
+        .enable      (tap_req || ack_q || state_q != IDLE || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
     // Synchronous reset, because the acknowledge and read data cross to the
     // control side. A request that a control reset withdraws is dropped
     // before its write, so that no late acknowledge answers the next one.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sequence_clk) begin
         if (!rst_n) begin
             state_q <= IDLE;
             pair_q <= '0;
@@ -145,8 +155,17 @@ module tap_service
     logic [PAIRS-1:0] write_enable_q;
     logic [5:0]       address_q;
     logic [63:0]      data_q;
+    logic             port_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The port holds without a clear, a request or an access to end
+    clock_gate u_gate_port (
+        .clk         (clk),
+        .enable      (clearing || tap_req || enable_q != '0 || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_q <= '0;
             write_enable_q <= '0;
