@@ -19,6 +19,7 @@ SLOW_LIBS_YAML = $(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
 include tools/tools.mk
 include checks/checks.mk
+include checks/gates.mk
 include power/power.mk
 
 .PHONY: test test-model test-units test-signoff
@@ -68,7 +69,7 @@ LAYOUT_SCRIPTS = flow/config.mk flow/tracks.tcl flow/post_floorplan.tcl flow/sca
                  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/fastroute.tcl flow/slices.tcl \
                  flow/post_global_place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl \
                  flow/rc_corners.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/final_corners.tcl flow/tie_sinks.tcl flow/port_hold.tcl flow/post_grt.tcl flow/port_buffers.tcl \
-                 flow/spares.tcl
+                 flow/spares.tcl flow/place_gates.tcl
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/eqic.v $(wildcard constraints/*.sdc) $(LAYOUT_SCRIPTS) $(RULES)
 	mkdir -p $(RESULTS)
@@ -288,7 +289,7 @@ check-views-bad: views-flat
 signoff: eco
 	status=0; \
 	signoff run signoff/eqic.toml -D build=$(BUILD) -D variant=eco || status=1; \
-	$(MAKE) --no-print-directory check-own check-own-bad BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-own check-gates check-own-bad check-gates-bad BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory equiv BUILD=$(BUILD) || status=1; \
 	exit $$status
 

@@ -167,6 +167,11 @@ add_blockage $c0_x1 [expr {$c1_y0 - $mouth_depth}] $c1_x0 [expr {$c1_y0 + $mouth
 # cancelled buffer 1, carried the worst congestion of the first global routes
 lassign [macro_box $tap_2] t2_x0 t2_y0 t2_x1 t2_y1
 add_blockage [expr {$t2_x1 - $mouth_depth}] $t2_y1 [expr {$t2_x1 + $mouth_depth}] $c1_y0 1
+# The gated banks of release 1.4 pulled logic into the rest of that
+# channel, from the west edge of cancelled buffer 1 to the mouth, which
+# then overflowed by 425 tracks; kept free of placement it carries the
+# buses through (run route-25)
+add_blockage $c1_x0 $t2_y1 [expr {$t2_x1 - $mouth_depth}] $c1_y0 1
 
 lassign [macro_box $tap_0] t0_x0 t0_y0 t0_x1 t0_y1
 lassign [macro_box $tap_1] t1_x0 t1_y0 t1_x1 t1_y1

@@ -83,3 +83,15 @@ rtl-02,006990f,signoff-rtl,,,,,,
 rtl-03,006990f,signoff-rtl,,,,,,
 release-1.3b,00e35f8,signoff,0.389,0.000,0.105,57,0,1130854
 account-02,57bed0c,account,,,,,,
+rtl-04,513c654,signoff-rtl,,,,,,
+lock-01,1b14e71 00e35f8,signoff-lock,,,,,,
+route-25a,50ed66d trial,grt,,,,43,,
+route-25b,50ed66d trial,grt,,,,425,,
+route-25c,50ed66d trial,grt,,,,356,,
+route-25d,50ed66d trial,grt,,,,137,,
+route-25e,50ed66d trial,grt,,,,342,,
+route-25f,50ed66d trial,grt,,,,254,,
+route-25g,50ed66d trial,grt,,,,91,,
+route-25h,50ed66d trial,grt,,,,25,,
+route-25,50ed66d,eco,0.374,,0.110,25,0,
+route-26,ed13136,eco,0.231,,0.111,58,0,

@@ -14,6 +14,13 @@ patience = 10
 # ctl_clk is clk divided by two outside the block, rising with every other clk edge
 related_clocks = [["clk", "ctl_clk"]]
 
+# Power on the workload at the typical corner, the goal of release 1.4:
+# 10% below the 73.95 mW of release 1.3 (run release-1.3b). The account of
+# the enables (run account-02) aims at 16.28 mW less, 57.67 mW.
+[[goal]]
+figure = "power_mw"
+max = 66.5
+
 # The build folder and the flow variant of the layout to judge: eco is the
 # routed design after the ECO stage, base the one before it
 [vars]
