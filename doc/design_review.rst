@@ -290,3 +290,39 @@ R36    serious   ``spare_01`` alone may not hold the flag, its logic, the    The
                  event wire is about 1.5 mm long.                            buffer joined the flag's scan path), and every wire over    ``make eco-check-slack``
                                                                              150 um is driven by a spare buffer or inverter.
 =====  ========  ==========================================================  ==========================================================  ==========================================================
+
+9 Review of release 1.4
+=======================
+
+Release 1.4 is a base-layer revision built again from the RTL, whose one
+change is clock gating of the register banks that do not load. A review
+of its plan found five faults, each given in the table below with its
+failing case, what the design now does and the test or run that covers
+it.
+
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+item   severity  failing case                                                fix                                                         covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================================
+R37    serious   Load conditions taken from the workload break the memory    Each load condition is taken from every reader of the       the locked testbench's self-test and service runs on the
+                 self-test: the workload reads the chip buffers' and tap     bank in the RTL (the readers column of the account's        gated RTL (16 of 16 runs) and, in sign-off's gatesim, on
+                 memories' read registers only at a pop, so their compare    tables). The chip buffer's read register opens in the       the synthesized and final netlists
+                 would see stale words after a self-test read, and the       cycle after any read of its port (``read_good_q`` or the
+                 tap-window service reads would go missing.                  new ``test_read_q``), the tap memory's after any read
+                                                                             issued (``read_issued_q``).
+R38    serious   An enable without the reset term keeps a bank through a     Every new gate's enable is the load condition OR the        the locked testbench's reset runs (each domain alone, mid
+                 reset of its domain: ``armed_q`` would survive a control    synchronized reset of its domain, and the account counts    traffic, and an access in the first cycle after) and
+                 reset and commit defaults, ``port_position_q`` a datapath   reset edges as loads. The self-test controller's gate of    sign-off's reset check
+                 reset.                                                      release 1.3 opens on ``running`` alone; its registers
+                                                                             clear asynchronously.
+R39    serious   The rtl check's proof does not end on this RTL at           ``patience = 10`` in the implementation's configuration     run rtl-04 (first gated unit, proof ended, 7 of 7) and the
+                 ``patience = 3``, and a time-out reads like a gate form     (runs rtl-02 and rtl-03), and the first gated unit was      release run's rtl check
+                 that the check cannot follow.                               judged by a whole-design rtl run before the form spread.
+R40    serious   Gates inferred by synthesis cannot name the test pin and    Every gate is a ``clock_gate`` instance with its test       the scan check and its shift simulation on the final
+                 stay shut in shift, while rtl, equiv and the scan check     enable on ``scan_en``; no gate is inferred. The scan        netlist, and ``make check-own-bad`` (a gate's test enable
+                 hold ``scan_en`` low or trace through the gate.             check fails on a gate whose test enable is tied or          tied low, and one inverted)
+                                                                             reaches ``scan_en`` through an odd number of inverters.
+R41    moderate  Once the lock holds release 1.3's testbench, a sign-off of  The README says how releases 1.2 and 1.3 build from their   run lock-01 (clones of 1b14e71 and 00e35f8: lock fails,
+                 the 1.2 or 1.3 commit fails its lock check, and the         commits, and that only their lock check fails there; the    design and bench pass 16 of 16), and the specification's
+                 specification keeps the flag's spare-flop reason and        specification gives the flag's reason and section 11's      sections 5.1 and 11
+                 release 1.3's cell and flop figures.                        figures for release 1.4.
+=====  ========  ==========================================================  ==========================================================  ==========================================================

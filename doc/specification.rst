@@ -641,15 +641,15 @@ The capture has no reset of its own. While the control reset is
 asserted the hold is low, so the capture is emptied and keeps only the
 event of the current edge. The datapath reset does not touch it, so an
 event captured before that reset acts still sets the flag. The flag is
-cleared asynchronously by the synchronized control reset, because it is carried by a spare flop, whose ``RESET_B``
-takes that reset directly. A synchronous clear would need ``RESET_B``
-held high, and the spare groups hold no tie-high cell, so that would
-cost a spare inverter. The same synchronized reset forces the hold low,
-so no ``clk`` register samples the flag while its clear acts.
-
-Release 1.3 adds the flag. The change is made on the metal layers
-alone, with the spare cells that section 10 derives, and nothing else in
-the layout moves.
+cleared asynchronously by the synchronized control reset, unlike the
+other sticky bits. Release 1.3 added the flag on the metal layers alone
+and drew it on a spare flop, whose ``RESET_B`` took that reset directly,
+because the spare groups hold no tie-high cell for a synchronous clear.
+From release 1.4 the flag is an ordinary register of the RTL, and it
+keeps that reset so that the block behaves exactly as release 1.3 did at
+every reset; the reason of the spare flop no longer holds. The same
+synchronized reset forces the hold low, so no ``clk`` register samples
+the flag while its clear acts.
 
 6 Memories
 ==========
@@ -1181,6 +1181,88 @@ droop without decap cells            114 mV       113 mV
 droop                                37 mV        38 mV
 ===================================  ===========  ===========
 
+8.4 Clock gating
+----------------
+
+Release 1.4 stops clocking registers that do not load. A register bank
+is a set of registers with one load condition. Each bank whose gate pays
+for itself on the workload has a clock gate of its own, and the block
+holds 167 gates, 105 more than release 1.3. The account of the enables
+(run account-02) gives every bank of release 1.3 its duty on the
+workload and the estimated saving of a gate, and its sum, 16.28 mW, is
+the aim of the release.
+
+Every gate is an instance of ``clock_gate``, the kit's latch-based
+``sg13g2_slgcp_1``. Its enable is the bank's load condition OR the
+synchronized reset of its domain, so that a reset of one domain alone
+clears the bank, and its test enable is ``scan_en``. The load condition
+is taken from every reader of the bank's value in the RTL: the function,
+the tap-window service reads and the memory self-test's compare after
+its own reads. The workload gives only the duty. A gated bank loads on
+every edge that reaches it, so the recirculating multiplexer of a load
+enable is gone, and its outputs hold between loads, so the logic that
+they feed holds too. Synthesis infers no gate.
+
+The gates by unit are given in the table below. A gate that existed in
+release 1.3 is counted as well.
+
+=====================  =====  ============================================================
+unit                   gates  banks
+=====================  =====  ============================================================
+lanes 0 to 5              30  each lane: the coarse gate of its stages (open while any
+                              stage holds an operation), tap hold, accumulators of chip a
+                              and of chip b, update word
+despreader                45  entries (32), transform, hold and block of each stream,
+                              block mask, slot, symbol, queue, entry blocks, entry
+                              decisions, regeneration issue and chip
+top-level registers       19  tap clear, run control, positions, pending and active
+                              commit sets, frame counter and flags, queue entries and
+                              pointers, regeneration and cancel stages, regenerated
+                              samples (one gate for each half), cancel sequence
+symbol FIFO               17  entries (16), pointers
+chip buffers              16  each buffer: write pointer, read pointer, fill level, read
+                              register
+AXI registers              8  write capture, read capture, execution, read data, commit
+                              and event state, status copy, registers, tap data
+frame sequencer            7  collect stages (6), frame flags
+LMS error                  6  error, squared sample, running sum, leaving sum, power,
+                              shift
+lane reduction             4  tree, accumulators, final sum, result
+sample port                4  skid head, skid tail, older and newer pair
+tap memory wrappers        3  read register of each
+tap service                2  sequence, port
+cancel unit                2  cancelled beat, one gate for each chip buffer
+code generators            2  generator state of each
+sample windows             1  window shift
+memory self-test           1  controller
+=====================  =====  ============================================================
+
+Banks that load on nearly every edge of a frame keep no gate of their
+own: the frame sequencer's lane stages, the lane operands and products
+behind the lane's coarse gate, and the valid flags read on every edge.
+The 22 flops of the reset synchronizers see every edge, so that a reset
+is released, and the spare flops of section 10 stay on the tree.
+
+A bank that feeds two places on either side of a channel is split by
+side, each part with its own gate and the same load condition: the
+cancel unit's beat and the regenerated samples, whose halves feed the
+two cancelled buffers, and each chip buffer's pointers, whose write and
+read sides stand at the two ports of its SRAM. One gate for such a bank
+drew its flops and its tree across the channel under cancelled buffer 1,
+and global routing overflowed there (run route-25).
+
+Each gate is placed beside its bank. The placer pulls a gate towards the
+logic of its enable, so after global placement the flow moves each gate
+to the centroid of the flops that it clocks, and detailed placement
+legalizes it there. ``make check-gates`` fails on any gate that stands
+more than 50 um outside the bounding box of its flops. The tree runs from the trunk to the clock pin of each
+gate and from each gate's output to its leaves, at most 8 sinks a leaf.
+A gate's clock therefore arrives before its flops' by the delay from the
+gate to the leaves, and its enable has that much less time than a path
+between flops. Enable paths are timed as setup to the gate's latch and
+reported as a class at the slow corner (``make check-gates``, from the
+sign-off run's tables).
+
 9 Scan
 ======
 
@@ -1188,7 +1270,10 @@ Full scan uses eight chains, seven on ``clk`` and one on ``ctl_clk``.
 Flops are swapped to scan flops after the floorplan and stitched by
 location after the first global placement. No chain ends on the first
 stage of a synchronizer, and the synchronizers stay out of the chains, as
-do the spare flops of section 10.
+do the spare flops of section 10. Every clock gate passes each edge in
+shift, because its test enable is ``scan_en``; the project's scan check
+fails on a gate whose test enable is tied or reaches ``scan_en`` through
+an odd number of inverters.
 
 10 Spare cells
 ==============

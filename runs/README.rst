@@ -22,8 +22,9 @@ what the figures are: ``grt`` the end of global routing (overflow only),
 sign-off's slack and electrical checks alone on the layout after the
 ECO, ``signoff-rtl`` its rtl and electrical checks alone,
 ``signoff-drc`` its DRC and routing checks, ``signoff-layout`` its
-layout, deck and timing checks, ``signoff`` a whole sign-off run. An
-empty cell was not measured.
+layout, deck and timing checks, ``signoff-lock`` its lock, design and
+bench checks alone, ``signoff`` a whole sign-off run, and ``account``
+an account of the RTL with no layout. An empty cell was not measured.
 
 The trials route-17a to route-17g of release 1.1 are recorded in
 ``route-17.rst``. Route-17c ran from the working tree with its change not
