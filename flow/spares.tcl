@@ -34,8 +34,10 @@ set tie_loads {
 #------------------------------------------------------------------------------
 # Units and group counts
 #------------------------------------------------------------------------------
-# Units that a fix is likely to touch, by the names of their flops. A
-# group reaches the cells within 150 um, where 200 flops lie at the block's
+# Units that a fix is likely to touch, by the names of their flops. The
+# top's own flops include those of its generate blocks (g_regen_sample), so
+# that release 1.4's split of the regenerated samples keeps the 64 groups
+# (route-26 had 63 without them). A group reaches the cells within 150 um, where 200 flops lie at the block's
 # mean density, so each unit gets one group for every 200 flops and at
 # least one. The flops of an SRAM wrapper line the pin edge, so a wrapper
 # gets at least one group for every 300 um of its SRAM's width. The memory
@@ -43,7 +45,7 @@ set tie_loads {
 set reach_um        150.0
 set flops_per_group 200
 set spare_units {
-    control          {^(u_axi_regs\.|[^.]+$)}
+    control          {^(u_axi_regs\.|g_[a-z_]+\\?\[[0-9]+\\?\]\.[^.]+$|[^.]+$)}
     frame_sequencer  {^u_frame_sequencer\.}
     despreader       {^u_despreader\.}
     tap_service      {^u_tap_service\.}
