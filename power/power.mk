@@ -13,7 +13,7 @@ ENABLE_SIM      = $(if $(FOUR_STATE_SIM),"$(FOUR_STATE_SIM)",$(error FOUR_STATE_
 ENABLE_ARGS     = --simulator $(ENABLE_SIM) $(MODEL_ARGS) --liberty $(ENABLE_LIBERTY) \
                   --registers $(SYNTH_DIR)/registers.tsv $(if $(ENABLE_COMMIT),--commit $(ENABLE_COMMIT))
 
-.PHONY: enable-account enable-account-bad
+.PHONY: enable-account enable-account-bad gated-share
 
 enable-account:
 	python3 power/account.py --banks power/banks $(ENABLE_ARGS) --build $(ENABLE_DIR)
@@ -51,3 +51,14 @@ enable-account-bad:
 		> $(ENABLE_BAD)/never-loads.log 2>&1 || { tail -30 $(ENABLE_BAD)/never-loads.log; exit 1; }
 	grep "^planted_never\|^[a-z_]*\.planted_never" $(ENABLE_BAD)/never-loads.log
 	@echo "PASS the enable account failed or reported as expected on every planted fault"
+
+#------------------------------------------------------------------------------
+# Gated share of flop clock edges
+#------------------------------------------------------------------------------
+# The workload run of the RTL with a probe in every clock gate, and the
+# flops below each gate on the final DEF (the gate table of check-gates)
+GATE_SHARE_DIR := $(ENABLE_DIR)/share
+
+gated-share: gate-places
+	python3 power/gated_share.py --simulator $(ENABLE_SIM) $(MODEL_ARGS) \
+		--gates $(GATE_REPORTS)/gate_places.tsv --def $(FINAL_DEF) --build $(GATE_SHARE_DIR)
