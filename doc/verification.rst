@@ -270,6 +270,21 @@ this draw) is caught by ``+test=start_pos``, whose log gives::
 The three survivors are numbers 8, 16 and 94, the changes of 8, 15 and
 93 above. The twelve runs took 8.8 s of simulation.
 
+The clock gating of release 1.4 moved the draw again. On the RTL of
+commit ed13136, ``signoff run signoff/eqic.toml -j 4 --only
+lock,design,bench,mutants`` passed both bars and left the three
+survivors in the table below.
+
+======  ======================  ========================================  ======  ===================================
+number  unit                    change                                    caught  run, or the reason for none
+======  ======================  ========================================  ======  ===================================
+10      ``sample_window``       ``regen_window_q`` never reset            no      no effect at any port (3.2)
+100     ``tap_service``         ``tap_req && !clearing && !ack_q`` stuck  no      no effect at any port (3.7)
+                                at 1 in the load of ``half_q``
+108     ``eqic``                ``start_run`` stuck at 1 in the load of   no      no effect while ``scan_en`` is
+                                ``srv_x_frame_q``                                 low (3.8)
+======  ======================  ========================================  ======  ===================================
+
 3.1 Commit at the frame wrap
 ----------------------------
 
@@ -397,6 +412,56 @@ update register loads on every edge, and the tap memory writes it at the
 edge after it loads, before the mutant can change it. The operation bits
 take other values while idle too, and they act only through the product
 register or with a valid flag. No value that leaves the lane differs.
+
+3.7 Tap half select
+-------------------
+
+In the mutant, ``half_q`` of the tap service loads the half bit of
+``TAP_ADDR`` at every edge in ``IDLE`` at which the address has its
+window, whether or not a request is waiting. The register is read only
+in ``WAIT_DATA``, where it selects the half of the read word for
+``rdata_q`` and the half that a write replaces in ``merged_q``.
+``WAIT_DATA`` is entered only from ``IDLE`` with the whole condition
+true, and at that edge both versions load ``half_q`` from the same
+address. No state after it loads the register, so it holds the same
+value at every read. The argument does not use the gate of the
+sequence, so it also holds with ``scan_en`` high.
+
+3.8 Serving frame state during a commit
+---------------------------------------
+
+``srv_x_frame_q`` is the x state that the serving code generator loads
+when it steps on from position 38399. Its bank is behind
+``u_gate_active``, which is open at START and while a commit is in
+flight. The mutant loads ``SRV_X_FRAME`` from the shadow register at
+every open edge, not only at START. From the edge after a commit is
+taken until the equalizer switch (frame ``fc + 20``) it therefore holds
+the shadow value, which is the committed one or one written after
+``COMMIT_DONE``. At the switch both versions load the pending value,
+and the gate then closes. A commit ended by STOP leaves the shadow value
+in the mutant, but no frame runs before the next START, which loads the
+shadow value in both.
+
+Between the commit and the switch, the generator steps only through
+chips before the commit chip, and it loads the state of the commit chip
+at the end of frame ``fc + 19`` instead of stepping into it. The lead of
+the input over the generator is bounded by the 256 words of the chip
+buffers, far less than the 2,560 chips of a slot. Every commit chip is
+at a slot boundary and is the first chip of its frame, because
+``START_POS`` is even. None of these steps therefore leaves position
+38399, and the only one that could, into position 0 at a commit for
+slot 0, is replaced by the load. The top-level unit bench was run on a
+copy of the RTL with this change, with a commit at slot 0 from
+``START_POS`` 38000 that carries a new ``SRV_X_FRAME``. The mutant's
+register took the new value at the edge after the commit was taken and
+the design's at the switch, no step from position 38399 fell between,
+and every symbol matched the model.
+
+With ``scan_en`` high the gate is always open, so the mutant loads the
+shadow value at every edge, and a ``SRV_X_FRAME`` written without a
+commit reaches the generator at the next frame wrap. The specification
+defines traffic only with ``scan_en`` low, so the testbench holds it low
+and no check can be written.
 
 4 Commit and reset runs
 =======================
