@@ -543,7 +543,7 @@ layout-picture: PICTURE_PNG   ?= $(BUILD)/layout.png
 layout-picture: PICTURE_TITLE ?= EQIC $(notdir $(PICTURE_DEF))
 layout-picture:
 	python3 flow/layout_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
-		--title "$(PICTURE_TITLE)" --png $(PICTURE_PNG)
+		--title "$(PICTURE_TITLE)" --png $(PICTURE_PNG) $(if $(PICTURE_GATES),--gates)
 
 # The report of the fifth extra iteration of the global route is drawn
 # faintly under the final one. CONGESTION_EARLIER= leaves it out.

@@ -52,6 +52,10 @@ MACRO_FRAME  = "#303030"
 STRAP_TOP    = "#c8974a"
 STRAP_MACRO  = "#a4a4cc"
 TEXT         = "#000000"
+GATE_COLOR   = "#39ff14"
+
+# Clock gates, drawn grown like the spare cells when asked for
+GATE_PREFIX  = "sg13g2_slgcp"
 
 # A spare group is about 20 um wide, a dozen pixels in the picture, so its
 # cells are drawn grown by this much, framed and above the SRAMs
@@ -250,7 +254,8 @@ class Canvas:
         return height
 
 
-def draw_floorplan(canvas, design, masters, units, def_path, cell_tint=1.0, straps=True):
+def draw_floorplan(canvas, design, masters, units, def_path, cell_tint=1.0, straps=True,
+                   mark_gates=False):
     """Outline, cells by unit, SRAMs with labels and the supply straps."""
     die = db.DBox(*design.die)
     canvas.layer(BACKGROUND, OUTLINE, solid=False, width=2).insert(die)
@@ -261,6 +266,7 @@ def draw_floorplan(canvas, design, masters, units, def_path, cell_tint=1.0, stra
     boxes = stripes(def_path, {"Metal5", "TopMetal1"}, design.units) if straps else {}
 
     regions = {key: db.Region() for key, *_ in UNITS}
+    gates = db.Region()
     macros = []
     for name, entry in design.components.items():
         master = masters.get(entry["master"])
@@ -272,6 +278,8 @@ def draw_floorplan(canvas, design, masters, units, def_path, cell_tint=1.0, stra
             macros.append((name, placed_box(entry, master)))
         elif name in units:
             regions[units[name]].insert(placed_box(entry, master).to_itype(dbu))
+        if entry["master"].startswith(GATE_PREFIX):
+            gates.insert(placed_box(entry, master).to_itype(dbu))
 
     for key, _, color, _ in UNITS:
         if key != "spares":
@@ -288,6 +296,8 @@ def draw_floorplan(canvas, design, masters, units, def_path, cell_tint=1.0, stra
     spare_color = tint(next(color for key, _, color, _ in UNITS if key == "spares"), cell_tint)
     grow = round(SPARE_GROW / dbu)
     canvas.layer(spare_color, OUTLINE, above=True).insert(regions["spares"].sized(grow).merged())
+    if mark_gates:
+        canvas.layer(GATE_COLOR, OUTLINE, above=True).insert(gates.sized(grow).merged())
 
     labels = canvas.layer(TEXT, above=True)
     for name, box in macros:
@@ -345,6 +355,7 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--oversampling", type=int, default=2)
+    parser.add_argument("--gates", action="store_true", help="mark the clock gates")
     args = parser.parse_args()
 
     masters = lef_masters(args.lef)
@@ -354,12 +365,15 @@ def main():
     counts = collections.Counter(units.values())
 
     canvas = Canvas()
-    labels = draw_floorplan(canvas, design, masters, units, args.def_path)
+    labels = draw_floorplan(canvas, design, masters, units, args.def_path, mark_gates=args.gates)
 
     # Legend
     die_left, die_bottom, die_right, die_top = design.die
     entries = [(f"{legend.upper()} ({counts[key]:,})", color, color)
                for key, legend, color, _ in UNITS]
+    if args.gates:
+        gate_count = sum(1 for entry in design.components.values() if entry["master"].startswith(GATE_PREFIX))
+        entries.append((f"CLOCK GATES ({gate_count:,})", GATE_COLOR, GATE_COLOR))
     entries.append(("TOPMETAL1 STRAPS", STRAP_TOP, STRAP_TOP))
     entries.append(("METAL5 STRAPS", STRAP_MACRO, STRAP_MACRO))
     margin = 24.0
