@@ -977,8 +977,8 @@ joins of the rails                 via stack to TopMetal1 at every crossing
 8.2 Clock trees
 ---------------
 
-``clk`` enters on the west edge at y = 804 um and reaches 8,624 flops and
-22 SRAM clock pins. Its tree is built to the plan in the table below,
+``clk`` enters on the west edge at y = 804 um and reaches 8,632 flops and
+22 SRAM clock pins (release 1.4, run route-27). Its tree is built to the plan in the table below,
 with a skew bound of 150 ps. No distance between tree cells is imposed:
 a limit of 160 um strung up to 30 cells ahead of the clock gates and
 made the insertion delay 3.27 ns in release 1.1 (run account-01).
@@ -989,9 +989,9 @@ element             plan                                                        
 root                one large inverter at the pin
 trunk               three large inverters east to the first branch near            about 0.5 ns
                     (1,170, 520) um, the middle of the sinks
-clock gates         one gate a unit (lanes, windows, despreader, symbol FIFO,
-                    control port, self-test controller), each fed from the trunk
-flop clusters       at most 8 sinks a leaf cell, the kit's fanout limit            2.1 to 2.3 ns
+clock gates         one gate for each gated register bank, 167 in all (section
+                    8.4), each beside its bank and fed from the trunk
+flop clusters       at most 8 sinks a leaf cell, the kit's fanout limit            2.2 to 2.5 ns
 SRAM branch         the 22 SRAM clock pins, built early by the SRAM clock advance  about 1.0 ns before
                     below; ``CLK`` and ``BIST_CLK`` of each port on one leaf net    the flops
 spare flops         on leaf nets of the tree, like the flops beside them
@@ -1405,7 +1405,10 @@ synthesis and 0.34% of the core. The floorplan check counts them into the
 utilization at synthesis. The memory self-test added 8,722 um2 of cells
 (176 flops) to the synthesis of release 1.0, so self-test and spares
 take 17,315 um2 of the 32,313 um2 that the limit of 56% left, and the
-utilization at synthesis is 55.40% (run route-17).
+utilization at synthesis was 55.40% in release 1.1 (run route-17). The
+clock gating of release 1.4 removed the load multiplexers of the gated
+banks, and its synthesis holds 808,714 um2 of cells, so the utilization
+at synthesis is 54.22% with the spare cells (run route-27).
 
 11 Budgets
 ==========
@@ -1415,8 +1418,10 @@ The main budgets are given in the table below.
 ==========================  =============================================
 item                        value
 ==========================  =============================================
-cells at synthesis          51,171 (plan about 32,000, limit 96,000)
-flops                       8,917
+cells at synthesis          47,480 (plan about 32,000, limit 96,000;
+                            51,352 for the RTL of release 1.3)
+flops                       8,926 at synthesis; 8,551 of the 8,990 of the
+                            layout behind the 167 clock gates (section 8.4)
 core at 54%                 2,001.6 um x 1,247.4 um
 clock period                7.27 ns compute, 14.54 ns control, 50 ns shift
 uncertainty                 220 ps setup, 50 ps hold, 5% OCV
@@ -1426,7 +1431,7 @@ symbol latency              ``168 + k`` cycles from beat ``n + 40`` for code
                             ``k`` of a block ending at chip ``n``, sink ready
                             (interface description, section 1.1)
 IR drop                     3% per rail (0.10% measured, route-18)
-utilization at synthesis    56% at most (55.40% with the spare cells)
+utilization at synthesis    56% at most (54.22% with the spare cells)
 spare cells                 64 groups, 8,593 um2 (section 10)
 data transition             0.64 ns at most (SDC, every corner)
 clock transition            0.33 ns at most (SDC, every corner)

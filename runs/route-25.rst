@@ -1,5 +1,5 @@
 ==========================================================
-Runs route-25 and route-26: the first gated layouts
+Runs route-25 to route-27: the first gated layouts
 ==========================================================
 
 1 What was run
@@ -97,3 +97,32 @@ route-25's.
 Route-25 ran from the working tree of 50ed66d with the split banks and the
 blockage not yet committed; route-26 from that of
 ed13136 with the gate step added. Both were committed after the runs.
+
+Route-27
+========
+
+Route-27 is route-26 with the spare groups of the top-level registers
+counted again, their flops in the top's generate blocks included, which
+gives back the 64th group: 704 spares in 64 groups. It ran at the flow's 8 threads from the working
+tree of 2152fc2 with that change not yet committed (it is e978425),
+through the ECO:
+global routing 37 tracks over, detailed routing with no marker, and::
+
+  eco routed: setup 0.342 ns slow, hold 0.075 ns fast
+  eco final: setup 0.342 ns slow, hold 0.111 ns fast
+
+Every gate stood within 50 um of the box of its flops (median 10.9 um
+from their centroid, largest 159.7 um, collect stage 5 again). The whole
+sign-off run with ``--record`` on its build ended::
+
+  PASS  rtl          7 of 7 items passed, 2924 s
+  SIGNOFF PASS eqic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup slack +0.436 ns and hold slack +0.096 ns (fast corner, the
+write address input ``s_axi_awaddr[7]`` into its capture register),
+power 51.52 mW on the workload and 47,473 cells at synthesis by
+sign-off's count, and wrote the ``eqic`` rows of ``runs/signoff.csv``.
+The rtl check's proof on the RTL as written ended, with 226 of 29,133
+compare points on its random cycles. ``make account`` on the same build
+gave the power by group, and ``make gated-share`` the gated share of
+flop clock edges, 81.06%.
