@@ -311,9 +311,8 @@ R37    serious   Load conditions taken from the workload break the memory    Eac
                                                                              issued (``read_issued_q``).
 R38    serious   An enable without the reset term keeps a bank through a     Every new gate's enable is the load condition OR the        the locked testbench's reset runs (each domain alone, mid
                  reset of its domain: ``armed_q`` would survive a control    synchronized reset of its domain, and the account counts    traffic, and an access in the first cycle after) and
-                 reset and commit defaults, ``port_position_q`` a datapath   reset edges as loads. The self-test controller's gate of    sign-off's reset check
-                 reset.                                                      release 1.3 opens on ``running`` alone; its registers
-                                                                             clear asynchronously.
+                 reset and commit defaults, ``port_position_q`` a datapath   reset edges as loads, as in the gates of release 1.3 (the   sign-off's reset check
+                 reset.                                                      self-test controller's ``running`` holds the reset term).
 R39    serious   The rtl check's proof does not end on this RTL at           ``patience = 10`` in the implementation's configuration     run rtl-04 (first gated unit, proof ended, 7 of 7) and the
                  ``patience = 3``, and a time-out reads like a gate form     (runs rtl-02 and rtl-03), and the first gated unit was      release run's rtl check
                  that the check cannot follow.                               judged by a whole-design rtl run before the form spread.

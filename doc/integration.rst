@@ -136,6 +136,32 @@ netlist, parasitics and timing views change with the metal layers, and
 the chip must take them from release 1.3. The figures of this document
 are those of the runs that it names.
 
+1.6 Release 1.4
+---------------
+
+Release 1.4 has the function of release 1.3 and is built again from the
+RTL: it stops clocking registers that do not load, with 167 clock gates
+(specification, section 8.4). The outline, the pins and the pin file
+are unchanged, so the block keeps its place and its connections at the
+top, but every layer of the layout and every view changes, and the chip
+must take the GDS, LEF, netlist, parasitics and timing views from
+release 1.4. The clock insertion delays are given in section 3 and the
+power in section 5. The figures of this document are those of the runs
+that it names.
+
+The timing views of release 1.4 read back worse than those of release
+1.3 (run release-1.4, ``make check-views``). The slow view gives 215 of
+its 414 port figures more than 10 ps from flat timing of the same
+layout and parasitics: the worst 20.7 ps pessimistic at ``m_sym_q[5]``
+output setup, and 106 optimistic by up to 12.9 ps (32 output holds of
+the symbol and scan outputs, 74 input setups); the fast view gives 36,
+none optimistic, the worst 11.8 ps. Nearly all of each difference comes from the view writer,
+about 1 ps from the extraction, and the cause was not found. Release 1.3
+had 2 of 828, both pessimistic. The hand-off netlist and SPEF agree with
+sign-off at every endpoint, so a chip that times the block flat with
+them is exact; a chip that times it through the views must keep 21 ps of
+margin at the block's ports.
+
 2 Placement at the top
 ======================
 
@@ -164,22 +190,24 @@ insertion delay of ``clk`` at the crossing registers.
 
 The mean clock arrival at the port registers, which the port budgets of
 the constraints count from, is given in the table below for the release
-layout (sign-off's figures of run route-24, with its derates; the chip's
-tree must deliver the block's clock pins in step with its own registers
-by these insertion delays).
+layout (sign-off's figures of run release-1.4, with its derates; the
+chip's tree must deliver the block's clock pins in step with its own
+registers by these insertion delays).
 
 ===========  ===========  ===========  ===========
 clock        slow         typical      fast
 ===========  ===========  ===========  ===========
-``clk``      2.169 ns     1.433 ns     0.997 ns
-``ctl_clk``  2.138 ns     1.370 ns     0.937 ns
+``clk``      2.386 ns     1.517 ns     1.006 ns
+``ctl_clk``  2.399 ns     1.523 ns     1.023 ns
 ===========  ===========  ===========  ===========
 
-Sign-off reads the port register skew at 97 ps against its limit of
-300 ps. The insertion delays are about 1.1 ns shorter at the slow corner
-than in release 1.1 (3.234 ns on ``clk``): the tree's trunk is three
-cells instead of nine (specification, section 8.2). A chip that balanced
-its tree to the 1.1 figures must take these.
+Sign-off reads the port register skew of ``clk`` at 84 ps at the slow
+corner (97 ps in release 1.2). The insertion delays are 0.2 ns longer at
+the slow corner than in releases 1.2 and 1.3 (2.169 ns on ``clk``),
+with a clock gate in the tree between the trunk and most flops, and
+0.85 ns shorter than in release 1.1 (3.234 ns), whose trunk had nine
+cells (specification, section 8.2). A chip that balanced its tree to
+the figures of an earlier release must take these.
 
 The SRAMs are clocked about 1.0 ns before the flops at the slow corner
 and 0.42 ns at the fast corner (``make sram-timing``, run route-24). The
@@ -214,9 +242,12 @@ almost all of the 3% to the chip's grid. Fed from sparse bumps the drop
 is higher (run grid-01).
 
 The power on the workload (the testbench's sustained run, 488 us at
-137.5 MHz) is 73.9 mW at the typical corner: 12.1 mW in the clock trees
-and 11.0 mW in the SRAMs, with the self-test idle (run route-24). The
-supply current is about 62 mA at 1.2 V.
+137.5 MHz) is 51.5 mW at the typical corner: 6.7 mW in the clock trees
+and gates, 17.1 mW in the flops and 10.5 mW in the SRAMs, with the
+self-test idle (run release-1.4). The supply current is about 43 mA at
+1.2 V. Release 1.3 drew 73.9 mW (62 mA). The charge and decoupling
+figures below are those of release 1.1's activity, which drew more, so
+they bound release 1.4's.
 
 Most of a cycle's charge is drawn in the half cycle after each rising
 ``clk`` edge: 340 pC, which is 112 pC more than the average current
@@ -255,15 +286,16 @@ them in simulation with no wrong bit.
 =======  ===========  =====
 chain    clock        flops
 =======  ===========  =====
-0 to 6   ``clk``      1,220 or 1,221 each (8,541)
-7        ``ctl_clk``  350
+0 to 6   ``clk``      1,221 or 1,222 each (8,549)
+7        ``ctl_clk``  351
 =======  ===========  =====
 
 The 26 flops of the reset and event synchronizers and the 64 spare
 flops are not on a chain.
 The shift mode is timed at 20 MHz on both clocks (50 ns), with
-``scan_en`` and ``scan_mode`` held high; its setup slack is +6.610 ns at
-the slow corner (run route-18). ``scan_in[0:6]`` and ``scan_out[0:6]`` are timed
+``scan_en`` and ``scan_mode`` held high; its setup slack is +6.730 ns at
+the slow corner (run release-1.4). ``scan_en`` high opens every clock
+gate, so every flop on a chain is clocked at each shift edge. ``scan_in[0:6]`` and ``scan_out[0:6]`` are timed
 against ``clk`` and ``scan_in[7]``, ``scan_out[7]`` against ``ctl_clk``,
 with the budgets of the sample port in functional mode.
 

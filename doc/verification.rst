@@ -1504,3 +1504,78 @@ on its bad input (``make eco-check-own-bad``):
 * Release 1.2's own sign-off (``make signoff-1.2``) was not run again on
   the machine of the release 1.3 runs; its start was rebuilt with equal
   digests.
+
+10 Clock gating
+===============
+
+Release 1.4 gates the clock of every register bank that the account of
+the enables found to pay (specification, section 8.4). Its function is
+that of release 1.3, so the locked testbench of release 1.3 judges it
+unchanged, and the checks below judge the gating itself.
+
+10.1 What judges the gates
+--------------------------
+
+=============================================  ==============================================================
+finding                                        check
+=============================================  ==============================================================
+load conditions from every reader (R37)        the locked testbench's self-test and service runs, on the gated
+                                               RTL and, in sign-off's gatesim, on the synthesized and final
+                                               netlists
+reset term in every enable (R38)               the locked testbench's reset runs, sign-off's reset check and
+                                               ``make check-reset-x`` on the RTL and the final netlist
+gate form followed by the rtl check (R39)      run rtl-04 on the first gated unit, and the release run's rtl
+                                               check
+test enable on ``scan_en`` (R40)               the scan check on the final netlist (every gate's test enable
+                                               traced to ``scan_en`` with an even number of inversions, then
+                                               the shift simulation), seen to fail on a gate tied low and on
+                                               one inverted (``make check-own-bad``)
+gate beside its bank                           ``make check-gates``: every gate within 50 um of the box of its
+                                               flops on the final DEF, seen to fail on a gate moved to the
+                                               die's corner (``make check-gates-bad``)
+enable paths as a class                        ``make check-gates``: setup of every gate's enable at the slow
+                                               corner from sign-off's table, seen to fail on a copy of the
+                                               table with one enable's slack made negative
+enable account                                 ``make enable-account-bad``: the tool fails on each planted
+                                               table fault and shows a bank that never loads with its reset
+                                               edges alone
+=============================================  ==============================================================
+
+The unit testbenches (``make test-units``) bind the new ``scan_en``
+inputs low and pass. The mutant draw of the gated RTL and its survivors
+are given in section 3.
+
+10.2 Results
+------------
+
+In run release-1.4 (``make signoff`` from a clean clone of commit
+48bba13, whose final DEF equals route-27's), sign-off passed every check: the bench,
+16 of 16 items; coverage, 3 of 3; mutants, 2 of 2, with the survivors of
+section 3; gatesim, 24 of 24; equiv, 6 of 6; and rtl, 7 of 7, its proof on
+the RTL as written ended with 226 of 29,133 compare points on its random
+cycles. The scan check traced eight chains (1,221 or 1,222 flops on each
+of the seven ``clk`` chains, 351 on ``ctl_clk``), found all 167 gates'
+test enables on ``scan_en``, and shifted 2,460 cycles with no wrong bit.
+Every gate stood within 50 um of its bank's box, and the worst enable
+had +0.831 ns of setup slack at the slow corner, from ``s_samp_valid``
+into the skid tail gate of the sample port; one enable of 167 had less
+than 1 ns. Every own check of that run passed and failed on its bad
+input (``runs/release-1.4.rst``).
+
+10.3 Not checked
+----------------
+
+* No sequential equivalence of the release 1.3 RTL with the gated RTL
+  was run. That the function is unchanged rests on the locked testbench,
+  on the unit testbenches and on sign-off's checks, which compare the
+  netlists with the gated RTL, not with release 1.3.
+* The load condition of each bank was derived by reading its readers in
+  the RTL. The account checks that each register exists and measures
+  the duty; no tool proves that a table's load condition covers every
+  reader. The gated RTL passes the locked testbench, whose self-test and
+  service runs read the banks that R37 names.
+* No logic had its operands held beyond what the gated registers hold
+  between loads. The account measures the load duty of banks, not the
+  toggling of logic.
+* The top-level unit bench traces the tap-window reads made while the
+  datapath runs, but does not compare their values with the model.

@@ -8,8 +8,9 @@ Runs route-25 to route-27: the first gated layouts
 Each layout was built from the synthesized netlist with the flow of the
 commit named below, through global routing (``make grt``) for the trials
 and through the ECO stage (``make eco``) for the runs that went on. The
-trials ran at 4 threads in build folders of their own, side by side; the
-layouts that went on ran at the flow's 8 threads. Overflow is the last
+trials ran at 4 threads in build folders of their own, side by side,
+but for 25b, the first, which ran at the flow's 8 threads; the layouts
+that went on ran at 8 threads as well. Overflow is the last
 line of the global route step, and the knot is the part of it in the
 100 um square at x 1,300 to 1,400 um, y 800 to 900 um, the channel
 between tap memory 2 and cancelled buffer 1, east of the channel between
@@ -63,6 +64,9 @@ split banks, soft blockage in the channel      25          2       25h
 
 The hard blockage also kept repair buffers out, and they then stood at
 its edges. Route-25 is 25h at the flow's 8 threads through the ECO.
+
+The congestion picture of 25b is ``runs/congestion-route-25b.png``; that
+of route-27 is ``runs/congestion-route-27.png``.
 
 3 Results
 =========
