@@ -22,7 +22,7 @@ with its build folder outside the clone, with sign-off 1.6d:
 * ``make handoff``, ``make check-views`` and ``make sums``.
 
 CI (``.ci/run``, which runs ``make test`` with an empty HOME) ran from a
-clean clone of CI_COMMIT.
+clean clone of 48bba13 and passed (exit 0, 12.9 minutes).
 
 2 Verdicts
 ==========
