@@ -67,7 +67,11 @@ While the sink has taken every symbol of the run in the cycle in which
 it was offered, the symbol of code ``k`` of the block must be offered on
 ``m_sym_valid`` no later than the cycle that ends with edge
 ``A + 168 + k``, so a ready sink takes it at that edge at the latest.
-The bounds of the first and the last code are given in the table below.
+The bound is given for six lanes and, for runs without a ``TAP_DATA``
+access to an equalizer tap, for seven lanes. At seven lanes such an
+access holds the next frame start even while the port holds beats
+(specification, section 3.5). The bounds of the first and the last code
+are given in the table below.
 
 ====  ======  ============
 code  cycles  at 137.5 MHz
@@ -109,9 +113,9 @@ properties of the schedule:
   and the transform steps in every cycle. The output queues then drain
   within each frame, and the regeneration and cancelled chips are ready
   frames ahead, so a frame whose beats are in the port starts as soon as
-  the frame before ends. A tap-window access holds a frame only while
-  the sequencer is idle, that is while the frame still waits for its
-  beats, and only until that access ends.
+  the frame before ends. At six lanes a tap-window access holds a frame
+  only while the sequencer is idle, that is while the frame still waits
+  for its beats, and only until that access ends.
 * Neighbor blocks never hold the transform at ``E_F + 52``. A neighbor
   block whose last chip the matched filter takes in frame ``M`` is taken
   by the transform between edges ``E_M + 65`` and ``E_M + 68`` (the
@@ -152,7 +156,7 @@ addr     name               bits  type    function
 0x010    ``START_POS``      16    RW      serving position of chip 0, even, 0 to 38398
 0x014    ``COMMIT``         4     RW      write arms a commit at slot 0 to 14, read gives the arm (bit 31) and slot
 0x020    ``STEP_EXP``       4     S       LMS step ``2^-STEP_EXP``
-0x024    ``PILOT_AMP``      11    S       pilot reference amplitude
+0x024    ``PILOT_AMP``      11    S       pilot reference amplitude, unsigned
 0x028    ``SRV_X_FRAME``    18    S       serving code x state at position 0
 0x02C    ``SRV_X_LOAD``     18    S       serving x state at the start or commit chip
 0x030    ``SRV_Y_LOAD``     18    S       serving y state at the start or commit chip
@@ -171,9 +175,13 @@ addr     name               bits  type    function
 Shadow registers and ``START_POS`` reset to zero. Bit 0 of ``START_POS``
 is read as zero. Address bits 1:0 are ignored, register bits above a
 register's width are dropped, and writes to the read-only registers end
-OKAY and change nothing. ``POSITION`` loads ``START_POS`` at START,
-counts accepted beats, holds its value at STOP and clears to zero on a
-datapath reset.
+OKAY and change nothing. The range checks of section 3 apply to the
+value that remains, so 0x00010006 written to ``START_POS`` is 6 and ends
+OKAY. A shadow register reads the value written, not the active one.
+``COMMIT`` reads the last slot written, and its arm bit clears when
+``COMMIT_DONE`` sets or a reset clears the arm.
+``POSITION`` loads ``START_POS`` at START, counts accepted beats, holds
+its value at STOP and clears to zero on a datapath reset.
 
 2.1 Status
 ----------
@@ -184,17 +192,47 @@ cleared by writing one to it.
 =====  ====================  ======  =====================================================
 bit    name                  type    set when
 =====  ====================  ======  =====================================================
-0      ``RUNNING``           live    the datapath is started and not stopped or in reset
+0      ``RUNNING``           live    from START until a STOP acts (before its flush) or a
+                                     datapath reset
 1      ``ARMED``             live    a commit is armed and not yet done
 2      ``COMMIT_DONE``       sticky  the regeneration has reached the commit chip
-3      ``BOUNDARY_MISSED``   sticky  a slot boundary passed the input without a commit
-4      ``DP_RESET_SEEN``     sticky  the datapath reset was asserted
+3      ``BOUNDARY_MISSED``   sticky  a slot boundary passed the input with no commit taken
+4      ``DP_RESET_SEEN``     sticky  the control side saw a datapath reset or tap clear
 5      ``DP_IN_RESET``       live    the datapath is in reset or clearing its taps
 6      ``INPUT_STALLED``     sticky  the sample port refused a beat while the datapath ran
 =====  ====================  ======  =====================================================
 
 Bit 6 is carried by release 1.3 and later. In release 1.2 it reads as
 zero.
+
+``BOUNDARY_MISSED`` is set at every slot boundary other than chip 0 at
+which no commit is taken (section 4), also while a commit for another
+slot is armed. ``DP_RESET_SEEN`` is set at every ``ctl_clk`` edge at
+which the control side sees the datapath in reset or the start of its
+tap clear, so a write of one during a long reset leaves it set. It reads
+one after a power-up in which the control reset ends before the tap
+clear. From the edge at which ``DP_IN_RESET`` falls it is not set again
+until the next datapath reset.
+
+Bits 1 to 5 follow the datapath with the latencies given in the table
+below, for an event at the ``clk`` edge ``E``. ``fc`` is the frame of
+the commit chip (specification, section 3.5) and ``E + 1`` the next
+``clk`` edge. A read of ``STATUS`` whose address is taken at or after
+the ``ctl_clk`` edge given returns the new value, unless a write or a
+reset has changed the bit in between. An earlier read may return either
+value.
+
+================================  =======================================  =====================
+change                            event at ``E``                           ``ctl_clk`` edge
+================================  =======================================  =====================
+``ARMED`` clears and              frame ``fc + 14`` starts, or a STOP      first after ``E + 1``
+``COMMIT_DONE`` sets              acts before it
+``BOUNDARY_MISSED`` sets          the boundary chip passes the input       first after ``E + 1``
+``DP_IN_RESET`` rises             the datapath reset acts                  second after ``E``
+``DP_RESET_SEEN`` sets            the datapath reset acts                  third after ``E``
+``DP_IN_RESET`` falls             the tap clear ends, 64 edges after the   second after ``E + 1``
+                                  reset ends
+================================  =======================================  =====================
 
 ``INPUT_STALLED`` is set by a stall event, which is defined at a rising
 edge of ``clk`` at the sample port. An edge is a stall event when
@@ -286,6 +324,12 @@ cancelled buffers and 4 to 6 for the tap memories of lane pairs 0 to 2.
 clears ``DONE``, ``FAIL``, ``MEMORY_FAIL`` and ``TEST_FAIL`` and sets
 ``BUSY``. A control reset does not touch the test or these registers.
 
+The test starts one ``clk`` cycle before the ``ctl_clk`` edge ``B`` at
+which the response to TEST rises, and ``DONE`` sets 5,192 ``clk`` cycles
+later. A read of ``TEST_STATUS`` whose address is taken at or after
+``ctl_clk`` edge ``B + 2,596`` returns ``DONE`` set, and an earlier read
+may return either value.
+
 3 Access outcomes
 =================
 
@@ -295,7 +339,7 @@ outcome given in the table below.
 =============================================================  ===================================================
 case                                                           outcome
 =============================================================  ===================================================
-write and read valid in the same cycle                         the write is served first
+write and read arriving at the same edge                       the write is served first
 write to a shadow register while ``ARMED``                     SLVERR, nothing changes
 write to ``COMMIT`` while ``ARMED``, or with slot above 14     SLVERR, nothing changes
 write of ``TAP_DATA`` to a neighbor bank in use while running  SLVERR, nothing changes
@@ -304,32 +348,42 @@ write of ``TAP_DATA`` to a neighbor bank in use while running  SLVERR, nothing c
 ``CTRL`` TEST with START or STOP set                           SLVERR, nothing changes
 ``CTRL`` TEST while running, stopping or clearing the taps     SLVERR, nothing changes
 ``CTRL`` TEST or START while the self-test runs                 SLVERR, nothing changes
-``CTRL`` STOP while the self-test runs                          OKAY, no effect
+``CTRL`` STOP, alone or with START, while the self-test runs   OKAY, no effect
 ``TAP_DATA`` access while the self-test runs                    SLVERR, nothing changes
 ``START_POS`` or ``NB_POS`` above 38399, ``COMMIT`` slot 15    SLVERR, nothing changes
 ``CTRL``, ``COMMIT`` or ``TAP_DATA`` while ``DP_IN_RESET``      SLVERR, nothing changes
 ``TAP_DATA`` access not answered when the datapath reset acts  SLVERR, nothing changes
-read or write of an unmapped address                           SLVERR, read data zero
+read or write of an unmapped address                           SLVERR, nothing changes
 equalizer tap written by the window and by the update          the window write lands after the update
 =============================================================  ===================================================
 
-The slave serves one request at a time. A write whose address or data
-arrived no later than a read is served first, and a channel takes its
-next request only after the previous response has been accepted.
-``CTRL`` and ``TAP_DATA`` answer only after the datapath has acted. A
-status event in the same cycle as a write-one-to-clear of its bit leaves
-the bit set, and section 2.1 gives the edges of this rule for
-``INPUT_STALLED``. ``DP_IN_RESET`` follows the datapath reset and the tap clear
-through a two-flop synchronizer, about two ``ctl_clk`` cycles late.
+The slave serves one request at a time. A write arrives at the edge at
+which the first of its address and data is taken, and a read at the
+edge at which its address is taken. A write
+that arrived no later than a read is served first. A channel takes its
+next request only after the previous response has been accepted, so a
+write offered while the previous write response waits for
+``s_axi_bready`` arrives only after that response is accepted, and a
+read that arrives meanwhile is served first. Every read that ends
+SLVERR returns zero data. ``CTRL`` and ``TAP_DATA`` answer only after
+the datapath has acted. A status event in the same cycle as a
+write-one-to-clear of its bit leaves the bit set, and section 2.1 gives
+the edges of this rule for ``INPUT_STALLED``. ``DP_IN_RESET`` follows
+the datapath reset and the tap clear with the latencies of section 2.1.
 ``COMMIT_DONE`` sets only for a commit taken since the current arm, so the
 done of a commit taken before a control reset is dropped.
 
+Stopping lasts from the STOP until its flush has ended. A TEST is
+refused for stopping only when its ``s_axi_bvalid`` rises at most 40
+``ctl_clk`` cycles after that of the STOP (``L/2 + 13`` cycles for a
+frame of ``L`` ``clk`` cycles, which is 54 at six lanes).
+
 A neighbor bank is in use while running when it is the active bank of
-the matched filter or of the regeneration, which includes the old bank
-of a commit that is not yet done. Reads of a bank in use are served. The
-bank is checked once, when the write reaches the datapath, and a write
-that passed is served even if its bank comes into use while it waits for
-a port slot. ``ARMED`` clears when ``COMMIT_DONE`` sets.
+the matched filter or of the regeneration, or the new bank of a commit
+that has been taken. The old bank of a commit is in use until the commit
+is done. Reads of a bank in use are served. The bank is checked once,
+when the write reaches the datapath, and a write that passed is served
+even if its bank comes into use while it waits for a port slot. ``ARMED`` clears when ``COMMIT_DONE`` sets.
 
 4 Start, stop and commits
 =========================
@@ -341,12 +395,17 @@ begins a new run from chip 0 with the taps as they are, except after a
 memory self-test, which leaves every tap at zero.
 
 A commit is armed by writing its slot to ``COMMIT``. Shadow registers
-cannot be written until ``COMMIT_DONE``. The commit is taken at the
-first chip accepted after the arm whose position equals
-``2560 * slot``. The matched filter, the regeneration and the equalizer
-each switch to the committed values when their own chip index reaches
-that chip. The old neighbor bank stays untouched until the regeneration
-has switched, and ``COMMIT_DONE`` sets at that point.
+cannot be written until ``COMMIT_DONE``. A chip passes the input at the
+``clk`` edge at which it leaves the sample port's two-place skid
+register for the chip buffers, so ``POSITION`` can be up to two chips
+past the chip that passes. The commit is taken at the first chip whose
+position equals ``2560 * slot`` and that passes the input while the
+commit is armed. A commit taken at or after the edge at which a STOP
+acts is dropped by the flush, and the arm carries into the next run.
+The matched filter, the regeneration and the equalizer each switch to
+the committed values when their own chip index reaches that chip. The
+old neighbor bank stays untouched until the regeneration has switched,
+and ``COMMIT_DONE`` sets at that point.
 
 5 Resets
 ========
@@ -376,12 +435,14 @@ every datapath reset leaves the taps at zero.
 A control reset (``ctl_rst_n``) alone returns the AXI slave, the shadow
 registers, ``START_POS``, ``TAP_ADDR`` and the sticky status bits to
 zero and clears the commit arm. The datapath runs on with its active
-values and its running code generators. A commit that the input has
-already taken completes, on every unit, with the values that the input
-took. An event that the datapath sends during the control reset, such
-as the done of that commit, is dropped. A ``TAP_DATA`` access that the
-control reset catches before its write has reached the tap memory is
-dropped and changes nothing, and one whose write has reached it stays
-written. Either way it gives no response, and the next access after the
-reset gets its own. A memory self-test runs on through a control
-reset, and its result stays readable.
+values and its running code generators. A commit taken before the arm
+is cleared completes, on every unit, with the values taken with it. An
+event that the datapath sends during the control reset, such as the
+done of that commit, is dropped. A ``CTRL`` command that the datapath
+took by the edge at which the control reset acts still runs, and one
+that it had not taken is dropped. A ``TAP_DATA`` access that the control
+reset catches before its write has reached the tap memory is dropped and
+changes nothing, and one whose write has reached it stays written.
+Neither a command nor an access caught by the reset gives a response,
+and the next request after the reset gets its own. A memory self-test
+runs on through a control reset, and its result stays readable.

@@ -217,26 +217,26 @@ The symbols leave in code order, code 1 first, with ``m_sym_code = k``.
 
 Software writes the next slot's values into shadow registers and arms a
 commit with a boundary slot. The commit is taken at the first chip
-``n`` accepted after the arm with ``P(n) = 2560 * slot``, the commit
-chip. From that chip on, every value of section 2 uses the committed
-values: parameters, code states, ``NB_POS``, ``NB_MASK`` and the
-neighbor bank. Each unit of the pipeline switches when its own chip
-index reaches the commit chip, so the results are exactly those of a
-switch at that chip. Section 4 of the interface description gives the
-register-level rules.
+``n`` with ``P(n) = 2560 * slot`` that passes the input (interface
+description, section 4) while the commit is armed, the commit chip.
+From that chip on, every value of section 2 uses the committed values:
+parameters, code states, ``NB_POS``, ``NB_MASK`` and the neighbor bank.
+Each unit of the pipeline switches when its own chip index reaches the
+commit chip, so the results are exactly those of a switch at that chip.
+Section 4 of the interface description gives the register-level rules.
 
-A slot boundary that passes without an armed commit changes nothing and
-sets a status bit. Chip 0 is not counted as such a boundary, because
-START has just loaded every value. A commit armed while the datapath is
-stopped is taken in the next run, at chip 0 when ``P(0)`` is its
-boundary.
+A slot boundary at which no commit is taken, also while a commit for
+another slot is armed, changes nothing and sets a status bit. Chip 0 is
+not counted as such a boundary, because START has just loaded every
+value. A commit armed while the datapath is stopped is taken in the
+next run, at chip 0 when ``P(0)`` is its boundary.
 
 2.10 Stop and restart
 ---------------------
 
 STOP drops every chip in flight. A neighbor or serving block that has
 not reached its last chip gives no decisions and no symbols, and a
-commit that the input has already taken counts as done. The next START
+commit taken before the STOP acts counts as done. The next START
 begins again at chip 0, with every value before chip 0 at zero
 (sections 2.2, 2.4 and 2.5) and the tap memories as they are.
 
@@ -467,9 +467,9 @@ cancelled buffers hand the cancelled chips to the cancelled window.
 3.5 Commits, stop and the tap window
 ------------------------------------
 
-A commit is taken at the input and switches each unit at the frame whose
-first chip is the commit chip ``2 fc``. The switching frames are given
-in the table below.
+A commit is taken when its chip passes the input and switches each unit
+at the frame whose first chip is the commit chip ``2 fc``. The switching
+frames are given in the table below.
 
 =========================================  ==============
 step                                       frame

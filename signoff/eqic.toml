@@ -61,7 +61,7 @@ model = ["tb/sram_models.sv"]
 scheme = "reset"
 from   = ["rst_n", "ctl_rst_n"]
 modes  = ["func"]
-reason = "outside pins; each reaches only its two-flop reset_sync"
+reason = "outside pins, sampled for assertion and release only by two-flop reset_sync instances: ctl_rst_n by one, rst_n by ten at six lanes (the datapath, the windows, each lane, the lane reduction and the despreader), whose regions enter and leave reset up to one clk cycle apart, which is harmless by the argument of the specification, section 5"
 
 [[crossing]]
 scheme = "other"
