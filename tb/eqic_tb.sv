@@ -299,6 +299,7 @@ module eqic_tb;
     .m_sym_q        (m_sym_q),
     .m_sym_code     (m_sym_code),
     .m_sym_valid    (m_sym_valid),
+    .m_sym_ready    (m_sym_ready),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
@@ -455,6 +456,27 @@ module eqic_tb;
         end
       end
     end
+  end
+
+  // Edge at which s_samp_ready first rose after ready_watch_from (zero while
+  // it has not), and edge at which s_axi_bvalid last rose. The slave serves
+  // one request at a time, so the rise of bvalid after a write is its answer.
+  longint ready_watch_from = 0;
+  longint ready_rise_edge = 0;
+  longint answer_edge = 0;
+  bit     ready_sampled = 0;
+  bit     answer_sampled = 0;
+
+  always @(posedge sample_clk) begin
+    if (s_samp_ready === 1'b1 && !ready_sampled && ready_rise_edge == 0
+        && cycle > ready_watch_from) begin
+      ready_rise_edge = cycle;
+    end
+    if (s_axi_bvalid === 1'b1 && !answer_sampled) begin
+      answer_edge = cycle;
+    end
+    ready_sampled = s_samp_ready === 1'b1;
+    answer_sampled = s_axi_bvalid === 1'b1;
   end
 
   // Brings both counts to the wanted parity before a reset alone, with a
@@ -900,6 +922,23 @@ module eqic_tb;
     repeat (8) @(posedge clk);
     datapath_quiet = 1'b1;
     read_expect(ADDR_STATUS, 32'h0, RUNNING, "STATUS after STOP");
+    wait_offer_taken("STOP");
+  endtask
+
+  // A symbol offered before a STOP stays on the port until the sink takes it
+  // under its own ready pattern. It belongs to the stopped run, so the next
+  // segment must not begin before it is gone.
+  task automatic wait_offer_taken(input string what);
+    int waited = 0;
+
+    do begin
+      @(posedge sample_clk);
+      waited++;
+      if (waited > STALL_CYCLES) begin
+        fail($sformatf("%s: a symbol still offered %0d cycles later", what, waited));
+        break;
+      end
+    end while (m_sym_valid === 1'b1);
   endtask
 
   // ==========================================================================
@@ -3109,6 +3148,293 @@ module eqic_tb;
   endtask
 
   // ==========================================================================
+  // Commands during a flush and the symbol offered at a STOP
+  // ==========================================================================
+
+  // The stop cases of a run follow its other checks and read the vectors of
+  // tests/cases/stop_*.hex
+  string stop_case = "";
+
+  // A START that arrives during the flush is held until the flush ends. The
+  // flush ends 24 cycles after the last row of the frame that runs at the
+  // STOP, so the held START's run must start within FLUSH_CYCLES of the
+  // STOP's answer. The START is answered once its run has started, within
+  // START_ANSWER_CYCLES (a bound of the bench, eight ctl_clk cycles).
+  localparam int FLUSH_CYCLES = FRAME_PERIOD + 24 + 16;
+  localparam int START_ANSWER_CYCLES = 16;
+
+  // Symbols taken before the sink holds m_sym_ready low, and the cycles for
+  // which it holds it low after the STOP's answer, many times the flush
+  localparam int OFFER_AFTER_SYMBOLS = 20;
+  localparam int OFFER_HOLD_CYCLES = 1000;
+
+  // Cycles in which a run that the last STOP missed would deliver symbols:
+  // the equalizer lag of 40 beats and the symbol latency
+  localparam int RUN_ON_CYCLES = 2000;
+
+  // Writes STOP, and returns the edge at which its answer rose. The port
+  // refuses beats from then until the flush ends, and the first rise of
+  // s_samp_ready after it is taken as the start of the next run.
+  task automatic stop_at_once(input string what, output longint answer);
+    u_sink.drop_allowed = 1;
+    write_expect(ADDR_CTRL, CTRL_STOP, OKAY, {what, ": STOP"});
+    answer = answer_edge;
+    ready_watch_from = answer;
+    ready_rise_edge = 0;
+  endtask
+
+  // Writes START at once, and returns the edges at which its address was
+  // taken and its answer rose
+  task automatic start_at_once(input string what, output longint taken, output longint answer);
+    datapath_quiet = 1'b0;
+    write_expect(ADDR_CTRL, CTRL_START, OKAY, {what, ": START"});
+    taken = u_axi.address_handshake_cycle;
+    answer = answer_edge;
+  endtask
+
+  // The START must have been taken inside the flush, after the STOP's answer
+  // and before s_samp_ready rose, and answered once its run had started
+  task automatic check_held_start(input string what, input longint stop_answer,
+                                  input longint start_taken, input longint start_answer);
+    longint run_start;
+
+    run_start = ready_rise_edge;
+    $display("[%0t] %s: STOP answered at edge %0d, START taken at edge %0d and answered at edge %0d, run started at edge %0d",
+             $time, what, stop_answer, start_taken, start_answer, run_start);
+    if (run_start == 0) begin
+      fail($sformatf("%s: s_samp_ready did not rise after the STOP's answer at edge %0d", what,
+                     stop_answer));
+      return;
+    end
+    if (start_taken <= stop_answer || start_taken >= run_start) begin
+      fail($sformatf("%s: START taken at edge %0d, outside the flush from edge %0d to edge %0d",
+                     what, start_taken, stop_answer, run_start));
+    end
+    if (run_start > stop_answer + longint'(FLUSH_CYCLES)) begin
+      fail($sformatf("%s: run started %0d edges after the STOP's answer, more than %0d", what,
+                     run_start - stop_answer, FLUSH_CYCLES));
+    end
+    if (start_answer < run_start) begin
+      fail($sformatf("%s: START answered at edge %0d, %0d edges before its run started at edge %0d",
+                     what, start_answer, run_start - start_answer, run_start));
+    end else if (start_answer > run_start + longint'(START_ANSWER_CYCLES)) begin
+      fail($sformatf("%s: START answered %0d edges after its run started, more than %0d", what,
+                     start_answer - run_start, START_ANSWER_CYCLES));
+    end
+  endtask
+
+  // Offers chip 0 of a segment's beats again while the port is refusing
+  task automatic offer_again(input int index, input int record, input int limit);
+    @(negedge clk);
+    u_source.abandon();
+    u_source.load(case_file($sformatf("beats%0d", index)), field(record, FIELD_BEATS));
+    u_source.limit = limit;
+    u_source.start();
+  endtask
+
+  // STOP, START during its flush, and STOP at once after the START's answer.
+  // The second STOP must end the run that the START began after the flush.
+  task automatic held_start_stopped();
+    longint stop_answer;
+    longint start_taken;
+    longint start_answer;
+    longint last_answer;
+    string  what;
+
+    what = "START during the flush, then STOP";
+    configure(0);
+    start_segment(0, 0, field(0, FIELD_BEATS));
+    wait_accepted(field(0, FIELD_EVENT), {what, ": run before the STOP"});
+    stop_at_once(what, stop_answer);
+
+    offer_again(0, 0, field(0, FIELD_BEATS));
+    u_sink.new_segment("run of the held START", case_file("symbols0"), 0);
+    start_at_once(what, start_taken, start_answer);
+    write_expect(ADDR_CTRL, CTRL_STOP, OKAY, {what, ": second STOP"});
+    last_answer = answer_edge;
+    repeat (8) @(posedge clk);
+    datapath_quiet = 1'b1;
+
+    // Symbols of a run that went on would come out in this time
+    while (cycle < last_answer + longint'(RUN_ON_CYCLES)) begin
+      @(posedge clk);
+    end
+    check_held_start(what, stop_answer, start_taken, start_answer);
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, {what, ": STATUS after the second STOP"});
+    @(posedge sample_clk);
+    if (s_samp_ready !== 1'b0 || u_sink.received != 0) begin
+      fail($sformatf("%s: s_samp_ready %b and %0d symbols %0d cycles after the second STOP, %0d beats taken",
+                     what, s_samp_ready, u_sink.received, RUN_ON_CYCLES, u_source.accepted));
+    end
+    $display("[%0t] %s: %0d beats taken between the flush and the second STOP", $time, what,
+             u_source.accepted);
+    @(negedge clk);
+    u_source.abandon();
+  endtask
+
+  // START_POS 100, STOP, START during the flush, then START_POS 2000 and the
+  // shadow registers of another run. The held START's run must begin at
+  // position 100 with the values that stood when it was written.
+  task automatic held_start_values();
+    longint stop_answer;
+    longint start_taken;
+    longint start_answer;
+    int     hold;
+    string  what;
+
+    what = "START during the flush, then START_POS";
+    hold = field(1, FIELD_EXTRA);
+    configure(1);
+    start_segment(1, 1, field(1, FIELD_BEATS));
+    wait_accepted(field(1, FIELD_EVENT), {what, ": run before the STOP"});
+    stop_at_once(what, stop_answer);
+
+    offer_again(1, 1, hold);
+    u_sink.new_segment("run of the held START", case_file("symbols1"), field(1, FIELD_SYMBOLS));
+    start_at_once(what, start_taken, start_answer);
+    u_sink.drop_allowed = 0;
+    write_expect(ADDR_START_POS, field(2, 0), OKAY, {what, ": START_POS for a later run"});
+    write_shadows(2);
+
+    wait_accepted(hold, {what, ": first beats"});
+    check_held_start(what, stop_answer, start_taken, start_answer);
+    settle_after_last_beat();
+    read_expect(ADDR_POSITION, (field(1, 0) + 32'(hold)) % FRAME_CHIPS, 32'hFFFF_FFFF,
+                {what, ": POSITION after the first beats"});
+    release_beats(field(1, FIELD_BEATS));
+    finish_segment(what);
+    read_expect(ADDR_START_POS, field(2, 0), 32'hFFFF_FFFF, {what, ": START_POS written after it"});
+    check_shadows(2, {what, ": shadow registers written after it"});
+  endtask
+
+  // The sink holds m_sym_ready low while a symbol is offered, and STOP is
+  // written ten cycles later. The symbol must stay, unchanged, through the
+  // STOP and its flush until ready rises, and be the model's. Nothing may
+  // follow it, and the next run must not see the symbols left behind.
+  task automatic offer_through_stop();
+    logic [23:0] offered;
+    longint      offer_edge;
+    longint      stop_taken;
+    longint      stop_answer;
+    longint      change_edge;
+    logic        changed_valid;
+    logic [23:0] changed_word;
+    bit          ready_rose;
+    bit          watching;
+    int          taken_before;
+    int          waited;
+    string       what;
+
+    what = "symbol offered at a STOP";
+    configure(0);
+    start_segment(0, 0, field(0, FIELD_BEATS));
+    waited = 0;
+    while (u_sink.received < OFFER_AFTER_SYMBOLS) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STALL_CYCLES) begin
+        fail($sformatf("%s: %0d symbols after %0d cycles", what, u_sink.received, waited));
+        finish_bench();
+      end
+    end
+
+    // First offer under a low ready
+    u_sink.set_ready(READY_RANDOM, 0, 1, 32'h1);
+    waited = 0;
+    do begin
+      @(posedge sample_clk);
+      waited++;
+      if (waited > STALL_CYCLES) begin
+        fail($sformatf("%s: no symbol offered in %0d cycles", what, waited));
+        finish_bench();
+      end
+    end while (!(m_sym_valid === 1'b1 && m_sym_ready === 1'b0));
+    offer_edge = cycle + 1;
+    offered = {m_sym_code, m_sym_i, m_sym_q};
+    taken_before = u_sink.received;
+
+    change_edge = 0;
+    ready_rose = 0;
+    watching = 1;
+    fork
+      begin
+        repeat (10) @(posedge clk);
+        write_expect(ADDR_CTRL, CTRL_STOP, OKAY, {what, ": STOP"});
+        stop_taken = u_axi.address_handshake_cycle;
+        stop_answer = answer_edge;
+        repeat (8) @(posedge clk);
+        datapath_quiet = 1'b1;
+        read_expect(ADDR_STATUS, 32'h0, RUNNING, {what, ": STATUS after the STOP"});
+        while (cycle < stop_answer + longint'(OFFER_HOLD_CYCLES)) begin
+          @(posedge clk);
+        end
+        watching = 0;
+      end
+      begin
+        while (watching) begin
+          @(posedge sample_clk);
+          if (change_edge == 0 && (m_sym_valid !== 1'b1 || {m_sym_code, m_sym_i, m_sym_q} !== offered)) begin
+            change_edge = cycle;
+            changed_valid = m_sym_valid;
+            changed_word = {m_sym_code, m_sym_i, m_sym_q};
+          end
+          ready_rose |= m_sym_ready !== 1'b0;
+        end
+      end
+    join
+
+    $display("[%0t] %s: waiting from edge %0d, STOP taken at edge %0d and answered at edge %0d, ready held low to edge %0d",
+             $time, what, offer_edge, stop_taken, stop_answer, cycle);
+    if (ready_rose || stop_taken <= offer_edge) begin
+      fail($sformatf("%s: the symbol did not wait from before the STOP with m_sym_ready low (ready rose %b)",
+                     what, ready_rose));
+    end
+    if (change_edge != 0) begin
+      fail($sformatf("%s: m_sym_valid %b and symbol 0x%06h at edge %0d, %0d edges after the STOP was taken, with m_sym_ready low (offered 0x%06h)",
+                     what, changed_valid, changed_word, change_edge,
+                     change_edge - stop_taken, offered));
+    end
+
+    // The sink takes it, and nothing follows
+    u_sink.set_ready(READY_ALWAYS, 100, 1, 0);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    if (u_sink.received != taken_before + 1) begin
+      fail($sformatf("%s: %0d symbols taken once m_sym_ready rose, where the one offered must be taken",
+                     what, u_sink.received - taken_before));
+    end else if (u_sink.received_word[taken_before] !== offered) begin
+      fail($sformatf("%s: symbol 0x%06h taken, 0x%06h was offered", what,
+                     u_sink.received_word[taken_before], offered));
+    end else begin
+      $display("[%0t] %s: symbol %0d (%s) taken after the flush", $time, what, taken_before,
+               u_sink.describe(offered));
+    end
+    read_expect(ADDR_STATUS, 32'h0, RUNNING, {what, ": STATUS after the symbol was taken"});
+
+    @(negedge clk);
+    u_source.abandon();
+    configure(1);
+    start_segment(1, 1, field(1, FIELD_BEATS));
+    finish_segment("run after a STOP with a symbol waiting");
+  endtask
+
+  task automatic run_stop();
+    test_name = {test_name, " stop=", stop_case};
+    case (stop_case)
+      "start_in_flush": begin
+        stall_prepare("stop");
+        held_start_stopped();
+        stall_prepare("stop");
+        held_start_values();
+      end
+      "offer_through_stop": begin
+        stall_prepare("stop");
+        offer_through_stop();
+      end
+      default: fail($sformatf("no stop cases named %s", stop_case));
+    endcase
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3142,6 +3468,9 @@ module eqic_tb;
     end
     if ($value$plusargs("stall=%s", stall_case)) begin
       run_stall();
+    end
+    if ($value$plusargs("stop=%s", stop_case)) begin
+      run_stop();
     end
     finish_bench();
   end

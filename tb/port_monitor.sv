@@ -15,6 +15,7 @@ module port_monitor (
   input  logic [9:0]  m_sym_q,
   input  logic [3:0]  m_sym_code,
   input  logic        m_sym_valid,
+  input  logic        m_sym_ready,
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   input  logic        s_axi_awready,
@@ -61,6 +62,7 @@ module port_monitor (
     dp_settled = rst_n !== 1'b0 || dp_reset_edges >= RESET_ACT_EDGE - 1;
     dp_reset_edges = rst_n === 1'b0 ? dp_reset_edges + 1 : 0;
     check_datapath_ports();
+    check_symbol_offer();
     check_start_hold();
 
     if (cycle % 2 == 0) begin
@@ -82,9 +84,9 @@ module port_monitor (
       if (s_samp_ready === 1'b1) begin
         report($sformatf("s_samp_ready high in reset, clearing or stopped (rst_n %b)", rst_n));
       end
-      if (m_sym_valid === 1'b1) begin
-        report($sformatf("m_sym_valid high in reset, clearing or stopped (rst_n %b)", rst_n));
-      end
+    end
+    if (dp_settled && !rst_n && m_sym_valid === 1'b1) begin
+      report("m_sym_valid high in datapath reset");
     end
 
     if (known_check) begin
@@ -98,6 +100,42 @@ module port_monitor (
         report("m_sym or scan_out bits unknown after reset");
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Symbol offers
+  // ==========================================================================
+
+  // A symbol that the coming edge does not take stays on the port, valid and
+  // unchanged, until the sink takes it. A STOP and its flush leave it there,
+  // and only the datapath reset may withdraw it. While stopped, no other
+  // symbol is offered.
+  bit          offer_waiting = 0;
+  logic [23:0] offer_word = '0;
+
+  task automatic check_symbol_offer();
+    logic [23:0] word;
+
+    word = {m_sym_code, m_sym_i, m_sym_q};
+    if (rst_n !== 1'b1) begin
+      offer_waiting = 0;
+      return;
+    end
+
+    if (offer_waiting) begin
+      if (m_sym_valid !== 1'b1) begin
+        report($sformatf("m_sym_valid fell before m_sym_ready rose, with rst_n high (stopped %b)",
+                         datapath_quiet));
+      end else if (word !== offer_word) begin
+        report($sformatf("symbol changed from 0x%06h to 0x%06h while waiting for m_sym_ready",
+                         offer_word, word));
+      end
+    end else if (dp_settled && datapath_quiet && m_sym_valid === 1'b1) begin
+      report($sformatf("symbol 0x%06h offered while stopped or clearing", word));
+    end
+
+    offer_waiting = m_sym_valid === 1'b1 && m_sym_ready === 1'b0;
+    offer_word = word;
   endtask
 
   // ==========================================================================

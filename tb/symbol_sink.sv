@@ -48,7 +48,9 @@ module symbol_sink #(
   int          open_left = 0;
   logic [31:0] random_state = 32'h6A09E667;
 
-  // Set while a reset or STOP may take a waiting symbol away
+  // Set from a STOP or a datapath reset until the next START. A waiting
+  // symbol is then judged by the port monitor, which sees the datapath reset
+  // that alone may take it away.
   bit          drop_allowed = 0;
 
   // Set once the segment has left an offered symbol waiting for ready

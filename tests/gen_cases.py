@@ -118,6 +118,16 @@ CAUGHT_WRITE_VARIANTS = [
 # Symbols at the end of a segment that the testbench may not receive
 MARGIN_SYMBOLS = 30
 
+# Stop cases: a run of 30 frames that a STOP ends, and the beats after which
+# the run of a START held by its flush reads POSITION
+STOP_BEATS = 60
+HELD_START_BEATS = 10
+
+# STEP_EXP of the held START's run. At a step of 2^-15 every update of this
+# scenario rounds to zero, so the frames that the STOP cuts short leave the
+# taps as loaded and the run after the flush has one outcome.
+FROZEN_STEP_EXP = 15
+
 
 class Record:
     """Register values, tap words and bench fields of one configuration."""
@@ -988,6 +998,43 @@ def case_self_test():
     return case
 
 
+def case_stop():
+    """Runs that a STOP ends: record 0 for the START that meets the flush and
+    then a STOP, and for the symbol offered at a STOP; record 1 for the START
+    held by the flush, with record 2 written after its answer."""
+    case = Case("stop")
+    first = scenario.make(141, 400, start_pos=6000, serving_code=608, neighbor_code=624,
+                          neighbor_offset=7)
+    record0 = record_of(first)
+    record0.event = STOP_BEATS
+    case.add_record(record0)
+    segment(case, 0, record0, first.beats)
+
+    second = scenario.make(142, 300, start_pos=100, serving_code=640, neighbor_code=656,
+                           neighbor_offset=5, step_exp=FROZEN_STEP_EXP)
+    later = scenario.make(143, 8, start_pos=2000, serving_code=672, neighbor_code=688,
+                          neighbor_offset=3)
+    record1 = record_of(second)
+    record1.event = STOP_BEATS
+    record1.extra[0] = HELD_START_BEATS
+    record2 = Record(later.start_pos, later.registers, record1.taps)
+    case.add_record(record1)
+    case.add_record(record2)
+    block = segment(case, 1, record1, second.beats)
+    if any(tuple(taps) != tuple(second.eq_taps) for taps in block.trace()["taps"]):
+        raise RuntimeError("the run of the held START changes its taps")
+    symbols = block.symbols()
+    wrong = {
+        "START_POS written after the START": Record(record2.start_pos, record1.registers,
+                                                    record1.taps),
+        "shadow registers written after the START": Record(record1.start_pos,
+                                                           record2.registers, record1.taps),
+    }
+    for what, record in wrong.items():
+        must_differ(symbols, run_model(record, second.beats).symbols(), what)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "reset_dp": case_reset_dp,
@@ -1002,6 +1049,7 @@ CASES = {
     "reset_tap": case_reset_tap,
     "axi_meet": case_axi_meet,
     "self_test": case_self_test,
+    "stop": case_stop,
 }
 
 
