@@ -50,7 +50,10 @@ Both streams follow the valid/ready rule: a beat moves on a rising edge
 where valid and ready are both high, and a source holds valid and data
 until then. ``s_samp_ready`` and ``m_sym_valid`` are low while the
 datapath is in reset, while it is clearing its tap memories, and while
-it is stopped.
+it is stopped. The one exception is a symbol that was offered before a
+STOP acted: it stays on the port, unchanged, until the sink takes it,
+through the STOP, its flush and a memory self-test, and it is the first
+symbol of the next run if the sink has not taken it by then.
 
 1.1 Symbol latency
 ------------------
@@ -135,8 +138,8 @@ When the sink holds ``m_sym_ready`` low while a symbol is offered, the
 symbol FIFO fills, the transform stops, and through the output queues and
 the regeneration chips the frames stop too. Later symbols are then held
 by those cycles and by the frames that they delay, and no bound is given
-for the rest of the run. A STOP or a datapath reset drops symbols that
-have not yet been offered (sections 4 and 5).
+for the rest of the run. A STOP drops the symbols that have not yet been
+offered, and a datapath reset drops every symbol (sections 4 and 5).
 
 2 Registers
 ===========
@@ -376,7 +379,12 @@ done of a commit taken before a control reset is dropped.
 Stopping lasts from the STOP until its flush has ended. A TEST is
 refused for stopping only when its ``s_axi_bvalid`` rises at most 40
 ``ctl_clk`` cycles after that of the STOP (``L/2 + 13`` cycles for a
-frame of ``L`` ``clk`` cycles, which is 54 at six lanes).
+frame of ``L`` ``clk`` cycles, which is 54 at six lanes). A START that
+reaches the datapath while it is stopping waits there until the flush
+has ended, and is answered once it has started the run. It takes
+``START_POS`` and the shadow registers as they stand then, which are the
+values written before it, because the slave serves no other request
+until it has answered. A STOP written after its response stops that run.
 
 A neighbor bank is in use while running when it is the active bank of
 the matched filter or of the regeneration, or the new bank of a commit
@@ -390,7 +398,8 @@ even if its bank comes into use while it waits for a port slot. ``ARMED`` clears
 
 CTRL START copies every shadow register into the datapath and starts it
 at chip 0 with position ``START_POS``. STOP ends acceptance, flushes the
-pipeline and the symbol FIFO, and keeps the tap memories. A later START
+pipeline and the symbol FIFO except a symbol already offered on the
+port (section 1), and keeps the tap memories. A later START
 begins a new run from chip 0 with the taps as they are, except after a
 memory self-test, which leaves every tap at zero.
 
@@ -414,14 +423,17 @@ Each reset acts at the second or third rising edge of its own clock
 after the port falls and ends at the second or third edge after it
 rises. The clock must run meanwhile, and the port must stay low for at
 least four cycles of that clock. From the edge at which the reset acts,
-``s_samp_ready`` (for ``rst_n``) or the AXI4-Lite ready and response
-valid outputs (for ``ctl_rst_n``) are low until the reset has ended.
+``s_samp_ready`` and ``m_sym_valid`` (for ``rst_n``) or the AXI4-Lite
+ready and response valid outputs (for ``ctl_rst_n``) are low until the
+reset has ended. Each of them falls at that edge on a clock-launched
+path that the timing analysis covers.
 
 A datapath reset (``rst_n``) alone flushes the windows, lanes, chip
 buffers, symbol FIFO and sequencer, clears every tap memory word in 64
 cycles (both neighbor banks included), stops the datapath, clears the
 commit arm and sets ``DP_RESET_SEEN``. Shadow registers keep their
-values. ``s_samp_ready`` and ``m_sym_valid`` stay low until the clear
+values. The symbol offered on the port when the reset acts is dropped.
+``s_samp_ready`` and ``m_sym_valid`` stay low until the clear
 has ended and software has written START again, and the first beat then
 accepted is chip 0 at the ``START_POS`` of that START. The control side
 sees the reset through a two-flop synchronizer. A ``CTRL`` or

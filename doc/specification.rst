@@ -483,7 +483,10 @@ pilot, step, serving x frame               fc + 20
 
 STOP ends acceptance at once, lets the running frame finish with its tap
 writes, and flushes the pipeline 24 cycles after the last row. A START
-that arrives during that time is held until the flush. The number of
+that arrives during that time is held in the register crossing, unanswered,
+until the flush has ended, and then starts the run. The flush keeps a
+symbol that the symbol FIFO has offered and the sink has not taken, so
+that the port holds valid and data until the transfer. The number of
 updates before a STOP therefore depends on how many frames had started.
 
 A tap-window access uses a row that no lane access takes. A half-word
@@ -585,10 +588,14 @@ domain, except the two registers of the input stall flag (section 5.1).
 A reset in one domain then changes what the other domain sees only at a
 clock edge, on paths that the timing analysis covers, and the
 running domain never samples a register while its asynchronous clear
-acts. The AXI4-Lite ready and response valid outputs and ``s_samp_ready``
-are held low from the edge at which the reset acts. The structural check
+acts. The AXI4-Lite ready and response valid outputs, ``s_samp_ready``
+and ``m_sym_valid`` are held low from the edge at which the reset acts,
+each through a term of the clock-launched synchronized reset, so that
+the asynchronous clears behind them never reach the port. The symbol
+data outputs count only while ``m_sym_valid`` is high. The structural check
 of section 1.6 of the verification document lists every register that
-samples an asynchronous clear of the other reset, and there must be none.
+samples an asynchronous clear of the other reset, and every output port
+that such a clear reaches without that term, and there must be none.
 
 The sign-off modes are ``func`` (``scan_mode`` and ``scan_en`` low) and
 ``shift`` (both high, both clocks at 20 MHz).

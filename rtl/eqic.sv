@@ -212,7 +212,6 @@ module eqic
 
     logic       clearing_q;
     logic [5:0] clear_address_q;
-    logic       start_pending_q;
     logic [4:0] drain_q;
     logic       flush_q;
     logic       start_run;
@@ -257,14 +256,16 @@ module eqic
     // STOP lets the running frame finish its tap writes before the flush.
     // The memory self-test flushes the stopped pipeline as it starts and as
     // it ends, which empties the chip buffers. The run control resets
-    // synchronously, because the control side reads the run flag.
-    assign start_run = !clearing_q && !running_q && !stopping_q && (start_cmd || start_pending_q);
+    // synchronously, because the control side reads the run flag. A START
+    // comes only while the datapath is stopped, since the crossing holds it
+    // while the datapath is stopping.
+    assign start_run = !clearing_q && !running_q && !stopping_q && start_cmd;
 
     logic run_clk;
 
     clock_gate u_gate_run (
         .clk         (clk),
-        .enable      (start_cmd || start_pending_q || stop_cmd || stopping_q || !dp_rst_n),
+        .enable      (start_cmd || stop_cmd || stopping_q || !dp_rst_n),
         .test_enable (scan_en),
         .gated_clk   (run_clk)
     );
@@ -273,19 +274,14 @@ module eqic
         if (!dp_rst_n) begin
             running_q <= 1'b0;
             stopping_q <= 1'b0;
-            start_pending_q <= 1'b0;
             drain_q <= '0;
         end else if (start_run) begin
             running_q <= 1'b1;
-            start_pending_q <= 1'b0;
         end else if (stop_cmd && running_q) begin
             running_q <= 1'b0;
             stopping_q <= 1'b1;
             drain_q <= 5'(DRAIN_CYCLES);
         end else if (stopping_q) begin
-            if (start_cmd) begin
-                start_pending_q <= 1'b1;
-            end
             if (sequencer_running) begin
                 drain_q <= 5'(DRAIN_CYCLES);
             end else if (drain_q != 5'd0) begin

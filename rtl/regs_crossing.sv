@@ -56,15 +56,20 @@ module regs_crossing (
     logic command_seen_q;
     logic command_error_q;
     logic command_pending;
+    logic command_wait;
     logic command_accept;
     logic command_refuse;
     logic start_cmd_q;
     logic stop_cmd_q;
 
     // Commands wait while the datapath is in reset or clearing its taps, so the
-    // control side can withdraw them with SLVERR.
+    // control side can withdraw them with SLVERR. A START also waits while the
+    // datapath is stopping, so that it is answered when it starts the run and
+    // takes the registers that stand then. The control side starts no other
+    // access until it is answered.
     assign command_pending = command_toggle ^ command_seen_q;
-    assign command_accept  = command_pending & ~dp_busy & rst_n & ctl_rst_n;
+    assign command_wait    = dp_busy | (stopping & ~command_stop & ~command_test);
+    assign command_accept  = command_pending & ~command_wait & rst_n & ctl_rst_n;
 
     // TEST needs a stopped datapath and no test running, and START waits for
     // the test to end. The control side refuses TEST together with START or
@@ -194,5 +199,8 @@ module regs_crossing (
 
     // The tap slot logic acknowledges only a request that is still waiting.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || ctl_rst_n !== 1'b1) tap_ack |-> tap_pending);
+
+    // A START is passed on only to a datapath that is neither running nor stopping.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || ctl_rst_n !== 1'b1) start_cmd_q |-> !stopping);
 
 endmodule

@@ -27,14 +27,22 @@ module symbol_fifo (
     logic [3:0]  write_pointer_q;
     logic [3:0]  read_pointer_q;
     logic [4:0]  count_q;
+    logic        offered_q;
     logic        push;
     logic        pop;
+    logic        keep;
     logic [23:0] head;
 
     assign sym_ready = count_q != 5'(DEPTH);
     assign push = sym_valid & sym_ready & ~flush;
-    assign m_sym_valid = (count_q != 5'd0) & ~hold;
-    assign pop = m_sym_valid & m_sym_ready & ~flush;
+
+    // A symbol once offered stays on the port until the sink takes it, through
+    // a STOP and its flush. The synchronized reset drops valid at the edge at
+    // which it acts, on a timed path, so that the asynchronous clears behind
+    // it never reach the port.
+    assign m_sym_valid = (count_q != 5'd0) & (~hold | offered_q) & rst_n;
+    assign pop = m_sym_valid & m_sym_ready;
+    assign keep = m_sym_valid & ~m_sym_ready;
 
     // Pointers and fill level. Every pop has the head valid, so the gate
     // opens on that and not on the port's late ready.
@@ -52,11 +60,19 @@ module symbol_fifo (
             write_pointer_q <= '0;
             read_pointer_q <= '0;
             count_q <= '0;
+            offered_q <= 1'b0;
         end else if (flush) begin
-            write_pointer_q <= '0;
-            read_pointer_q <= '0;
-            count_q <= '0;
+            offered_q <= keep;
+            if (keep) begin
+                write_pointer_q <= read_pointer_q + 4'd1;
+                count_q <= 5'd1;
+            end else begin
+                write_pointer_q <= '0;
+                read_pointer_q <= '0;
+                count_q <= '0;
+            end
         end else begin
+            offered_q <= keep;
             if (push) begin
                 write_pointer_q <= write_pointer_q + 4'd1;
             end
