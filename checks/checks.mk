@@ -95,7 +95,9 @@ check-spares-final:
 RESET_CROSSING_ARGS = $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --reset rst_n --reset ctl_rst_n \
                       --case scan_mode=0 --case scan_en=0 \
                       --cleared-macro "g_tap*=rst_n" --cleared-macro "u_raw_buffer*=rst_n" \
-                      --cleared-macro "u_cancel_buffer*=rst_n"
+                      --cleared-macro "u_cancel_buffer*=rst_n" \
+                      --qualified "m_sym_i*=m_sym_valid" --qualified "m_sym_q*=m_sym_valid" \
+                      --qualified "m_sym_code*=m_sym_valid" --test-output "scan_out*"
 
 check-reset-crossings:
 	test -f $(CHECK_NETLIST) || { echo "FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
@@ -152,3 +154,6 @@ check-own-bad-reset-crossings:
 	python3 tests/checks/bad_netlist.py clear-crossing $(CHECK_NETLIST) $(BAD_DIR)/clear_crossing.v
 	python3 tests/checks/expect_fail.py $(BAD_DIR)/clear_crossing.log "crossing u_axi_regs.running_q.* samples running_q" -- \
 		python3 checks/reset_crossings.py $(BAD_DIR)/clear_crossing.v $(RESET_CROSSING_ARGS)
+	python3 tests/checks/bad_netlist.py untimed-valid $(CHECK_NETLIST) $(BAD_DIR)/untimed_valid.v
+	python3 tests/checks/expect_fail.py $(BAD_DIR)/untimed_valid.log "crossing port m_sym_valid changes with .*not held by u_reset_sync_dp" -- \
+		python3 checks/reset_crossings.py $(BAD_DIR)/untimed_valid.v $(RESET_CROSSING_ARGS)

@@ -9,7 +9,9 @@ static timing does not time, and a reset port changes at any time. Every
 register, clock gate latch or macro input that such a change reaches
 through logic must be cleared by the same reset port, or be reset
 synchronously from the clock-launched root of that clear, or be the first
-stage of a synchronizer. Anything else is listed as a crossing and fails.
+stage of a synchronizer. Every output port that it reaches must be held
+constant by the clock-launched root of that clear, or carry data that a
+port so held qualifies. Anything else is listed as a crossing and fails.
 """
 
 import argparse
@@ -34,6 +36,7 @@ class Cell:
         self.inputs = []
         self.outputs = {}
         self.clear_pins = set()
+        self.clear_functions = []
         self.clock_pins = set()
         self.sequential = False
         self.clock_gate = False
@@ -81,6 +84,7 @@ def read_liberty(paths):
                         cell.outputs[pin] = value
                     elif key in ("clear", "preset") and stack[-1] in ("ff", "latch"):
                         cell.clear_pins |= pins_of(value)
+                        cell.clear_functions.append(value)
                     elif key in ("clocked_on", "enable") and stack[-1] in ("ff", "latch"):
                         cell.clock_pins |= pins_of(value)
                     elif key in ("next_state", "data_in") and stack[-1] in ("ff", "latch"):
@@ -208,10 +212,13 @@ class Design:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+        self.output_ports = {}
         for port, direction in netlist.ports.items():
             net = netlist.net(port)
             if direction == "input":
                 self.drivers.setdefault(net, ("port", port))
+            elif direction == "output":
+                self.output_ports.setdefault(net, []).append(port)
         self.constants = {}
         for net in list(self.drivers) + list(self.loads):
             if net.startswith("const:"):
@@ -256,8 +263,37 @@ class Design:
                 return None
         return results.pop()
 
-    def _propagate_constants(self):
-        queue = deque(self.constants)
+    def constants_with(self, net, value):
+        """Constants of the design with one more net held at a value."""
+        saved = self.constants
+        self.constants = dict(saved)
+        self.constants[net] = value
+        try:
+            self._propagate_constants(deque([net]), seed_cells=False)
+            return self.constants
+        finally:
+            self.constants = saved
+
+    def clear_active(self, instance, constants):
+        """True when the constants hold a clear or preset of the register on."""
+        cell = self.cell(instance)
+        for function in cell.clear_functions:
+            values = {}
+            for pin in pins_of(function):
+                net = self.pins[instance].get(pin)
+                if net not in constants:
+                    break
+                values[pin] = constants[net]
+            else:
+                if Expression(function).value(values):
+                    return True
+        return False
+
+    def _propagate_constants(self, queue=None, seed_cells=True):
+        if queue is None:
+            queue = deque(self.constants)
+        if not seed_cells:
+            return self._propagate_from(queue)
         for instance in self.netlist.instances:
             cell = self.cell(instance)
             if cell.sequential:
@@ -267,6 +303,9 @@ class Design:
                 if out is not None and not pins_of(function):
                     self.constants[out] = Expression(function).value({})
                     queue.append(out)
+        self._propagate_from(queue)
+
+    def _propagate_from(self, queue):
         while queue:
             net = queue.popleft()
             for instance, _ in self.loads.get(net, []):
@@ -305,13 +344,16 @@ class Design:
                 return True
         return False
 
-    def forward(self, start_nets):
-        """Sequential and macro pins reached from the nets through logic."""
+    def forward(self, start_nets, ports=None):
+        """Sequential and macro pins reached from the nets through logic, and
+        the output ports reached, into the list ports when one is given."""
         seen = set(start_nets)
         queue = deque(start_nets)
         reached = []
         while queue:
             net = queue.popleft()
+            if ports is not None and net in self.output_ports:
+                ports.extend(self.output_ports[net])
             for instance, pin in self.loads.get(net, []):
                 if self.is_combinational(instance):
                     for out_pin in self.cell(instance).outputs:
@@ -450,6 +492,10 @@ def main():
     parser.add_argument("--case", action="append", default=[], help="PORT=VALUE of the mode")
     parser.add_argument("--cleared-macro", action="append", default=[],
                         help="PATTERN=PORT: macros whose contents are rewritten after that reset")
+    parser.add_argument("--qualified", action="append", default=[],
+                        help="PATTERN=PORT: output data ports that count only while that port is high")
+    parser.add_argument("--test-output", action="append", default=[],
+                        help="PATTERN: output ports read only in a test mode, not judged here")
     arguments = parser.parse_args()
 
     try:
@@ -579,6 +625,74 @@ def main():
                 continue
             crossings.setdefault(endpoint, ("/".join(sorted(ports)) or "none", pin, name))
 
+    # Output ports. A clear reaches a port through an arc that static timing
+    # does not time, so the port must already be held by the clock-launched
+    # root of the clear from the edge at which it acts.
+    qualifiers = []
+    for item in arguments.qualified:
+        pattern, port = item.split("=")
+        if port not in netlist.ports:
+            print(f"FAIL qualifier {port} is no port")
+            return 1
+        qualifiers.append((re.compile(pattern.replace("*", ".*") + "$"), port))
+
+    held_cache = {}
+
+    def held(net, value):
+        if (net, value) not in held_cache:
+            held_cache[(net, value)] = design.constants_with(net, value)
+        return held_cache[(net, value)]
+
+    def port_held(port, constants):
+        if netlist.net(port) in constants:
+            return True
+        for pattern, qualifier in qualifiers:
+            if pattern.match(port) and constants.get(netlist.net(qualifier)) == 0:
+                return True
+        return False
+
+    test_outputs = [re.compile(pattern.replace("*", ".*") + "$") for pattern in arguments.test_output]
+    port_crossings = {}
+    ports_checked = set()
+    ports_not_judged = set()
+    for port in arguments.reset:
+        reached_ports = []
+        design.forward([netlist.net(port)], reached_ports)
+        for output in reached_ports:
+            if any(pattern.match(output) for pattern in test_outputs):
+                ports_not_judged.add(output)
+                continue
+            ports_checked.add(output)
+            port_crossings.setdefault(output, (port, f"port {port}", "no clock edge"))
+    for name, ports in cleared.items():
+        reached_ports = []
+        design.forward(output_nets(design, name), reached_ports)
+        if not reached_ports:
+            continue
+        asserting = []
+        for kind, root in roots_of[name]:
+            if kind != "cell":
+                continue
+            for net in output_nets(design, root):
+                for value in (0, 1):
+                    constants = held(net, value)
+                    if design.clear_active(name, constants):
+                        asserting.append((root, constants))
+        for output in reached_ports:
+            if any(pattern.match(output) for pattern in test_outputs):
+                ports_not_judged.add(output)
+                continue
+            ports_checked.add(output)
+            if output in port_crossings:
+                continue
+            if not asserting:
+                port_crossings[output] = ("/".join(sorted(ports)) or "none", name, "no clock-launched root")
+            else:
+                for root, constants in asserting:
+                    if not port_held(output, constants):
+                        port_crossings[output] = ("/".join(sorted(ports)) or "none", name, f"not held by {root}")
+                        break
+
     print(f"registers and macros: {len(sequential)}")
     for port in arguments.reset:
         count = sum(1 for ports in cleared.values() if port in ports)
@@ -586,14 +700,27 @@ def main():
     print(f"synchronizer first stages reached: {len(synchronizers)}")
     for name in sorted(synchronizers):
         print(f"  synchronizer {name}")
+    print(f"output ports reached by a clear or reset port: {len(ports_checked)}")
+    if ports_not_judged:
+        print(f"test outputs reached, not judged in this mode: {' '.join(sorted(ports_not_judged))}")
+    status = 0
     if crossings:
         for endpoint in sorted(crossings):
             port, pin, source = crossings[endpoint]
             print(f"  crossing {endpoint}.{pin} samples {source} (cleared by {port})")
         print(f"FAIL {len(crossings)} registers sample an asynchronous reset change of another domain")
-        return 1
-    print("PASS no register samples an asynchronous reset change of another domain")
-    return 0
+        status = 1
+    else:
+        print("PASS no register samples an asynchronous reset change of another domain")
+    if port_crossings:
+        for output in sorted(port_crossings):
+            port, source, reason = port_crossings[output]
+            print(f"  crossing port {output} changes with {source} (cleared by {port}), {reason}")
+        print(f"FAIL {len(port_crossings)} output ports change through an asynchronous clear or reset port")
+        status = 1
+    else:
+        print("PASS every output port that a clear reaches is held from the edge at which the reset acts")
+    return status
 
 
 if __name__ == "__main__":

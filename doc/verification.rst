@@ -172,6 +172,15 @@ else is listed as a crossing, and the check fails. The inputs of the
 tap memories and chip buffers may take a clear of the datapath reset,
 because the memories are cleared and the buffers flushed after it.
 
+The check also follows each change to the output ports. With the
+clock-launched root of the clear held at its asserted value, every
+output port that the change reaches must be constant. The symbol data
+ports pass when ``m_sym_valid`` is held low, because they count only
+while it is high, and the scan outputs are not judged in functional
+mode. The netlist synthesized from the RTL of release 1.4 fails it on
+``m_sym_valid`` and the 24 symbol data ports, whose valid fell only
+through the clears of the symbol FIFO and of ``clearing_q``.
+
 The netlist synthesized from the RTL of commit a6d7d50 (the first
 freeze) gave 664 crossings. Examples are the datapath's position and tap
 read data sampled on ``ctl_clk``, and the shadow, request and tap address
@@ -209,6 +218,7 @@ check                       bad input                                           
 ``check-update-loop``       limit lowered to 8 cycles                                    worst loop 10 cycles, above 8
 ``check-skew``              three delay cells added at the ``ctl_clk`` root              insertion delays differ by more than 150 ps
 ``check-reset-crossings``   run flag of the datapath given the datapath's clear again    ``u_axi_regs.running_q`` listed as a crossing
+``check-reset-crossings``   reset term of ``m_sym_valid`` tied high                      ``m_sym_valid`` listed, not held by the reset
 ``check-spares``            one spare on a slice column, one loose, one removed and one  all four named
                             driving a net (``check-spares-bad``, in CI)
 ==========================  ===========================================================  ==============================================
