@@ -44,9 +44,7 @@ EQUIV_DIR = $(BUILD)/equiv
 # The netlist must agree with the RTL whatever an x of the reference holds
 # (golden_x free). The RTL reads no entry past the end of an array; the
 # findings of the reference are printed for the record, and an x that they
-# name can only make the proof fail, never pass. The synthesized netlist is
-# proved; on the placed one, whose repairs rebuild logic that the synthesis
-# hints no longer describe, the proof ran out of its budget undecided.
+# name can only make the proof fail, never pass.
 EQUIV_NETLIST ?= $(SYNTH_DIR)/eqic.v
 
 equiv: $(EQUIV_NETLIST)
@@ -55,9 +53,34 @@ equiv: $(EQUIV_NETLIST)
 	$(SYNTH_TOOL) ref --top eqic $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 flow/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/placed.v
+	python3 flow/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	grep -E "^(x|z|undriven|full_case|parallel_case)[[:space:]]" $(EQUIV_DIR)/ref.found || true
 	sed -e 's|@LIBS@|$(SLOW_LIBS_YAML)|' -e "s|@GOLDEN_X@|free|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+		status=$$?; grep "Verdict" equiv.log; exit $$status
+
+#------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+#------------------------------------------------------------------------------
+# The placed netlist is proved equal to the synthesized one flop by flop
+# (mode strict), and with the proof above it equals the RTL. Each power-up
+# of the placed netlist acts as one of the synthesized netlist, which acts
+# as one of the RTL, with scan_en held low and the SRAMs compared at their
+# pins in both proofs. A direct proof against the RTL can end undecided,
+# because placement repair rebuffers the lanes' multipliers, which the
+# synthesis hints do not describe.
+.PHONY: equiv-placed
+
+EQUIV_PLACED_DIR = $(BUILD)/equiv_placed
+EQUIV_PLACED    ?= $(BUILD)/placed.v
+
+equiv-placed: equiv $(EQUIV_PLACED)
+	test "$(EQUIV_NETLIST)" = "$(SYNTH_DIR)/eqic.v" || { echo "equiv-placed proves through the synthesized netlist: leave EQUIV_NETLIST unset"; exit 1; }
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in
+	python3 flow/drop_port.py scan_out $(SYNTH_DIR)/eqic.v $(EQUIV_PLACED_DIR)/in/synth.v
+	python3 flow/drop_port.py scan_out $(EQUIV_PLACED) $(EQUIV_PLACED_DIR)/in/placed.v
+	sed -e 's|@LIBS@|$(SLOW_LIBS_YAML)|' tools/equiv_placed.yaml > $(EQUIV_PLACED_DIR)/job.yaml
+	cd $(EQUIV_PLACED_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 		status=$$?; grep "Verdict" equiv.log; exit $$status
