@@ -283,14 +283,13 @@ check-views-bad: views-flat
 # Every stage from synthesis to the GDS of the ECO stage, then the whole
 # sign-off run on it. The own checks run in a make of their own, so that
 # they find the final netlist and database that the stages above have just
-# written. The equivalence of the synthesized netlist with the RTL
-# (golden_x free) runs as in CI; sign-off's own equivalence check covers the
-# final netlist.
+# written. The equivalence of the placed netlist with the RTL runs as in
+# CI; sign-off's own equivalence check covers the final netlist.
 signoff: eco
 	status=0; \
 	signoff run signoff/eqic.toml -D build=$(BUILD) -D variant=eco || status=1; \
 	$(MAKE) --no-print-directory check-own check-gates check-own-bad check-gates-bad BUILD=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory equiv BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory equiv-placed BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # Checksums of the release files, so that a rebuild can be compared with a
@@ -399,7 +398,7 @@ early: defs
 	signoff run signoff/eqic.toml --early $(PLACED).def
 
 ci-flow: synth timing reset-crossings check-floorplan check-floorplan-bad check-slices check-spares check-spares-bad \
-         congestion early equiv
+         congestion early equiv-placed
 
 # Reset-domain crossings of the synthesized netlist
 reset-crossings: synth
