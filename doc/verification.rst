@@ -34,11 +34,13 @@ the final layout to the record of the spare script (section 1.7).
 of the six on a broken input and passes only when every check fails with
 the fault named (section 2).
 
-Two more checks stand beside these. ``make equiv`` proves the
-synthesized netlist equal to the RTL with every x of the reference left
-free, so that an x can only make the proof fail; CI and ``make signoff``
-run it (the tools' description gives why the placed netlist is not the
-one proved). ``make check-views`` reads the hand-off views back and
+Two more checks stand beside these. ``make equiv-placed`` proves the
+last netlist of the flow through global placement equal to the RTL with
+every x of the reference left free, so that an x can only make the proof
+fail, in two steps: the synthesized netlist against the RTL, and the
+placed netlist against the synthesized one register by register (the
+tools' description gives why the chain claims what a direct proof
+would). CI and ``make signoff`` run it. ``make check-views`` reads the hand-off views back and
 holds them to flat sign-off timing (integration notes, section 1.3).
 
 1.1 Scan shift
@@ -294,6 +296,12 @@ number  unit                    change                                    caught
 108     ``eqic``                ``start_run`` stuck at 1 in the load of   no      no effect while ``scan_en`` is
                                 ``srv_x_frame_q``                                 low (3.8)
 ======  ======================  ========================================  ======  ===================================
+
+The RTL of release 1.5 (commit 0f487f0) removed the run control's parked
+start, which renumbered the draw by one from 101 on. ``signoff run
+signoff/eqic.toml -j 8 --only lock,design,bench,mutants,coverage`` on it
+passed both bars with the same three survivors, the start load of
+``srv_x_frame_q`` now number 107.
 
 3.1 Commit at the frame wrap
 ----------------------------
@@ -1589,3 +1597,79 @@ input (``runs/release-1.4.rst``).
   toggling of logic.
 * The top-level unit bench traces the tap-window reads made while the
   datapath runs, but does not compare their values with the model.
+
+11 Flush commands and the symbol port
+=====================================
+
+Two phases of the testbench and the symbol FIFO unit bench judge the
+rules of interface description, sections 1 and 3, for a START written
+during the flush and for a symbol offered when a STOP acts. Section 1.6
+gives the reset crossing check of the output ports.
+
+11.1 Phases
+-----------
+
+The phases run inside two of the twelve runs, selected by ``+stop``, as
+listed in the table below.
+
+============================  ================  ===============================================================
+phase                         run               checks
+============================  ================  ===============================================================
+``+stop=start_in_flush``      ``first_access``  the START's address is taken after the STOP's response and
+                                                before ``s_samp_ready`` rises; its response comes no earlier
+                                                than the run's start and within 16 cycles of it (the bench's
+                                                own bound); then a STOP leaves ``RUNNING`` 0, ``s_samp_ready``
+                                                low and no symbol for 2,000 cycles; or a ``START_POS`` write
+                                                leaves the run at position 100, ``POSITION`` 110 after ten
+                                                beats and the symbols of the model at position 100
+``+stop=offer_through_stop``  ``reset_tap``     the sink holds ``m_sym_ready`` low at the 21st symbol, STOP is
+                                                taken about ten cycles later, and for 1,000 cycles after its
+                                                response valid and data stay unchanged; then exactly that
+                                                symbol, the model's, is taken, and the next run sees no
+                                                leftover
+============================  ================  ===============================================================
+
+The run of the ``START_POS`` case uses ``STEP_EXP`` 15, at which the model
+rounds every tap update to zero, so the symbols do not depend on how
+many frames the STOP cut short; the case generator (``tests/gen_cases.py
+stop``) fails if the taps change, and shows that position 2000 or the
+later shadow values would give other symbols. The port monitor holds
+every offered symbol, valid and unchanged, until a transfer, lets only
+``rst_n`` withdraw it, and reports any other symbol offered while the
+datapath is stopped or clearing.
+
+The unit bench of the symbol FIFO models which head is offered, keeps
+only an offered head through a flush, and counts eight rounds of a
+stalled sink across ``hold`` and a flush pulse, four taken after the
+flush and four at its edge, and a reset with a symbol offered. It fails
+unless every round was hit.
+
+11.2 Results
+------------
+
+On the RTL of commit a4e34eb (release 1.4) both phases failed, with
+lines such as::
+
+  CHECK FAILED (...): START during the flush, then STOP: START answered at edge 40039, 57 edges before its run started at edge 40096
+  CHECK FAILED (...): START during the flush, then START_POS: POSITION after the first beats: 0x00c reads 0x000007da, expected 0x0000006e under mask 0xffffffff
+  CHECK FAILED (ports): m_sym_valid fell before m_sym_ready rose, with rst_n high (stopped 0)
+  CHECK FAILED (...): symbol offered at a STOP: 0 symbols taken once m_sym_ready rose, where the one offered must be taken
+
+and the unit bench failed with 1,003 errors, the first ``valid fell
+without a transfer``. The other ten runs passed there. On the RTL of
+commit 0f487f0 sign-off's bench passed 16 of 16 items, the unit benches
+passed, and the mutant draw of section 3 passed both bars. The reset
+crossing check failed on the synthesized netlist of a4e34eb on
+``m_sym_valid`` and the 24 symbol data ports and passed on that of
+0f487f0.
+
+11.3 Not checked
+----------------
+
+* RTL simulation cannot show the timing of the asynchronous clears at
+  ``m_sym_valid``; the structural check of section 1.6 stands for it,
+  with sign-off's timing of the path from the synchronized reset.
+* The bound of 16 cycles between the start of the run and the START's
+  response is the bench's; the specification gives none.
+* A START held while the datapath is stopping and then withdrawn by a
+  datapath reset was not run.
