@@ -984,8 +984,8 @@ joins of the rails                 via stack to TopMetal1 at every crossing
 8.2 Clock trees
 ---------------
 
-``clk`` enters on the west edge at y = 804 um and reaches 8,632 flops and
-22 SRAM clock pins (release 1.4, run route-27). Its tree is built to the plan in the table below,
+``clk`` enters on the west edge at y = 804 um and reaches 8,631 flops and
+22 SRAM clock pins (release 1.5, run route-28). Its tree is built to the plan in the table below,
 with a skew bound of 150 ps. No distance between tree cells is imposed:
 a limit of 160 um strung up to 30 cells ahead of the clock gates and
 made the insertion delay 3.27 ns in release 1.1 (run account-01).
@@ -1414,8 +1414,8 @@ utilization at synthesis. The memory self-test added 8,722 um2 of cells
 take 17,315 um2 of the 32,313 um2 that the limit of 56% left, and the
 utilization at synthesis was 55.40% in release 1.1 (run route-17). The
 clock gating of release 1.4 removed the load multiplexers of the gated
-banks, and its synthesis holds 808,714 um2 of cells, so the utilization
-at synthesis is 54.22% with the spare cells (run route-27).
+banks. The synthesis of release 1.5 holds 812,728 um2 of cells, so the
+utilization at synthesis is 54.38% with the spare cells (run route-28).
 
 11 Budgets
 ==========
@@ -1425,7 +1425,7 @@ The main budgets are given in the table below.
 ==========================  =============================================
 item                        value
 ==========================  =============================================
-cells at synthesis          47,480 (plan about 32,000, limit 96,000;
+cells at synthesis          47,900 (plan about 32,000, limit 96,000;
                             51,352 for the RTL of release 1.3)
 flops                       8,926 at synthesis; 8,551 of the 8,990 of the
                             layout behind the 167 clock gates (section 8.4)
