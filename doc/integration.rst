@@ -162,6 +162,35 @@ sign-off at every endpoint, so a chip that times the block flat with
 them is exact; a chip that times it through the views must keep 21 ps of
 margin at the block's ports.
 
+1.7 Release 1.5
+---------------
+
+Release 1.5 mends three faults of release 1.4 at the ports and is built
+again from the RTL. A START written while the datapath is stopping is
+answered only once it has started the run, so the control port can stay
+busy for up to the running frame and 24 cycles after a STOP's response.
+A symbol offered when a STOP acts stays on the symbol port, valid and
+unchanged, until the sink takes it, and is the first symbol of the next
+run if it has not been taken by then. ``m_sym_valid`` falls at the edge
+at which the datapath reset acts, on a path that the timing covers
+(interface description, sections 1, 3 and 5). The outline, the pins and
+the pin file are unchanged, but every layer of the layout and every view
+changes, and the chip must take the GDS, LEF, netlist, parasitics and
+timing views from release 1.5. The figures of this document are those of
+release 1.5 unless a run is named.
+
+The timing views of release 1.5 read back better than those of release
+1.4 but still not within 10 ps everywhere (run release-1.5, ``make
+check-views``). The slow view gives 59 of its 414 port figures more than
+10 ps from flat timing of the same layout and parasitics: the worst
+20.1 ps pessimistic at ``m_sym_i[6]`` output setup, and 18 optimistic by
+up to 10.8 ps (the output holds of the symbol port and the setup of
+``m_sym_ready``); the fast view gives 1, pessimistic by 10.0 ps at
+``m_sym_valid`` output setup. As for release 1.4, a chip that times the
+block flat with the hand-off netlist and SPEF is exact, and one that
+times it through the views must keep 21 ps of margin at the block's
+ports.
+
 2 Placement at the top
 ======================
 
@@ -190,19 +219,19 @@ insertion delay of ``clk`` at the crossing registers.
 
 The mean clock arrival at the port registers, which the port budgets of
 the constraints count from, is given in the table below for the release
-layout (sign-off's figures of run release-1.4, with its derates; the
+layout (sign-off's figures of run release-1.5, with its derates; the
 chip's tree must deliver the block's clock pins in step with its own
 registers by these insertion delays).
 
 ===========  ===========  ===========  ===========
 clock        slow         typical      fast
 ===========  ===========  ===========  ===========
-``clk``      2.386 ns     1.517 ns     1.006 ns
-``ctl_clk``  2.399 ns     1.523 ns     1.023 ns
+``clk``      2.323 ns     1.502 ns     1.019 ns
+``ctl_clk``  2.464 ns     1.568 ns     1.060 ns
 ===========  ===========  ===========  ===========
 
-Sign-off reads the port register skew of ``clk`` at 84 ps at the slow
-corner (97 ps in release 1.2). The insertion delays are 0.2 ns longer at
+Sign-off reads the port register skew of ``clk`` at 99 ps at the slow
+corner (84 ps in release 1.4, 97 ps in release 1.2). The insertion delays are 0.15 ns longer at
 the slow corner than in releases 1.2 and 1.3 (2.169 ns on ``clk``),
 with a clock gate in the tree between the trunk and most flops, and
 0.85 ns shorter than in release 1.1 (3.234 ns), whose trunk had nine
@@ -242,12 +271,12 @@ almost all of the 3% to the chip's grid. Fed from sparse bumps the drop
 is higher (run grid-01).
 
 The power on the workload (the testbench's sustained run, 488 us at
-137.5 MHz) is 51.5 mW at the typical corner: 6.7 mW in the clock trees
-and gates, 17.1 mW in the flops and 10.5 mW in the SRAMs, with the
-self-test idle (run release-1.4). The supply current is about 43 mA at
-1.2 V. Release 1.3 drew 73.9 mW (62 mA). The charge and decoupling
+137.5 MHz) is 54.2 mW at the typical corner: 8.6 mW in the clock trees
+and gates, 17.0 mW in the flops and 10.5 mW in the SRAMs, with the
+self-test idle (run release-1.5). The supply current is about 45 mA at
+1.2 V. Release 1.4 drew 51.5 mW and release 1.3 73.9 mW (62 mA). The charge and decoupling
 figures below are those of release 1.1's activity, which drew more, so
-they bound release 1.4's.
+they bound release 1.5's.
 
 Most of a cycle's charge is drawn in the half cycle after each rising
 ``clk`` edge: 340 pC, which is 112 pC more than the average current
@@ -293,8 +322,8 @@ chain    clock        flops
 The 26 flops of the reset and event synchronizers and the 64 spare
 flops are not on a chain.
 The shift mode is timed at 20 MHz on both clocks (50 ns), with
-``scan_en`` and ``scan_mode`` held high; its setup slack is +6.730 ns at
-the slow corner (run release-1.4). ``scan_en`` high opens every clock
+``scan_en`` and ``scan_mode`` held high; its setup slack is +6.756 ns at
+the slow corner (run release-1.5). ``scan_en`` high opens every clock
 gate, so every flop on a chain is clocked at each shift edge. ``scan_in[0:6]`` and ``scan_out[0:6]`` are timed
 against ``clk`` and ``scan_in[7]``, ``scan_out[7]`` against ``ctl_clk``,
 with the budgets of the sample port in functional mode.

@@ -98,3 +98,4 @@ route-26,ed13136,eco,0.231,,0.111,58,0,
 route-27,2152fc2,signoff,0.436,0.000,0.096,37,0,1103550
 release-1.4,48bba13,signoff,0.436,0.000,0.096,37,0,1103550
 route-28,0f487f0,signoff,0.526,0.000,0.101,54,0,1112283
+release-1.5,dba5fb2,signoff,0.526,0.000,0.101,54,0,1112283
