@@ -112,4 +112,9 @@ file                                   SHA-256
 7 CI
 ====
 
-@CIRESULT@
+``.ci/run`` ran from a clean clone of cacb8ca (the records of this
+release on dba5fb2) with an empty HOME and passed (exit 0, 6.4 minutes):
+the model and unit tests, sign-off's lock, design, bench (16 of 16),
+coverage and mutants checks, the flow through global placement with its
+checks, early sign-off, the reset crossings with the output ports, and
+both steps of the placed netlist's equivalence, EQUIVALENT.
