@@ -106,8 +106,9 @@ file                                   SHA-256
 
 * The direct equivalence proof of this placed netlist against the RTL
   was not run; CI and ``make signoff`` run the chain.
-* No tree setting was tried for the tree builder's skew of 194.9 ps
-  (run route-28, section 4).
+* The tree builder's skew of 194.9 ps stays above 150 ps; the one tree
+  setting tried, inverter leaves, broke other targets (run route-28,
+  section 4).
 
 7 CI
 ====

@@ -115,10 +115,35 @@ against 27 in release 1.4, and the rest with inverters (902 against
 1,219); it made that choice at its own step, before any repair. The
 same layouts give its skew as 194.9 ps against 136.9 ps, above the
 150 ps of the specification, section 8.2, while the flops' arrivals
-spread 2.211 to 2.463 ns against 2.245 to 2.489 ns without derates. Why
-the tree builder chose buffers for this placement was not found, and no
-change of the tree's settings was tried in this run. The power stays
-below the goal of 66.5 mW and the account's aim of 57.67 mW.
+spread 2.211 to 2.463 ns against 2.245 to 2.489 ns without derates.
+Under the lane gates, for one, release 1.4 had four levels of inverters
+and route-28 has two inverters and a leaf of ``sg13g2_buf_8``. Why the
+tree builder chose the shallower subtrees for this placement was not
+found.
+
+Trial route-28a pinned the leaf cells to inverters
+(``-sink_clustering_buffer sg13g2_inv_4`` added to the tree options on
+make's command line, in a build folder of its own) and built the same
+netlist again through the ECO, with the results in the table below.
+
+=====================================  ===========  ===========
+figure                                 route-28     route-28a
+=====================================  ===========  ===========
+clk tree skew, tree builder            194.9 ps     143.9 ps
+tree cells, buffers and inverters      716, 1,111   426, 1,943
+clock tree power, workload             8.62 mW      8.32 mW
+power, workload                        54.23 mW     53.86 mW
+clock skew, sign-off                   265 ps       307 ps
+port register skew, slow, sign-off     99 ps        123 ps
+global route overflow                  54           83
+setup after the ECO, slow (flow)       +0.358 ns    +0.375 ns
+=====================================  ===========  ===========
+
+The trial met the tree builder's 150 ps, but it built a larger tree that
+saved only 0.37 mW, and it broke the targets of port register skew
+(about 100 ps) and overflow (no worse than route-24's 71), so it was not
+taken. The power stays below the goal of 66.5 mW and the account's aim
+of 57.67 mW.
 
 5 Equivalence of the placed netlist in CI
 =========================================
@@ -152,5 +177,5 @@ netlist with two inputs of one gate swapped (``tools/logs.rst``, section 6).
 =============
 
 * The hand-off views of this layout were not read back in this run.
-* No tree setting was tried to bring the tree builder's skew back
-  under 150 ps, or its leaf cells back to inverters.
+* Trial route-28a ran through the ECO and sign-off's power and clock
+  checks only.
