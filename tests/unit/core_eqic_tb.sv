@@ -117,6 +117,11 @@ module core_eqic_tb;
     int          commands_done = 0;
     int          loop_cycles = 0;
     logic        finished = 1'b0;
+    logic [6:0]  tap_address = '0;
+    logic        equalizer_access = 1'b0;
+
+    localparam logic [11:0] TAP_ADDR = 12'h080;
+    localparam logic [11:0] TAP_DATA = 12'h084;
 
     // Inputs change after a falling ctl_clk edge, and ready is sampled there
     task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
@@ -191,7 +196,11 @@ module core_eqic_tb;
 
         while ($fscanf(command_file, "%d %h %h", kind, first, second) == 3) begin
             if (kind == 0) begin
+                equalizer_access = first == TAP_DATA && tap_address < 7'd64;
                 axi_write(12'(first), 32'(second));
+                equalizer_access = 1'b0;
+                if (first == TAP_ADDR) tap_address = 7'(second);
+                if (first == TAP_DATA) tap_address++;
             end else if (kind == 1) begin
                 beat_limit = beat_limit + second;
                 wait (beat_index == beat_limit);
@@ -199,7 +208,10 @@ module core_eqic_tb;
                 beat_limit = beat_limit + second;
             end else if (kind == 4) begin
                 logic [31:0] data;
+                equalizer_access = first == TAP_DATA && tap_address < 7'd64;
                 axi_read(12'(first), data);
+                equalizer_access = 1'b0;
+                if (first == TAP_DATA) tap_address++;
                 $fdisplay(trace_file, "read %0d %0d", first, data);
             end else if (kind == 2) begin
                 repeat (second) @(posedge clk);
@@ -268,13 +280,80 @@ module core_eqic_tb;
         end
     end
 
+    // ========================================================================
+    // Frame rate
+    // ========================================================================
+
+    // With the sink ready, a frame whose beats are in the port starts as soon
+    // as the frame before ends (interface description, section 1.1), and a
+    // frame lasts ceil(320 / LANES) cycles (specification, section 3). An
+    // interval is therefore checked only when the source offered a beat in
+    // every one of its cycles. At five and seven lanes an equalizer tap access
+    // holds the next frame start even while beats wait (specification,
+    // section 3.5), so intervals that overlap one are left out there.
+    localparam int FRAME = (320 + LANES - 1) / LANES;
+
+    logic frame_check = 1'b0;
+    int   previous_start = -1;
+    logic interval_open = 1'b0;
+    int   intervals_checked = 0;
+    int   intervals_over = 0;
+    int   worst_interval = 0;
+    int   worst_frame = 0;
+    int   worst_cycle = 0;
+
+    initial frame_check = $test$plusargs("frame_check");
+
+    always @(posedge clk) begin
+        if (!u_eqic.running_q || u_eqic.start_run) begin
+            previous_start = -1;
+        end else begin
+            if (!s_samp_valid || (LANES != 6 && equalizer_access)) begin
+                interval_open = 1'b0;
+            end
+
+            if (u_eqic.frame_go) begin
+                if (previous_start >= 0 && interval_open) begin
+                    int interval;
+                    interval = cycle - previous_start;
+                    intervals_checked++;
+                    if (interval > worst_interval) begin
+                        worst_interval = interval;
+                        worst_frame = u_eqic.frame_q;
+                        worst_cycle = cycle;
+                    end
+                    if (interval > FRAME) begin
+                        intervals_over++;
+                        if (frame_check && intervals_over <= 5) begin
+                            $display("frame %0d started %0d cycles after the frame before, at cycle %0d",
+                                     u_eqic.frame_q, interval, cycle);
+                        end
+                    end
+                end
+                previous_start = cycle;
+                interval_open = 1'b1;
+            end
+        end
+    end
+
     initial begin
         wait (finished);
         $display("beats %0d symbols %0d pair_cycles %0.2f", beat_index, symbols,
                  2.0 * (last_beat_cycle - first_beat_cycle) / (beat_index - 1));
+        if (frame_check) begin
+            $display("frame rate: %0d intervals checked, %0d over %0d cycles, worst %0d",
+                     intervals_checked, intervals_over, FRAME, worst_interval);
+            $display("worst frame interval ends at frame %0d, cycle %0d", worst_frame, worst_cycle);
+        end else begin
+            $display("frame rate: not checked, worst %0d cycles in %0d intervals", worst_interval,
+                     intervals_checked);
+        end
         $fclose(trace_file);
         if (errors != 0) begin
             $error("%0d register writes refused", errors);
+        end
+        if (frame_check && (intervals_over != 0 || intervals_checked == 0)) begin
+            $display("FAIL frame rate");
         end
         $finish;
     end

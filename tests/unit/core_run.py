@@ -460,10 +460,43 @@ def run_memory_test(arguments):
     return 1 if failures else 0
 
 
+# Plain scenario with NB_POS - START_POS = 1 (mod 16), the neighbor phase at
+# which seven lanes were seen to start every eighth frame nine cycles late
+RATE_START_POS = 25210
+RATE_NEIGHBOR_OFFSET = -543
+
+FRAME_RATE = re.compile(r"frame rate: (\d+) intervals checked, (\d+) over (\d+) cycles, worst (\d+)")
+
+
+def frame_rate_passed(output):
+    match = FRAME_RATE.search(output)
+    if match is None:
+        print("FAIL frame rate: no result line")
+        return False
+    checked, over, frame, worst = map(int, match.groups())
+    if checked == 0:
+        print("FAIL frame rate: no interval checked")
+        return False
+    if over != 0:
+        print(f"FAIL frame rate: {over} of {checked} intervals over {frame} cycles, worst {worst}")
+        return False
+    print(f"PASS frame rate: {checked} intervals within {frame} cycles, worst {worst}")
+    return True
+
+
 def run_top(arguments):
     folder = (arguments.build / f"eqic_{arguments.lanes}_{arguments.case}").resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    case = scenarios.make(arguments.seed, arguments.chips, start_pos=arguments.start_pos)
+    start_pos = arguments.start_pos
+    neighbor_offset = arguments.neighbor_offset
+    if arguments.case == "rate":
+        start_pos = RATE_START_POS if start_pos is None else start_pos
+        neighbor_offset = RATE_NEIGHBOR_OFFSET if neighbor_offset is None else neighbor_offset
+    options = {"start_pos": 0 if start_pos is None else start_pos}
+    if neighbor_offset is not None:
+        options["neighbor_offset"] = neighbor_offset
+    case = scenarios.make(arguments.seed, arguments.chips, **options)
+    plusargs = ["+frame_check"]
     if arguments.case == "commit":
         commands = commit_commands(case, arguments.chips // 4)
     elif arguments.case == "stop":
@@ -476,7 +509,7 @@ def run_top(arguments):
     sources = [TESTS / "core_eqic_tb.sv"] + [RTL / f"{name}.sv" for name in SOURCES]
     if arguments.simulator == "four-state":
         code, output = four_state(folder, "core_eqic_tb", sources, MODELS, includes=[folder],
-                                  defines=["FUNCTIONAL"], seed=arguments.seed)
+                                  defines=["FUNCTIONAL"], plusargs=plusargs, seed=arguments.seed)
     else:
         command = ["verilator", "--binary", "-j", str(arguments.threads), *VERILATOR_OPTIONS,
                    f"-I{folder}", "--top-module", "core_eqic_tb", "--Mdir", str(folder / "obj"),
@@ -486,8 +519,9 @@ def run_top(arguments):
             print(output[-4000:])
             print("FAIL build")
             return 1
-        code, output = run([str(folder / "obj" / "Vcore_eqic_tb")], folder)
+        code, output = run([str(folder / "obj" / "Vcore_eqic_tb"), *plusargs], folder)
     print(output.strip()[-2000:])
+    rate_passed = frame_rate_passed(output)
     if code != 0 or "%Error" in output:
         print("FAIL simulation")
         return 1
@@ -496,6 +530,7 @@ def run_top(arguments):
     passed = len(seen_runs) == len(runs)
     if not passed:
         print(f"FAIL runs: rtl {len(seen_runs)}, model {len(runs)}")
+    passed &= rate_passed
     for number, (seen, want) in enumerate(zip(seen_runs, runs)):
         print(f"run {number}")
         for name in ("z", "r", "y", "power"):
@@ -513,6 +548,8 @@ ALL_RUNS = [
     (6, "reset", 0),
     (5, "commit", 2000),
     (7, "commit", 2200),
+    (6, "rate", RATE_START_POS),
+    (7, "rate", RATE_START_POS),
 ]
 
 
@@ -522,10 +559,12 @@ def main():
     parser.add_argument("--lanes", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--chips", type=int, default=2000)
-    parser.add_argument("--start-pos", type=int, default=0)
+    parser.add_argument("--start-pos", type=int, default=None)
+    parser.add_argument("--neighbor-offset", type=int, default=None)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--simulator", choices=SIMULATORS, default="verilator")
-    parser.add_argument("--case", choices=("plain", "commit", "stop", "reset"), default="plain")
+    parser.add_argument("--case", choices=("plain", "commit", "stop", "reset", "rate"),
+                        default="plain")
     parser.add_argument("bench", nargs="?", default="eqic")
     arguments = parser.parse_args()
     if arguments.bench == "all":
