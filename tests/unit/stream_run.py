@@ -39,16 +39,28 @@ EXPECTED_FAILURES = {
     "chip_buffer": ("+illegal_pop", "pop of an empty buffer"),
 }
 
+# Second runs of a bench with directed vectors: plusarg, name in its PASS line
+DIRECTED_RUNS = {
+    "despreader": ("+directed", "directed"),
+}
+
+# Another source for an RTL module, by file stem (--rtl-override)
+OVERRIDES = {}
+
+
+def rtl_source(module):
+    return OVERRIDES.get(module, RTL / f"{module}.sv")
+
 VERILATOR_OPTIONS = ["--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                      "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps",
                      "-DFUNCTIONAL"]
 
 
 def lint(module, folder, threads):
-    sources = [RTL / f"{module}.sv"]
+    sources = [rtl_source(module)]
     for wrapper in ("clock_gate", "sram_2p_256x32"):
         if wrapper != module:
-            sources.append(RTL / f"{wrapper}.sv")
+            sources.append(rtl_source(wrapper))
     command = ["verilator", "--lint-only", *VERILATOR_OPTIONS, "--top-module", module,
                *map(str, sources + CELLS + SRAM_2P)]
     code, output = run(command, folder)
@@ -58,7 +70,7 @@ def lint(module, folder, threads):
 
 def build(name, folder, vectors, threads):
     modules, models = BENCHES[name]
-    sources = [TESTS / f"stream_{name}_tb.sv"] + [RTL / f"{module}.sv" for module in modules]
+    sources = [TESTS / f"stream_{name}_tb.sv"] + [rtl_source(module) for module in modules]
     command = ["verilator", "--binary", "-j", str(threads), *VERILATOR_OPTIONS,
                f"-I{vectors}", "--top-module", f"stream_{name}_tb",
                "--Mdir", str(folder / name), *map(str, sources + models)]
@@ -68,7 +80,7 @@ def build(name, folder, vectors, threads):
 
 def four_state_run(name, vectors, seed, *plusargs):
     modules, models = BENCHES[name]
-    sources = [TESTS / f"stream_{name}_tb.sv"] + [RTL / f"{module}.sv" for module in modules]
+    sources = [TESTS / f"stream_{name}_tb.sv"] + [rtl_source(module) for module in modules]
     return four_state(vectors, f"stream_{name}_tb", sources, models, includes=[vectors],
                       defines=["FUNCTIONAL"], plusargs=[f"+seed={seed}", *plusargs], seed=seed)
 
@@ -80,8 +92,18 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--simulator", choices=SIMULATORS, default="verilator")
+    parser.add_argument("--rtl-override", type=pathlib.Path, action="append", default=[],
+                        metavar="FILE",
+                        help="use FILE in place of the RTL module named by its stem")
     parser.add_argument("names", nargs="*", default=list(BENCHES))
     arguments = parser.parse_args()
+
+    for source in arguments.rtl_override:
+        if source.stem not in MODULES or not source.is_file():
+            print(f"FAIL override {source}: not a readable source of {', '.join(MODULES)}")
+            return 1
+        OVERRIDES[source.stem] = source.resolve()
+        print(f"override {source.stem}: {OVERRIDES[source.stem]}")
 
     folder = arguments.build.resolve()
     vectors = folder / "vectors"
@@ -126,6 +148,18 @@ def main():
         for line in lines[:6] or output.splitlines()[-6:]:
             print(f"    {line}")
         failures += not passed
+
+        if name in DIRECTED_RUNS:
+            plusarg, label = DIRECTED_RUNS[name]
+            code, output = simulate(plusarg)
+            lines = [line for line in output.splitlines()
+                     if line.startswith(("PASS", "FAIL", "ERROR", "%Error", label))]
+            passed = code == 0 and any(line.startswith(f"PASS stream_{name} {label}:")
+                                       for line in lines)
+            print(f"{'PASS' if passed else 'FAIL'} run {name} {plusarg} ({arguments.simulator})")
+            for line in lines[:40] or output.splitlines()[-6:]:
+                print(f"    {line}")
+            failures += not passed
 
         if name in EXPECTED_FAILURES:
             plusarg, message = EXPECTED_FAILURES[name]
