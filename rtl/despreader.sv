@@ -250,7 +250,18 @@ module despreader (
     // start at any count instead of waiting for count 0.
     assign in_flight = feed_tag_q != TAG_IDLE
                      || (history_q != TAG_IDLE && step_count_q < 4'd12);
-    assign boundary = step_count_q == 4'd0 || !in_flight;
+
+    // The neighbor decisions have a deadline, the regeneration pair of a
+    // later frame, and the serving symbols have none. A closed neighbor
+    // block therefore takes the transform from a serving block that is still
+    // being fed, while none of that block's codes has left the last stage
+    // and no older slot is leaving it. The serving block stays closed in its
+    // collector and is fed again from index 0 after the neighbor block.
+    logic preempt;
+
+    assign preempt = feed_tag_q == TAG_SRV && step_count_q < 4'd12
+                   && history_q == TAG_IDLE && collect_closed[NB] && nb_entry_free;
+    assign boundary = step_count_q == 4'd0 || !in_flight || preempt;
 
     always_comb begin
         if (collect_closed[NB] && nb_entry_free) begin
