@@ -417,6 +417,7 @@ test-units:
 	python3 tests/unit/control_run.py --build build/unit/control --threads 4 --simulator four-state
 	python3 tests/unit/stream_run.py --build build/unit/stream --threads 4 --simulator four-state
 	python3 tests/unit/core_run.py --build build/unit/core --threads 4 --simulator four-state all
+	python3 tests/unit/core_run.py --build build/unit/core --threads 4 --simulator four-state --jobs 2 phases
 	python3 tests/unit/sram_run.py --build build/unit/sram --threads 4
 
 # Sign-off checks that need only the sources

@@ -336,6 +336,141 @@ module core_eqic_tb;
         end
     end
 
+    // ========================================================================
+    // Symbol latency
+    // ========================================================================
+
+    // Code k of the serving block that ends at chip n is due at edge A + bound
+    // + k, A the edge that accepts beat n + 40 (interface description,
+    // section 1.1). The bound assumes a source that offers a beat in every
+    // cycle, so a symbol is checked only when its beat n + 40 was accepted
+    // before the first gap after the run's first beat, and only while no STOP,
+    // reset or commit has come in the run. At five and seven lanes an
+    // equalizer tap access ends the check for the run as well.
+    int   latency_bound = -1;
+    int   run_start_pos = 0;
+    int   run_beats = 0;
+    int   run_symbols = 0;
+    int   first_last_chip = 0;
+    logic run_clean = 1'b0;
+    logic source_started = 1'b0;
+    logic source_gap = 1'b0;
+    int   accept_cycle [BEATS];
+    logic accept_clean [BEATS];
+    int   symbols_checked = 0;
+    int   symbols_over = 0;
+    int   symbols_misplaced = 0;
+    int   worst_latency = 0;
+    int   worst_latency_cycle = 0;
+
+    initial begin
+        if (!$value$plusargs("latency_bound=%d", latency_bound)) begin
+            latency_bound = -1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (u_eqic.start_run) begin
+            run_start_pos = int'(u_eqic.start_pos);
+            first_last_chip = 15 - run_start_pos % 16;
+            run_beats = 0;
+            run_symbols = 0;
+            run_clean = !m_sym_valid;
+            source_started = 1'b0;
+            source_gap = 1'b0;
+        end else if (!u_eqic.running_q || u_eqic.commit_taken || (LANES != 6 && equalizer_access)) begin
+            run_clean = 1'b0;
+        end
+
+        // Source gaps
+        if (s_samp_valid) begin
+            source_started = 1'b1;
+        end else if (source_started) begin
+            source_gap = 1'b1;
+        end
+
+        // Beat acceptance
+        if (s_samp_valid && s_samp_ready && run_beats < BEATS) begin
+            accept_cycle[run_beats] = cycle;
+            accept_clean[run_beats] = run_clean && !source_gap;
+            run_beats++;
+        end
+
+        // Symbols taken
+        if (m_sym_valid && m_sym_ready) begin
+            int block;
+            int beat;
+            int code;
+            int latency;
+            block = run_symbols / 15;
+            beat = first_last_chip + 16 * block + 40;
+            code = int'(m_sym_code);
+            if (run_clean && (code != run_symbols % 15 + 1 || beat >= run_beats)) begin
+                // A symbol out of code order, or ahead of its last beat, means
+                // that the block count no longer matches the blocks
+                symbols_misplaced++;
+                if (latency_bound >= 0 && symbols_misplaced <= 5) begin
+                    $display("symbol latency: symbol %0d has code %0d, needs beat %0d of %0d at cycle %0d",
+                             run_symbols, code, beat, run_beats, cycle);
+                end
+            end else if (run_clean && accept_clean[beat]) begin
+                latency = cycle - accept_cycle[beat] - code;
+                symbols_checked++;
+                if (symbols_checked == 1 || latency > worst_latency) begin
+                    worst_latency = latency;
+                    worst_latency_cycle = cycle;
+                end
+                if (latency_bound >= 0 && latency > latency_bound) begin
+                    symbols_over++;
+                    if (symbols_over <= 5) begin
+                        $display("symbol latency: code %0d of block %0d at cycle %0d, beat %0d at %0d, %0d cycles",
+                                 code, block, cycle, beat, accept_cycle[beat], latency);
+                    end
+                end
+            end
+            run_symbols++;
+        end
+    end
+
+    // ========================================================================
+    // Edge trace
+    // ========================================================================
+
+    // Edges of the latency path, for the derivation of the bound. Beats are
+    // named by position, and only those at n + 40 of a serving block.
+    logic edge_trace = 1'b0;
+
+    initial edge_trace = $test$plusargs("edge_trace");
+
+    always @(posedge clk) begin
+        if (edge_trace) begin
+            if (u_eqic.start_run) begin
+                $display("edge run %0d %0d", u_eqic.start_pos, cycle);
+            end
+            if (u_eqic.frame_go) begin
+                $display("edge frame %0d %0d", u_eqic.frame_q, cycle);
+            end
+            if (s_samp_valid && s_samp_ready && u_eqic.port_position_q % 16 == 7) begin
+                $display("edge accept %0d %0d", u_eqic.port_position_q, cycle);
+            end
+            if (u_eqic.u_despreader.srv_valid && u_eqic.u_despreader.srv_ready
+                && u_eqic.u_despreader.srv_last) begin
+                $display("edge srv_last %0d", cycle);
+            end
+            if (u_eqic.u_despreader.nb_valid && u_eqic.u_despreader.nb_ready
+                && u_eqic.u_despreader.nb_last) begin
+                $display("edge nb_last %0d", cycle);
+            end
+            if (u_eqic.u_despreader.step && u_eqic.u_despreader.slot_start) begin
+                $display("edge take %0d %0d %0d %0d", u_eqic.u_despreader.choice,
+                         u_eqic.u_despreader.feed_tag_q, u_eqic.u_despreader.step_count_q, cycle);
+            end
+            if (m_sym_valid && m_sym_ready && m_sym_code == 4'd1) begin
+                $display("edge code1 %0d", cycle);
+            end
+        end
+    end
+
     initial begin
         wait (finished);
         $display("beats %0d symbols %0d pair_cycles %0.2f", beat_index, symbols,
@@ -348,12 +483,23 @@ module core_eqic_tb;
             $display("frame rate: not checked, worst %0d cycles in %0d intervals", worst_interval,
                      intervals_checked);
         end
+        if (latency_bound >= 0) begin
+            $display("symbol latency: %0d symbols checked, %0d over %0d cycles, worst %0d, %0d misplaced",
+                     symbols_checked, symbols_over, latency_bound, worst_latency, symbols_misplaced);
+            $display("worst symbol latency at cycle %0d", worst_latency_cycle);
+        end else begin
+            $display("symbol latency: not checked, worst %0d cycles in %0d symbols, %0d misplaced",
+                     worst_latency, symbols_checked, symbols_misplaced);
+        end
         $fclose(trace_file);
         if (errors != 0) begin
             $error("%0d register writes refused", errors);
         end
         if (frame_check && (intervals_over != 0 || intervals_checked == 0)) begin
             $display("FAIL frame rate");
+        end
+        if (latency_bound >= 0 && (symbols_over != 0 || symbols_checked == 0 || symbols_misplaced != 0)) begin
+            $display("FAIL symbol latency");
         end
         $finish;
     end

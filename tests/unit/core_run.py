@@ -5,16 +5,23 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import os
 import random
 import pathlib
 import re
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(ROOT / "tests" / "unit"))
+
+# The model's arrays are small, so its numerical library keeps to one thread
+# rather than one a core, which parallel runs would multiply
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
 
 from model import codes  # noqa: E402
 from model.fixed import cmul, conj, ctrunc, rnd, sat, to_unsigned  # noqa: E402
@@ -232,10 +239,8 @@ def compare(name, got, want):
     count = min(len(got), len(want))
     for index in range(count):
         if got[index] != want[index]:
-            print(f"FAIL {name}[{index}]: rtl {got[index]} model {want[index]}")
-            return False
-    print(f"PASS {name}: {count} values equal (rtl {len(got)}, model {len(want)})")
-    return count > 0
+            return False, f"FAIL {name}[{index}]: rtl {got[index]} model {want[index]}"
+    return count > 0, f"PASS {name}: {count} values equal (rtl {len(got)}, model {len(want)})"
 
 
 # ============================================================================
@@ -460,82 +465,143 @@ def run_memory_test(arguments):
     return 1 if failures else 0
 
 
+# ============================================================================
+# Top level
+# ============================================================================
+
 # Plain scenario with NB_POS - START_POS = 1 (mod 16), the neighbor phase at
 # which seven lanes were seen to start every eighth frame nine cycles late
 RATE_START_POS = 25210
 RATE_NEIGHBOR_OFFSET = -543
 
+# Symbol latency bound in cycles by lane count (interface description,
+# section 1.1). It holds only for runs without a STOP, reset or commit, and
+# none is given at five lanes.
+LATENCY_BOUND = {6: 168, 7: 174}
+LATENCY_CASES = ("plain", "rate")
+
 FRAME_RATE = re.compile(r"frame rate: (\d+) intervals checked, (\d+) over (\d+) cycles, worst (\d+)")
+LATENCY = re.compile(r"symbol latency: (\d+) symbols checked, (\d+) over (\d+) cycles, "
+                     r"worst (-?\d+), (\d+) misplaced")
+LATENCY_OPEN = re.compile(r"symbol latency: not checked, worst (-?\d+) cycles in (\d+) symbols, "
+                          r"(\d+) misplaced")
 
 
-def frame_rate_passed(output):
+def frame_rate_result(output, figures):
     match = FRAME_RATE.search(output)
     if match is None:
-        print("FAIL frame rate: no result line")
-        return False
+        return False, "FAIL frame rate: no result line"
     checked, over, frame, worst = map(int, match.groups())
+    figures.update(intervals=checked, worst_interval=worst)
     if checked == 0:
-        print("FAIL frame rate: no interval checked")
-        return False
+        return False, "FAIL frame rate: no interval checked"
     if over != 0:
-        print(f"FAIL frame rate: {over} of {checked} intervals over {frame} cycles, worst {worst}")
-        return False
-    print(f"PASS frame rate: {checked} intervals within {frame} cycles, worst {worst}")
-    return True
+        return False, f"FAIL frame rate: {over} of {checked} intervals over {frame} cycles, worst {worst}"
+    return True, f"PASS frame rate: {checked} intervals within {frame} cycles, worst {worst}"
+
+
+def latency_result(output, bound, figures):
+    if bound is None:
+        match = LATENCY_OPEN.search(output)
+        if match is None:
+            return False, "FAIL symbol latency: no result line"
+        worst, checked, misplaced = map(int, match.groups())
+        figures.update(symbols=checked, worst_latency=worst)
+        return True, f"symbol latency: no bound, worst {worst} cycles in {checked} symbols"
+    match = LATENCY.search(output)
+    if match is None:
+        return False, "FAIL symbol latency: no result line"
+    checked, over, seen_bound, worst, misplaced = map(int, match.groups())
+    figures.update(symbols=checked, worst_latency=worst)
+    if seen_bound != bound:
+        return False, f"FAIL symbol latency: bench took a bound of {seen_bound}, not {bound}"
+    if checked == 0:
+        return False, "FAIL symbol latency: no symbol checked"
+    if misplaced != 0:
+        return False, f"FAIL symbol latency: {misplaced} symbols out of block order"
+    if over != 0:
+        return False, f"FAIL symbol latency: {over} of {checked} symbols over {bound} cycles, worst {worst}"
+    return True, f"PASS symbol latency: {checked} symbols within {bound} cycles, worst {worst}"
+
+
+def simulate(arguments, folder, lanes, case, start_pos, neighbor_offset, plusargs):
+    """Vectors and model runs of one scenario, and its simulation."""
+    folder.mkdir(parents=True, exist_ok=True)
+    options = {"start_pos": start_pos}
+    if neighbor_offset is not None:
+        options["neighbor_offset"] = neighbor_offset
+    scenario = scenarios.make(arguments.seed, arguments.chips, **options)
+    if case == "commit":
+        commands = commit_commands(scenario, arguments.chips // 4)
+    elif case == "stop":
+        commands = stop_commands(scenario, arguments.chips // 2)
+    elif case == "reset":
+        commands = reset_commands(scenario, arguments.chips // 2)
+    else:
+        commands = plain_commands(scenario)
+    runs = write_vectors(folder, lanes, scenario, commands)
+    sources = [TESTS / "core_eqic_tb.sv"] + [RTL / f"{name}.sv" for name in SOURCES]
+    if arguments.simulator == "four-state":
+        code, output = four_state(folder, "core_eqic_tb", sources, MODELS, includes=[folder],
+                                  defines=["FUNCTIONAL"], plusargs=plusargs, seed=arguments.seed)
+        return code, output, runs
+    command = ["verilator", "--binary", "-j", str(arguments.threads), *VERILATOR_OPTIONS,
+               f"-I{folder}", "--top-module", "core_eqic_tb", "--Mdir", str(folder / "obj"),
+               *map(str, sources + MODELS)]
+    code, output = run(command, folder)
+    if code != 0:
+        return code, output[-4000:] + "\nFAIL build", runs
+    code, output = run([str(folder / "obj" / "Vcore_eqic_tb"), *plusargs], folder)
+    return code, output, runs
+
+
+def judge(folder, code, output, runs, bound):
+    """Result lines of one top-level run, its verdict and its figures."""
+    figures = {}
+    rate_passed, rate_line = frame_rate_result(output, figures)
+    latency_passed, latency_line = latency_result(output, bound, figures)
+    lines = [rate_line, latency_line]
+    if code != 0 or "%Error" in output:
+        return False, lines + ["FAIL simulation"], figures
+    trace = folder / "trace.txt"
+    if not trace.exists():
+        return False, lines + ["FAIL simulation: no trace"], figures
+
+    seen_runs = read_trace(trace)
+    passed = len(seen_runs) == len(runs)
+    if not passed:
+        lines.append(f"FAIL runs: rtl {len(seen_runs)}, model {len(runs)}")
+    passed &= rate_passed and latency_passed
+    for number, (seen, want) in enumerate(zip(seen_runs, runs)):
+        lines.append(f"run {number}")
+        for name in ("z", "r", "y", "power"):
+            equal, line = compare(name, seen[name], want["trace"][name])
+            passed &= equal
+            lines.append(line)
+        equal, line = compare("symbols", seen["symbols"], want["symbols"])
+        passed &= equal
+        lines.append(line)
+    return passed, lines, figures
 
 
 def run_top(arguments):
     folder = (arguments.build / f"eqic_{arguments.lanes}_{arguments.case}").resolve()
-    folder.mkdir(parents=True, exist_ok=True)
     start_pos = arguments.start_pos
     neighbor_offset = arguments.neighbor_offset
     if arguments.case == "rate":
         start_pos = RATE_START_POS if start_pos is None else start_pos
         neighbor_offset = RATE_NEIGHBOR_OFFSET if neighbor_offset is None else neighbor_offset
-    options = {"start_pos": 0 if start_pos is None else start_pos}
-    if neighbor_offset is not None:
-        options["neighbor_offset"] = neighbor_offset
-    case = scenarios.make(arguments.seed, arguments.chips, **options)
+    bound = arguments.latency_bound
+    if bound is None and arguments.case in LATENCY_CASES:
+        bound = LATENCY_BOUND.get(arguments.lanes)
     plusargs = ["+frame_check"]
-    if arguments.case == "commit":
-        commands = commit_commands(case, arguments.chips // 4)
-    elif arguments.case == "stop":
-        commands = stop_commands(case, arguments.chips // 2)
-    elif arguments.case == "reset":
-        commands = reset_commands(case, arguments.chips // 2)
-    else:
-        commands = plain_commands(case)
-    runs = write_vectors(folder, arguments.lanes, case, commands)
-    sources = [TESTS / "core_eqic_tb.sv"] + [RTL / f"{name}.sv" for name in SOURCES]
-    if arguments.simulator == "four-state":
-        code, output = four_state(folder, "core_eqic_tb", sources, MODELS, includes=[folder],
-                                  defines=["FUNCTIONAL"], plusargs=plusargs, seed=arguments.seed)
-    else:
-        command = ["verilator", "--binary", "-j", str(arguments.threads), *VERILATOR_OPTIONS,
-                   f"-I{folder}", "--top-module", "core_eqic_tb", "--Mdir", str(folder / "obj"),
-                   *map(str, sources + MODELS)]
-        code, output = run(command, folder)
-        if code != 0:
-            print(output[-4000:])
-            print("FAIL build")
-            return 1
-        code, output = run([str(folder / "obj" / "Vcore_eqic_tb"), *plusargs], folder)
+    if bound is not None:
+        plusargs.append(f"+latency_bound={bound}")
+    code, output, runs = simulate(arguments, folder, arguments.lanes, arguments.case,
+                                  0 if start_pos is None else start_pos, neighbor_offset, plusargs)
     print(output.strip()[-2000:])
-    rate_passed = frame_rate_passed(output)
-    if code != 0 or "%Error" in output:
-        print("FAIL simulation")
-        return 1
-
-    seen_runs = read_trace(folder / "trace.txt")
-    passed = len(seen_runs) == len(runs)
-    if not passed:
-        print(f"FAIL runs: rtl {len(seen_runs)}, model {len(runs)}")
-    passed &= rate_passed
-    for number, (seen, want) in enumerate(zip(seen_runs, runs)):
-        print(f"run {number}")
-        for name in ("z", "r", "y", "power"):
-            passed &= compare(name, seen[name], want["trace"][name])
-        passed &= compare("symbols", seen["symbols"], want["symbols"])
+    passed, lines, _ = judge(folder, code, output, runs, bound)
+    print("\n".join(lines))
     print("PASS eqic" if passed else "FAIL eqic")
     return 0 if passed else 1
 
@@ -553,6 +619,174 @@ ALL_RUNS = [
 ]
 
 
+# ============================================================================
+# Neighbor phases
+# ============================================================================
+
+# The plain scenario at START_POS 25210 with NB_POS - START_POS = phase
+# (mod 16), which offset -544 + phase gives
+PHASE_START_POS = 25210
+PHASE_OFFSET = -544
+PHASE_LANES = (5, 6, 7)
+
+
+def phase_run(job):
+    arguments, lanes, phase, folder, extra = job
+    bound = LATENCY_BOUND.get(lanes)
+    plusargs = ["+frame_check", *extra]
+    if bound is not None:
+        plusargs.append(f"+latency_bound={bound}")
+    code, output, runs = simulate(arguments, folder, lanes, "plain", PHASE_START_POS,
+                                  PHASE_OFFSET + phase, plusargs)
+    passed, lines, figures = judge(folder, code, output, runs, bound)
+    return lanes, phase, bound, passed, lines, figures, output
+
+
+def run_phases(arguments):
+    jobs = []
+    for lanes in PHASE_LANES:
+        for phase in range(16):
+            folder = (arguments.build / "phases" / f"eqic_{lanes}_phase{phase}").resolve()
+            jobs.append((arguments, lanes, phase, folder, []))
+    began = time.monotonic()
+    with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(phase_run, jobs))
+    elapsed = time.monotonic() - began
+
+    print(f"{'lanes':>5}  {'phase':>5}  {'intervals':>9}  {'worst':>8}  {'symbols':>7}  "
+          f"{'worst':>7}  {'bound':>5}  result")
+    print(f"{'':>5}  {'':>5}  {'checked':>9}  {'interval':>8}  {'checked':>7}  "
+          f"{'latency':>7}")
+    failures = 0
+    for lanes, phase, bound, passed, lines, figures, _ in results:
+        failures += not passed
+        print(f"{lanes:>5}  {phase:>5}  {figures.get('intervals', '-'):>9}  "
+              f"{figures.get('worst_interval', '-'):>8}  {figures.get('symbols', '-'):>7}  "
+              f"{figures.get('worst_latency', '-'):>7}  {'-' if bound is None else bound:>5}  "
+              f"{'PASS' if passed else 'FAIL'}")
+    for lanes, phase, bound, passed, lines, figures, _ in results:
+        if not passed:
+            print(f"== {lanes} lanes, phase {phase}")
+            print("\n".join(line for line in lines if not line.startswith("PASS")))
+    print(f"phases: {len(results) - failures} passed, {failures} failed, "
+          f"{elapsed:.0f} s in {arguments.jobs} parallel runs")
+    return 1 if failures else 0
+
+
+# ============================================================================
+# Edges of the latency path
+# ============================================================================
+
+# Lanes and neighbor phase of each measured run
+EDGE_RUNS = [(6, 0), (7, 0), (7, 1), (7, 2)]
+TAG_NB = 1
+TAG_SRV = 2
+
+
+def read_edges(output):
+    edges = {"frame": {}, "accept": {}, "srv_last": [], "nb_last": [], "take": [], "code1": []}
+    runs = 0
+    for line in output.splitlines():
+        fields = line.split()
+        if len(fields) < 3 or fields[0] != "edge":
+            continue
+        kind, values = fields[1], list(map(int, fields[2:]))
+        if kind == "run":
+            runs += 1
+        elif kind in ("frame", "accept"):
+            edges[kind][values[0]] = values[1]
+        elif kind == "take":
+            edges[kind].append(values)
+        else:
+            edges[kind].append(values[0])
+    return runs, edges
+
+
+def block_edges(edges, block):
+    """Edges of the latency path of one serving block, as events and cycles.
+
+    Neighbor blocks are those whose last chip enters the despreader in frame
+    F or F + 1, the frames in which they can hold the transform before code 1
+    of the serving block leaves.
+    """
+    chip = 15 - PHASE_START_POS % 16 + 16 * block
+    frame = (chip + 39) // 2
+    position = (PHASE_START_POS + chip + 40) % codes.FRAME_CHIPS
+    starts = [edges["frame"].get(frame + step) for step in range(3)]
+    if None in starts:
+        return chip, frame, [], f"frames {frame} to {frame + 2} not all seen"
+    if position not in edges["accept"]:
+        return chip, frame, [], f"beat {chip + 40} not seen"
+    if block + 1 >= len(edges["srv_last"]) or block >= len(edges["code1"]):
+        return chip, frame, [], f"block {block} not complete"
+    srv_in, srv_next = edges["srv_last"][block], edges["srv_last"][block + 1]
+    takes = [values for values in edges["take"]
+             if values[0] == TAG_SRV and srv_in <= values[3] < srv_next]
+    if not takes:
+        return chip, frame, [], "serving block never taken"
+
+    events = [("beat n + 40 accepted (A)", edges["accept"][position]),
+              ("frame F starts (E_F)", starts[0]),
+              ("frame F + 1 starts", starts[1]),
+              ("serving last chip into the despreader", srv_in),
+              ("serving block taken by the transform", takes[0][3])]
+    if len(takes) > 1:
+        events.append(("serving block taken again", takes[-1][3]))
+    events.append(("code 1 taken at the port", edges["code1"][block]))
+    for cycle in edges["nb_last"]:
+        if not starts[0] <= cycle < starts[2]:
+            continue
+        name = "F" if cycle < starts[1] else "F + 1"
+        events.append((f"neighbor last chip into the despreader, frame {name}", cycle))
+        taken = [values for values in edges["take"] if values[0] == TAG_NB and values[3] >= cycle]
+        if not taken:
+            return chip, frame, events, f"neighbor block of frame {name} never taken"
+        _, tag, step, take = taken[0]
+        if tag == TAG_SRV:
+            events.append((f"neighbor block taken, {step} serving steps fed", take))
+        else:
+            events.append(("neighbor block taken", take))
+    return chip, frame, sorted(events, key=lambda event: event[1]), None
+
+
+def run_edges(arguments):
+    failures = 0
+    for lanes, phase in EDGE_RUNS:
+        folder = (arguments.build / "edges" / f"eqic_{lanes}_phase{phase}").resolve()
+        _, _, _, passed, lines, _, output = phase_run(
+            (arguments, lanes, phase, folder, ["+edge_trace"]))
+        runs, edges = read_edges(output)
+        block = len(edges["srv_last"]) // 2
+        chip, frame, events, missing = block_edges(edges, block)
+        print(f"== {lanes} lanes, phase {phase}: block {block}, last chip n = {chip}, frame F = {frame}")
+        for line in lines:
+            if not line.startswith(("PASS", "run ")):
+                print(line)
+        if not passed:
+            print("FAIL run")
+            failures += 1
+        if runs != 1 or missing is not None:
+            print(f"FAIL edges: {missing or f'{runs} runs traced'}")
+            failures += 1
+            continue
+        anchor = dict(events)
+        frame_start = anchor["frame F starts (E_F)"]
+        accepted = anchor["beat n + 40 accepted (A)"]
+        print(f"{'event':<54}  {'cycle':>6}  {'E_F +':>5}  {'A +':>4}")
+        for name, cycle in events:
+            print(f"{name:<54}  {cycle:>6}  {cycle - frame_start:>5}  {cycle - accepted:>4}")
+
+        # The same offsets in the blocks around it show a steady state
+        offsets = set()
+        for other in range(block - 3, block + 4):
+            _, _, other_events, other_missing = block_edges(edges, other)
+            base = dict(other_events).get("frame F starts (E_F)", 0)
+            offsets.add((other_missing, tuple((name, cycle - base) for name, cycle in other_events)))
+        print(f"blocks {block - 3} to {block + 3}: offsets from E_F "
+              f"{'equal' if len(offsets) == 1 else 'differ'}")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Core testbenches")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "core_unit")
@@ -561,12 +795,20 @@ def main():
     parser.add_argument("--chips", type=int, default=2000)
     parser.add_argument("--start-pos", type=int, default=None)
     parser.add_argument("--neighbor-offset", type=int, default=None)
+    parser.add_argument("--latency-bound", type=int, default=None,
+                        help="symbol latency bound of the eqic runs, in place of the table's")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--simulator", choices=SIMULATORS, default="verilator")
+    parser.add_argument("--jobs", type=int, default=1,
+                        help="parallel runs of the phase sweep, at most 4, each with the "
+                             "simulator's own threads")
+    parser.add_argument("--simulator", choices=SIMULATORS, default=None,
+                        help="four-state for phases and edges, verilator for the rest by default")
     parser.add_argument("--case", choices=("plain", "commit", "stop", "reset", "rate"),
                         default="plain")
     parser.add_argument("bench", nargs="?", default="eqic")
     arguments = parser.parse_args()
+    if arguments.simulator is None:
+        arguments.simulator = "four-state" if arguments.bench in ("phases", "edges") else "verilator"
     if arguments.bench == "all":
         failures = run_lane(arguments) + run_assertions(arguments) + run_memory_test(arguments)
         for lanes, case, start_pos in ALL_RUNS:
@@ -579,6 +821,13 @@ def main():
         return 1 if failures else 0
     if arguments.bench == "eqic":
         return run_top(arguments)
+    if arguments.bench == "phases":
+        # Parallel Verilator builds share the threads
+        arguments.jobs = max(1, min(arguments.jobs, 4, arguments.threads))
+        arguments.threads = max(1, arguments.threads // arguments.jobs)
+        return run_phases(arguments)
+    if arguments.bench == "edges":
+        return run_edges(arguments)
     if arguments.bench == "lane":
         return run_lane(arguments)
     if arguments.bench == "assert":
