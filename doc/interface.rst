@@ -70,18 +70,18 @@ While the sink has taken every symbol of the run in the cycle in which
 it was offered, the symbol of code ``k`` of the block must be offered on
 ``m_sym_valid`` no later than the cycle that ends with edge
 ``A + 168 + k``, so a ready sink takes it at that edge at the latest.
-The bound is given for six lanes and, for runs without a ``TAP_DATA``
-access to an equalizer tap, for seven lanes. At seven lanes such an
-access holds the next frame start even while the port holds beats
-(specification, section 3.5). The bounds of the first and the last code
-are given in the table below.
+The bound is given for six lanes. At seven lanes, for runs without a
+``TAP_DATA`` access to an equalizer tap, it is ``A + 174 + k`` (below).
+At seven lanes such an access holds the next frame start even while the
+port holds beats (specification, section 3.5). The bounds of the first
+and the last code are given in the table below.
 
-====  ======  ============
-code  cycles  at 137.5 MHz
-====  ======  ============
-1     169     1,229 ns
-15    183     1,331 ns
-====  ======  ============
+====  ===============  ===============  ==================  ==================
+code  cycles, 6 lanes  cycles, 7 lanes  6 lanes, 137.5 MHz  7 lanes, 137.5 MHz
+====  ===============  ===============  ==================  ==================
+1     169              175              1,229 ns            1,273 ns
+15    183              189              1,331 ns            1,375 ns
+====  ===============  ===============  ==================  ==================
 
 The bound follows from the frame schedule (section 3 of the
 specification). ``E_F`` is the edge at which frame ``F`` starts, and row
@@ -122,8 +122,10 @@ properties of the schedule:
 * Neighbor blocks never hold the transform at ``E_F + 52``. A neighbor
   block whose last chip the matched filter takes in frame ``M`` is taken
   by the transform between edges ``E_M + 65`` and ``E_M + 68`` (the
-  latter when the serving block of frame ``M`` has it first) and holds it
-  for 16 cycles, which ends before ``E_(M+1) + 52``. When a commit closes
+  latter when the serving block of frame ``M`` has it first, fed 12 or
+  more steps, so that the neighbor block waits for it; specification,
+  section 4) and holds it for 16 cycles, which ends before
+  ``E_(M+1) + 52``. When a commit closes
   two neighbor blocks in frame ``M``, the second follows 28 cycles after
   the first and can hold the transform up to edge ``E_M + 111``. Commit
   chips lie on positions that are multiples of 16, so such a frame ``M``
@@ -133,6 +135,23 @@ properties of the schedule:
   from its acceptance. The bound is reached exactly when the source
   offers every beat at once, because the port then takes beat ``n + 40``
   as early as it can.
+
+At seven lanes a frame takes 46 cycles, so the same argument gives
+``E_F <= E_(F-2) + 92 <= A + 86``. The serving block's last chip enters
+the despreader's input register at edge ``E_F + 52`` and the transform
+takes the block at ``E_F + 54``, so code ``k`` is taken at
+``E_F + 68 + k``, that is ``A + 154 + k``. At two of the 16 phases of
+``NB_POS - START_POS``, 0 and 1 modulo 16, the last chip of a neighbor
+block enters the despreader at ``E_F + 56`` or ``E_F + 55``, and the
+block takes the transform from the serving block at ``E_F + 58`` or
+``E_F + 57``, when four or three of its steps have been fed
+(specification, section 4). The serving block is then taken again at
+``E_F + 74`` or ``E_F + 73``, and code ``k`` is taken at ``E_F + 88 + k``
+or ``E_F + 87 + k``, that is ``A + 174 + k`` at most. The neighbor
+decisions are then ready for the regeneration, and every frame whose
+beats are in the port starts 46 cycles after the one before. The core
+scenario runs of the unit tests measure these edges and hold each of the
+16 phases at six and seven lanes to its bound (verification, section 12).
 
 When the sink holds ``m_sym_ready`` low while a symbol is offered, the
 symbol FIFO fills, the transform stops, and through the output queues and

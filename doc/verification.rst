@@ -732,14 +732,15 @@ runner              benches                                             runs tha
 ``control_run.py``  control registers with their clock crossing         an acknowledge without a request
                                                                         (RTL assertion), request toggles split
                                                                         by a datapath reset (scoreboard)
-``stream_run.py``   despreader, code generator, cancel unit, chip       pop of an empty chip buffer (RTL
-                    buffer, sample port, symbol FIFO, reset and clock   assertion)
-                    gate wrappers
+``stream_run.py``   despreader (random and directed runs), code         pop of an empty chip buffer (RTL
+                    generator, cancel unit, chip buffer, sample port,   assertion)
+                    symbol FIFO, reset and clock gate wrappers
 ``core_run.py``     lane vectors, sequencer and tap memory assertions,  update loop limit of 8 cycles, two
-                    top level in six model scenarios, memory self-test  accesses to one tap memory, a BIST_EN
-                    against a March C- model with stuck-at faults       flop dropped in mid-test (RTL
-                                                                        assertion), a wrong count in the
-                                                                        March C- model (bench check)
+                    top level in eight model scenarios with the frame   accesses to one tap memory, a BIST_EN
+                    rate and symbol latency checks, the 16 neighbor     flop dropped in mid-test (RTL
+                    phases at five, six and seven lanes (section 12),   assertion), a wrong count in the
+                    memory self-test against a March C- model with      March C- model (bench check)
+                    stuck-at faults
 ``sram_run.py``     SRAM models against the kit's under random          an access beside a ``BIST_EN`` change,
                     traffic, planted faults                             a same-address write and read, an
                                                                         enable in scan mode, ``DLY`` low (model
@@ -1673,3 +1674,96 @@ crossing check failed on the synthesized netlist of a4e34eb on
   response is the bench's; the specification gives none.
 * A START held while the datapath is stopping and then withdrawn by a
   datapath reset was not run.
+
+12 Frame rate and transform order
+=================================
+
+Requirements give seven lanes 46 cycles for two chips, and the
+specification, section 3, a frame of ``ceil(320 / LANES)`` cycles. On
+the RTL of release 1.5, seven lanes started every eighth frame 9 cycles
+late when ``NB_POS - START_POS`` was 1 modulo 16: a neighbor block
+ending at an even chip and a serving block reached the despreader in
+one frame, the transform took the serving block first, and the
+regeneration stage held the next frame start until the neighbor
+decisions came. The despreader now lets a closed neighbor block take
+the transform from a serving block that has been fed fewer than 12
+steps (specification, section 4).
+
+12.1 Checks
+-----------
+
+* The core top-level bench checks, at every frame start, that the frame
+  began at most ``ceil(320 / LANES)`` cycles after the one before,
+  where the source offered a beat in every cycle between them. It leaves
+  out the first frame of a run, intervals across a STOP or a datapath
+  reset and, at five and seven lanes, intervals that overlap an
+  equalizer tap access (specification, section 3.5). A run fails when an
+  interval is over or none was checked.
+* The same bench checks the symbol latency of the interface description,
+  section 1.1, on its plain and rate runs: 168 cycles plus the code at
+  six lanes and 174 at seven, counted from the acceptance of beat
+  ``n + 40``. It fails on a symbol over its bound, out of order or taken
+  before that beat, and when none was checked. Five lanes have no bound.
+* The case ``rate`` runs the plain scenario at ``START_POS`` 25210 and
+  ``NB_POS`` 24667 at six and seven lanes in the full set, and
+  ``core_run.py phases`` runs every phase 0 to 15 of
+  ``NB_POS - START_POS`` at five, six and seven lanes (start 25210, 2000
+  chips, seed 1), both in ``make test-units``.
+* A directed run of the despreader unit bench (``+directed``) feeds a
+  neighbor block alone, then a serving block and a neighbor block whose
+  last chip follows by 1 to 16 cycles, and a serving block that follows
+  an earlier block still leaving the transform. It checks the cycles
+  from each last chip to the first regeneration chip or symbol against
+  the rule, and every value and its order.
+
+12.2 Results
+------------
+
+On the RTL of commit b245896 (release 1.5) the seven-lane rate run
+failed::
+
+  frame 24 started 55 cycles after the frame before, at cycle 3096
+  FAIL frame rate: 122 of 997 intervals over 46 cycles, worst 55
+
+and the directed despreader run failed with 10 errors, the neighbor
+block waiting for the serving block at 1, 3, 5, 8 and 11 cycles::
+
+  FAIL directed collision d=1: neighbor block, last chip to first regeneration chip 47 cycles, expected 32
+
+The directed run also failed, with 57 errors, on a copy of the RTL whose
+take-over ignores an earlier block still leaving the transform. On the
+RTL of commit 78c2472 every run of ``make test-units`` passed, the 48
+runs of the sweep in 72 s. The sweep gave the figures in the table
+below; every run checked 997 frame intervals and 1,845 symbols.
+
+=====  ======  ==============  ==============  =====
+lanes  phases  worst interval  worst latency   bound
+=====  ======  ==============  ==============  =====
+5      0, 1    64              228, 227        none
+5      2-15    64              204             none
+6      0-15    54              168             168
+7      0, 1    46              174, 173        174
+7      2-15    46              154             174
+=====  ======  ==============  ==============  =====
+
+The seven-lane bound of 174 is the measured worst of this sweep, with
+the edges of section 1.1 of the interface description, which
+``core_run.py edges`` measured; six lanes meet 168 with no margin, as
+before. The take-over happens once a serving block at phases 0 and 1 at
+five and seven lanes and never at six lanes, where the neighbor block of
+a frame closes after the serving block has been fed 12 steps. A probe
+outside the repository, in Verilator, at start positions 2200 and 25210,
+gave the same intervals and latencies and counted 123 take-overs in each
+run at phases 0 and 1 and none elsewhere. Sign-off's testbench runs
+at six lanes, so its runs and mutants do not reach the take-over.
+
+12.3 Not checked
+----------------
+
+* One seed and two start positions, the plain scenario only. Commits,
+  which can close short neighbor blocks back to back, were run at five
+  and seven lanes with the frame check but not swept over phases.
+* The take-over with the neighbor decision queue full, or with the
+  symbol port stalled or a flush during it, was not run.
+* The committed sweep runs in the four-state simulator only.
+
