@@ -1002,8 +1002,8 @@ joins of the rails                 via stack to TopMetal1 at every crossing
 8.2 Clock trees
 ---------------
 
-``clk`` enters on the west edge at y = 804 um and reaches 8,631 flops and
-22 SRAM clock pins (release 1.5, run route-28). Its tree is built to the plan in the table below,
+``clk`` enters on the west edge at y = 804 um and reaches 8,632 flops and
+22 SRAM clock pins (release 1.6, run route-29). Its tree is built to the plan in the table below,
 with a skew bound of 150 ps. No distance between tree cells is imposed:
 a limit of 160 um strung up to 30 cells ahead of the clock gates and
 made the insertion delay 3.27 ns in release 1.1 (run account-01).
@@ -1024,7 +1024,8 @@ spare flops         on leaf nets of the tree, like the flops beside them
 
 The insertion delay of ``clk`` is at most 2.83 ns at the slow corner,
 and the skew between any two flops at most 150 ps by the tree's own
-figures. The 64 spare flops stay on the tree, so that a metal-only
+figures; the tree of the release 1.6 layout has 150.6 ps by those
+figures (run route-29), which does not meet that bound. The 64 spare flops stay on the tree, so that a metal-only
 change can use one without routing a clock to it. They cost about
 0.6 mW on the workload (run account-01).
 
@@ -1432,8 +1433,8 @@ utilization at synthesis. The memory self-test added 8,722 um2 of cells
 take 17,315 um2 of the 32,313 um2 that the limit of 56% left, and the
 utilization at synthesis was 55.40% in release 1.1 (run route-17). The
 clock gating of release 1.4 removed the load multiplexers of the gated
-banks. The synthesis of release 1.5 holds 812,728 um2 of cells, so the
-utilization at synthesis is 54.38% with the spare cells (run route-28).
+banks. The synthesis of release 1.6 holds 810,346 um2 of cells, so the
+utilization at synthesis is 54.29% with the spare cells (run route-29).
 
 11 Budgets
 ==========
@@ -1443,7 +1444,7 @@ The main budgets are given in the table below.
 ==========================  =============================================
 item                        value
 ==========================  =============================================
-cells at synthesis          47,900 (plan about 32,000, limit 96,000;
+cells at synthesis          47,781 (plan about 32,000, limit 96,000;
                             51,352 for the RTL of release 1.3)
 flops                       8,926 at synthesis; 8,551 of the 8,990 of the
                             layout behind the 167 clock gates (section 8.4)
@@ -1452,8 +1453,9 @@ clock period                7.27 ns compute, 14.54 ns control, 50 ns shift
 uncertainty                 220 ps setup, 50 ps hold, 5% OCV
 frame                       54 cycles at six lanes, against 71.6
 update loop                 14 cycles at most (10 measured, route-18)
-symbol latency              ``168 + k`` cycles from beat ``n + 40`` for code
-                            ``k`` of a block ending at chip ``n``, sink ready
+symbol latency              ``168 + k`` cycles at six lanes and ``174 + k``
+                            at seven from beat ``n + 40`` for code ``k`` of a
+                            block ending at chip ``n``, sink ready
                             (interface description, section 1.1)
 IR drop                     3% per rail (0.10% measured, route-18)
 utilization at synthesis    56% at most (54.22% with the spare cells)
