@@ -176,8 +176,7 @@ at which the datapath reset acts, on a path that the timing covers
 (interface description, sections 1, 3 and 5). The outline, the pins and
 the pin file are unchanged, but every layer of the layout and every view
 changes, and the chip must take the GDS, LEF, netlist, parasitics and
-timing views from release 1.5. The figures of this document are those of
-release 1.5 unless a run is named.
+timing views from release 1.5.
 
 The timing views of release 1.5 read back better than those of release
 1.4 but still not within 10 ps everywhere (run release-1.5, ``make
@@ -188,6 +187,31 @@ up to 10.8 ps (the output holds of the symbol port and the setup of
 ``m_sym_ready``); the fast view gives 1, pessimistic by 10.0 ps at
 ``m_sym_valid`` output setup. As for release 1.4, a chip that times the
 block flat with the hand-off netlist and SPEF is exact, and one that
+times it through the views must keep 21 ps of margin at the block's
+ports.
+
+1.8 Release 1.6
+---------------
+
+Release 1.6 changes the order in which the despreader's transform takes
+blocks, so that seven lanes keep 46 cycles a frame at every phase of the
+neighbor blocks. Nothing changes at the ports at six lanes: the frame
+rate, the symbol order and the symbol latency bound of ``168 + k`` are
+those of release 1.5; at seven lanes the bound is ``174 + k``
+(interface description, section 1.1). The outline, the pins and the pin
+file are unchanged, but every layer of the layout and every view
+changes, and the chip must take the GDS, LEF, netlist, parasitics and
+timing views from release 1.6, and the clock insertion delays below.
+The figures of this document are those of release 1.6 unless a run is
+named.
+
+The slow timing view of release 1.6 gives 184 of its 414 port figures
+more than 10 ps from flat timing of the same layout and parasitics: the
+worst 19.3 ps pessimistic at ``m_sym_valid`` output setup, and 78
+optimistic by up to 11.4 ps (65 of them setups of the sample port, 5 of
+scan inputs and 8 output holds of the symbol and scan ports). The fast
+view gives none (run route-29, ``make check-views``). A chip that times
+the block flat with the hand-off netlist and SPEF is exact, and one that
 times it through the views must keep 21 ps of margin at the block's
 ports.
 
@@ -219,22 +243,24 @@ insertion delay of ``clk`` at the crossing registers.
 
 The mean clock arrival at the port registers, which the port budgets of
 the constraints count from, is given in the table below for the release
-layout (sign-off's figures of run release-1.5, with its derates; the
+layout (sign-off's figures of run release-1.6, with its derates; the
 chip's tree must deliver the block's clock pins in step with its own
 registers by these insertion delays).
 
 ===========  ===========  ===========  ===========
 clock        slow         typical      fast
 ===========  ===========  ===========  ===========
-``clk``      2.323 ns     1.502 ns     1.019 ns
-``ctl_clk``  2.464 ns     1.568 ns     1.060 ns
+``clk``      2.194 ns     1.420 ns     0.980 ns
+``ctl_clk``  2.237 ns     1.420 ns     0.952 ns
 ===========  ===========  ===========  ===========
 
-Sign-off reads the port register skew of ``clk`` at 99 ps at the slow
-corner (84 ps in release 1.4, 97 ps in release 1.2). The insertion delays are 0.15 ns longer at
-the slow corner than in releases 1.2 and 1.3 (2.169 ns on ``clk``),
+Sign-off reads the port register skew of ``clk`` at 125 ps at the slow
+corner (99 ps in release 1.5, 84 ps in release 1.4, 97 ps in release
+1.2), and the block's own clock check 83 ps. The insertion delays are
+0.13 ns shorter at the slow corner than in release 1.5 (2.323 ns on
+``clk``) and about as long as in releases 1.2 and 1.3 (2.169 ns),
 with a clock gate in the tree between the trunk and most flops, and
-0.85 ns shorter than in release 1.1 (3.234 ns), whose trunk had nine
+1.04 ns shorter than in release 1.1 (3.234 ns), whose trunk had nine
 cells (specification, section 8.2). A chip that balanced its tree to
 the figures of an earlier release must take these.
 
@@ -271,12 +297,12 @@ almost all of the 3% to the chip's grid. Fed from sparse bumps the drop
 is higher (run grid-01).
 
 The power on the workload (the testbench's sustained run, 488 us at
-137.5 MHz) is 54.2 mW at the typical corner: 8.6 mW in the clock trees
-and gates, 17.0 mW in the flops and 10.5 mW in the SRAMs, with the
-self-test idle (run release-1.5). The supply current is about 45 mA at
-1.2 V. Release 1.4 drew 51.5 mW and release 1.3 73.9 mW (62 mA). The charge and decoupling
-figures below are those of release 1.1's activity, which drew more, so
-they bound release 1.5's.
+137.5 MHz) is 52.0 mW at the typical corner: 7.0 mW in the clock trees
+and gates, 17.1 mW in the flops and 10.5 mW in the SRAMs, with the
+self-test idle (run release-1.6). The supply current is about 43 mA at
+1.2 V. Release 1.5 drew 54.2 mW, release 1.4 51.5 mW and release 1.3
+73.9 mW (62 mA). The charge and decoupling figures below are those of
+release 1.1's activity, which drew more, so they bound release 1.6's.
 
 Most of a cycle's charge is drawn in the half cycle after each rising
 ``clk`` edge: 340 pC, which is 112 pC more than the average current
@@ -322,8 +348,9 @@ chain    clock        flops
 The 26 flops of the reset and event synchronizers and the 64 spare
 flops are not on a chain.
 The shift mode is timed at 20 MHz on both clocks (50 ns), with
-``scan_en`` and ``scan_mode`` held high; its setup slack is +6.756 ns at
-the slow corner (run release-1.5). ``scan_en`` high opens every clock
+``scan_en`` and ``scan_mode`` held high; its setup slack is +4.939 ns at
+the slow corner (run release-1.6), on the path from ``rst_n`` through
+the datapath reset synchronizer's scan bypass to ``m_sym_valid``. ``scan_en`` high opens every clock
 gate, so every flop on a chain is clocked at each shift edge. ``scan_in[0:6]`` and ``scan_out[0:6]`` are timed
 against ``clk`` and ``scan_in[7]``, ``scan_out[7]`` against ``ctl_clk``,
 with the budgets of the sample port in functional mode.

@@ -1731,7 +1731,10 @@ block waiting for the serving block at 1, 3, 5, 8 and 11 cycles::
   FAIL directed collision d=1: neighbor block, last chip to first regeneration chip 47 cycles, expected 32
 
 The directed run also failed, with 57 errors, on a copy of the RTL whose
-take-over ignores an earlier block still leaving the transform. On the
+take-over ignores an earlier block still leaving the transform. The
+latency check failed with its bound lowered to 167 at six lanes (1,845
+of 1,845 symbols over) and on a run of 40 chips (no symbol checked),
+and the frame check on a run of 3 chips (no interval checked). On the
 RTL of commit 78c2472 every run of ``make test-units`` passed, the 48
 runs of the sweep in 72 s. The sweep gave the figures in the table
 below; every run checked 997 frame intervals and 1,845 symbols.

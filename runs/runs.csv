@@ -101,3 +101,4 @@ route-28,0f487f0,signoff,0.526,0.000,0.101,54,0,1112283
 release-1.5,dba5fb2,signoff,0.526,0.000,0.101,54,0,1112283
 route-28a,0703ee8,eco,0.375,,0.110,83,0,
 route-29,78c2472,signoff,0.429,0.000,0.105,27,0,1110866
+release-1.6,8c39976,signoff,0.429,0.000,0.105,27,0,1110866
