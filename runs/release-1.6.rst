@@ -128,3 +128,8 @@ with the lock check not applicable there, the flow through global
 placement with its checks, early sign-off, the reset crossings with the
 output ports, and both steps of the placed netlist's equivalence,
 EQUIVALENT.
+
+``.ci/run`` then ran from a clean clone of c52313f (the records of this
+release on 8c39976) beside the checkout, with an empty HOME, and passed
+(exit 0, 9.8 minutes), the lock check comparing the locked limits
+(5 of the sign-off checks that CI runs passed).
