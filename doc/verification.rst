@@ -1763,9 +1763,13 @@ at six lanes, so its runs and mutants do not reach the take-over.
 12.3 Not checked
 ----------------
 
-* One seed and two start positions, the plain scenario only. Commits,
-  which can close short neighbor blocks back to back, were run at five
-  and seven lanes with the frame check but not swept over phases.
+* The committed sweep runs one seed, one start position and the plain
+  scenario. The commit, stop and reset scenarios were swept by hand over
+  the 16 phases at five, six and seven lanes (start 2200, ``core_run.py
+  --case NAME --neighbor-offset N``, 144 runs on the RTL of 78c2472):
+  every run matched the model and passed the frame check, with worst
+  intervals of 64, 54 and 46 cycles. That sweep is not part of ``make
+  test-units``, and its latency check does not apply to those scenarios.
 * The take-over with the neighbor decision queue full, or with the
   symbol port stalled or a flush during it, was not run.
 * The committed sweep runs in the four-state simulator only.
